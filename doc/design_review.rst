@@ -1,0 +1,161 @@
+=============
+Design review
+=============
+
+The plan was checked before any design work by working concrete cases through it, and its
+budgets were recomputed. The first pass gave DR-1 to DR-10. A second pass over the changed
+plan gave R2-1 to R2-5. Every finding below changed the plan, and the specification holds
+the result.
+
+Tests are runs of the top testbench (``tb/pfb_top_tb.sv``) and the lane testbench
+(``tb/pfb_lane_tb.sv``), selected by ``+test=``. Runs of the flow are named as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Ingest FIFO with write pointer 13 and read pointer 12. ``rst_adc_n`` alone clears the
+       write pointer, three Gray bits change at once, the core side can sample 2 and then pops
+       six stale words. ``rst_core_n`` alone leaves the write side seeing 13 words that the
+       read side reads again.
+     - high
+     - Both pointers clear while either side holds, each reset is carried synchronized to the
+       other side, the write side drops ADC words until both are out of reset, and the write
+       pointer clears only once the read side holds and reports idle. Both sides restart empty.
+     - top ``reset_adc``, ``reset_core``
+   * - DR-2
+     - Rate 2^-8 per output. A carry every 128 valid cycles moves the windows one sample
+       ahead of a source that gives exactly two samples a cycle, so a window soon needs a
+       sample that has not arrived.
+     - high
+     - Unsigned rate, a carry step emits one sample, each sample has its own valid through
+       Horner and the gearbox (residue 0 to 3), a step runs once word j + 2 has arrived, and
+       the window buffer covers the correction range both ways.
+     - top ``carry``, lane ``carry``, ``small_rate``, ``corr``, ``gaps``
+   * - DR-3
+     - Word m is written at valid cycle m and overwritten at m + 128. A read 128 words back
+       is a read and a write of one address in one cycle, which the macro does not define,
+       so delays of 254 to 256 samples were unreachable.
+     - high
+     - SRAM read distance of 1 to 127 words, registers for word delays 0 and 128, one
+       realignment register for odd delays. Every setting from 0 to 256 is reachable.
+     - top ``skew`` (delays 0, 1, 2, 255, 256 and others), SRAM model that reports a
+       same-address access as an error
+   * - DR-4
+     - ``rst_core_n`` falls 200 ps after a rise while ``cfg_in_valid`` and ``cfg_in_ready`` are
+       high, and the source retires a word that the engine drops. A lane whose ``rst_n``
+       pipeline is deeper than the top's path to its first pair is still in reset when the
+       pair arrives.
+     - high
+     - Ports close from flip-flops on their own clock before the logic behind them resets
+       (replacing the first fix, an asynchronous gate, see R2-2). The lanes' ``rst_n`` and the
+       FIFO read side are released from one pipeline stage.
+     - top ``reset_core``, ``cfg_reset``, lane ``reset``
+   * - DR-5
+     - A ``clk_half`` interval is even. The first count gave 17 cycles between the top's
+       registers, but the worst case was 18 there and 22 from the equalizer's launch of
+       ``eqK_corr`` to its capture of ``eqK_data``, over the limit of 20.
+     - high
+     - Count from the equalizer's launch edge to its capture edge, the lane takes the
+       correction at the first ``clk_core`` edge, the rounding sits in the last Horner stage,
+       and the lane's word register drives the port with no second register. Worst case 18.
+     - top ``latency`` (assertion on every correction, worst alignment forced), lane
+       ``latency``
+   * - DR-6
+     - The top's 19,000 cells give about 2,300 um2, so 8% is about 180 um2. The SRAMs' 682
+       live inputs need 60 ps each on a common tap, the 1,032 east outputs 70 ps, and scan on
+       about 5,000 flops some 1,400 buffers, about 16% in all.
+     - high
+     - Early SRAM clock tap (35 ps, see R2-5), east output hold met inside the lane, lane
+       flops matched to the top's boundary flops, chains stitched by clock branch, and a
+       hold budget by cause in the specification (6.6% estimated at the top).
+     - to be covered by the routed sign-off runs (the hold-buffer report by cause at each
+       level, against 8%)
+   * - DR-7
+     - With one source latency for ``clk_half`` in the lane SDC, a lane whose ``clk_half``
+       arrives 30 ps late is at about -18 ps of hold on core-to-half paths in flat timing,
+       and the variation of the two trunks after the divider adds about 33 ps at SS. Only
+       flat timing sees it, and the fix means hardening the lane again.
+     - medium
+     - Early and late source latency of 65 ps either way on ``clk_half`` in the lane SDC,
+       derived from the 30 ps offset and 5% of two 330 ps trunks, and a check of the
+       delivered offset at every lane pin and corner.
+     - to be covered by the routed sign-off runs (lane sign-off with the window, the
+       ``clk_half`` offset check, flat timing)
+   * - DR-8
+     - Lane skew of 80 ps plus 10 ps between lane pins leaves the top's flops 10 ps of the
+       100 ps domain. A lane tree 70 ps faster than the top's balance point fails the domain
+       skew and adds hold buffers on 1,500 boundary bits.
+     - medium
+     - Lane skew at most 50 ps, lane insertion a target with 15 ps of tolerance at each
+       corner, lane pins within 10 ps, top flops within 20 ps of the lanes' mean.
+     - to be covered by the routed sign-off runs (the skew and insertion check at every level
+       and corner, flat timing)
+   * - DR-9
+     - A free-running divider without reset starts unknown in a four-state simulation, so
+       ``clk_half`` has no edge and ``eqK_valid`` stays unknown. Holding it in reset instead
+       stops ``clk_half``, and its domain's synchronous resets never act.
+     - medium
+     - The divider is held in reset and restarts in a known phase, on ``half_sync``, at least
+       two ``clk_half`` edges before that domain leaves reset.
+     - top ``half_sync``, the four-state Icarus reset simulation of the sign-off scripts
+   * - DR-10
+     - With a skew setting of 256 a lane still holds 256 samples when the stream stops, so
+       10,000 valid cycles give 1.974, and any slip lowers the count. An exact bound of 2.0
+       failed a correct design.
+     - medium
+     - The workload runs at rate 0, and for each lane the bench counts the samples that
+       belong to a window of valid words after that lane's first output, by the model's
+       mapping.
+     - top ``workload``, lane ``workload`` (goal ``bench_samples_per_valid_cycle`` of 2.0)
+   * - R2-1
+     - ``half_sync`` realigned the running divider. A realignment in traffic gives one
+       ``clk_half`` cycle of 1 ns or 3 ns, which breaks every ``clk_half`` path and can lose or
+       repeat a word, and the lanes left reset before the phase was known.
+     - high
+     - The divider starts only in the ``half_sync`` phase after a core reset, and the lanes and
+       the ``clk_half`` domain wait for it. The phase never moves in traffic, and a
+       disagreeing ``half_sync`` sets ``HALF_PHASE_ERROR``.
+     - top ``half_sync``
+   * - R2-2
+     - An asynchronous gate of ``cfg_in_ready`` by ``rst_core_n`` can switch the port inside its
+       550 ps budget. The source then sees ready low while the engine, still running for the
+       synchronizer's cycles, takes the word, or the reverse, and the gate is an untimed path
+       from a reset pin to a port.
+     - high
+     - Reset assertion is synchronized, the ports close from flip-flops on their own clock
+       before the logic behind them resets, and the divider stops last.
+     - top ``reset_core``, ``cfg_reset``, lane ``reset``
+   * - R2-3
+     - Shadow writes travel on the register bus pipeline while the swap marker rides on the
+       next pair. A ``SWAP`` right after a shadow write can tag a pair that reaches a lane's
+       filter before the write does, and a shadow write taken while the swap is pending lands
+       before the swap in some lanes and after it in others.
+     - high
+     - The marker is sent only after the last shadow write has reached every lane. Shadow
+       writes, ``PROFILE_LOAD`` and ``SWAP`` get BUSY while the swap is pending.
+     - top ``swap`` (BUSY cases, a swap while ADC words stop), lane ``swap``
+   * - R2-4
+     - A core reset in the middle of a WRITE packet. After the release the sender goes on
+       with the packet, and the engine takes its next data word as a header, so 0x10030110
+       becomes a WRITE of three words to ``SKEW_DELAY_0``. The engine cannot find the packet
+       boundaries again.
+     - high
+     - ``cfg_in_sop`` and ``cfg_out_sop`` mark the first word of a packet. After reset and
+       between packets, words without sop are discarded and counted, and a sop inside a
+       packet ends it with TRUNCATED.
+     - top ``cfg_reset``, ``config``
+   * - R2-5
+     - The lane flops span 45 ps either side of the lanes' mean, so SRAM clock pins 60 ps
+       ahead of it make the domain 105 ps against 100 ps.
+     - medium
+     - The tap lead counts in the skew split and is at most 35 ps (45 + 20 + 35 = 100 ps).
+       The other 15 ps of the 50 ps SRAM input hold are delay cells, counted under macro pins.
+     - to be covered by the routed sign-off runs (the skew and insertion check, the
+       hold-buffer report by cause)

@@ -1,0 +1,1011 @@
+=======================
+Ponza-PFB specification
+=======================
+
+Ponza-PFB is an eight-channel, two-times-oversampled polyphase channelizer for the
+coherent access hub DSP. It takes the ADC's 7 GS/s complex stream, eight samples to a
+128-bit word at 875 MHz, splits it into eight subcarriers of 1.75 GS/s each, aligns the
+subcarriers in time by up to 256 samples, retimes each one in a cubic Farrow interpolator
+and hands it to its equalizer at 500 MHz. The chip places four of these blocks.
+
+We build it in ASAP7 at 1.0 GHz as a top level, ``pfb_top``, that holds eight copies of one
+hardened lane partition, ``pfb_lane`` (instances ``u_lane0`` to ``u_lane7``), eight skew-line
+SRAMs (``fakeregfile_128x64``) and one profile SRAM (``fakeram7_256x32``). Lane k filters
+polyphase branch k and interpolates subcarrier k.
+
+The core logic runs on ``clk_core`` at the full rate and moves only in cycles that carry a
+valid ADC word, about seven in eight. This is the scheme of the High Rate Digital Demodulator
+ASIC (section "HRDD Architecture"), whose logic runs at the highest clock that the process
+allows and takes its data qualified by a slower data clock, so that the pipeline delay seen
+by the loops downstream stays short. Each cycle handles a whole ADC word, in the parallel
+form described for the high-speed OQPSK demodulator thesis (abstract, item 3).
+
+Ports, formats, packets and registers are in the interface specification
+(``doc/interface.rst``). The findings that changed this plan are in ``doc/design_review.rst``.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 10 14 58
+
+   * - unit
+     - level
+     - clock
+     - contents
+   * - clock unit
+     - top
+     - all
+     - scan clock muxes at every tree root, divider for ``clk_half``, reset synchronizers,
+       reset sequencing, ``eq_phase``
+   * - ingest
+     - top
+     - ``clk_adc``, ``clk_core``
+     - falling-edge capture, asynchronous FIFO of 8 words x 129 bits in flip-flops with
+       Gray pointers
+   * - commutator
+     - top
+     - ``clk_core``
+     - branch dealing, one word of history, swap marker
+   * - branch filter
+     - lane
+     - ``clk_core``
+     - two TAPS-tap filters, shadow and active coefficient banks
+   * - DFT
+     - top
+     - ``clk_core``
+     - two eight-point transforms per valid cycle
+   * - skew lines
+     - top
+     - ``clk_core``
+     - eight delay lines, each a ``fakeregfile_128x64`` behind ``pfb_skew_ram``
+   * - Farrow interpolator
+     - lane
+     - ``clk_core``
+     - rate accumulator, window pick, offset add, Horner stages
+   * - gearbox
+     - lane
+     - ``clk_core``, ``clk_half``
+     - four samples to a 128-bit word, word register on ``clk_half``
+   * - lane registers
+     - lane
+     - ``clk_core``
+     - coefficient banks, ``FRAC_DELAY``, ``RATE``, register bus
+   * - configuration
+     - top
+     - ``clk_core``
+     - packet engine, registers, profile store in ``fakeram7_256x32``, lane register bus
+   * - correction registers
+     - top
+     - ``clk_half``
+     - ``eqK_corr`` registers, ``eqK_valid`` port gates
+
+
+Data path
+=========
+
+Only valid words move the data path. We number the valid words w = 0, 1, 2, ... in the
+order in which they leave the ingest FIFO on ``clk_core``, with w = 0 for the first word
+after a core reset. All arithmetic below is exact integer arithmetic until a rounding is
+shown. ``sat16(v)`` clamps v to [-32768, 32767], and ``>>>`` is an arithmetic right shift,
+which rounds toward minus infinity. The reference model, ``model/pfb_model.py``, follows
+these formulas bit for bit and is the reference for both testbenches.
+
+Widths are 8-bit I and Q at the input and 16-bit I and Q from the branch filter onwards.
+Every rounding and shift of the block is given here, and no other step drops bits.
+
+Ingest
+------
+
+The ADC bus is captured on the falling edge of ``clk_adc``. The data change 40 ps to 400 ps
+after the rising edge at the pin, so the eye runs from 400 ps to 1183 ps, and the falling
+edge at 571 ps plus the tree delay lands near its centre. The captured word is moved to a
+rising-edge register and written into the FIFO when ``adc_valid`` was high. The read side
+runs on ``clk_core``, where about seven cycles in eight carry a word (875/1000). The FIFO
+never fills in normal operation. A word that finds it full is dropped and sets the sticky
+status bit ``FIFO_OVERFLOW``.
+
+Commutator
+----------
+
+With M = 8 branches and a decimation of 4, each word gives two frames n = 2w and 2w + 1.
+The input stream and the branch samples are::
+
+    x[m]   = sample (m mod 8) of valid word floor(m / 8)
+    v_p[n] = x[4n + 3 - p]          p = 0 .. 7
+
+Branches 0 to 3 take the newer half of the samples that a frame spans and branches 4 to 7
+the half before it. Frame 2w needs word w - 1, so the commutator keeps one word of history
+and sends no pair for word 0. The first pair (``br_in_valid`` high) belongs to word 1. Each
+lane gets one pair per valid word, the even frame 2w and the odd frame 2w + 1. The swap
+marker ``br_in_swap`` rides on a pair and is the same for all eight lanes in that cycle.
+
+Branch filter
+-------------
+
+The coefficients h[k], k = 0 .. TAPS-1, are 16-bit signed and real, the same for I and Q and
+for both frames. For each component and frame n::
+
+    acc[n] = sum over k = 0 .. TAPS-1 of h[k] * v[n - 2k]
+    y[n]   = sat16((acc[n] + 128) >>> 8)
+
+Taps are two frames apart, so the even and the odd frames form two independent filters.
+This takes 4 x TAPS real multipliers of 8 x 16 bits per lane. After a lane reset the first
+TAPS-1 pairs give no output (``br_out_valid`` low) and the TAPS-th pair gives the first.
+Filter output pair i therefore belongs to word i + TAPS.
+
+The filter uses the active bank. A pair that carries the swap marker copies the shadow bank
+into the active bank and is itself filtered with the new coefficients, as is every later
+pair. Both banks are 0 after reset. TAPS is a parameter of ``pfb_lane``, 4 as planned and 3
+to 6 allowed, and is not overridden at the top. Throughput does not depend on it.
+
+DFT
+---
+
+For each frame the eight branch outputs y_p (lane p) enter one eight-point transform. With
+the integer twiddle table, which is 256 W^q for W = exp(-j 2 pi / 8) with cos(pi/4) taken as
+181/256::
+
+    T[0 .. 7] = 256, 181-181j, -256j, -181-181j, -256, -181+181j, 256j, 181+181j
+
+    X_k[n]   = sum over p = 0 .. 7 of y_p[n] * T[(p * k) mod 8]
+    Z_k[n]   = (-1)^(k * n) * X_k[n]
+    out_k[n] = sat16((Z_k[n] + 1024) >>> 11)        for I and Q separately
+
+The complex product (a + jb)(c + jd) is (ac - bd) + j(ad + bc). The sign rotation that the
+oversampled structure needs touches only odd frames of odd subcarriers. The RTL keeps full
+precision up to the single rounding, builds x * 181 by shift and add
+((x << 7) + (x << 5) + (x << 4) + (x << 2) + x) and computes the even and the odd transform
+of a pair in the same valid cycle. The output pair of subcarrier k goes to skew line k.
+
+Skew lines
+----------
+
+Skew line k delays the stream s[i] of subcarrier k by d = ``SKEW_DELAY_k`` samples, 0 to 256.
+Sample index i = 0 is the first sample written after the line (re)starts, and the line
+restarts after reset and whenever ``SKEW_DELAY_k`` is written. Input word j carries samples
+2j and 2j + 1. An output word is produced for input word j only when 2j >= d, that is from
+j = ceil(d/2) onwards, and then for every input word::
+
+    output word j = ( s[2j - d], s[2j + 1 - d] )       for j >= ceil(d / 2)
+
+Earlier input words give no output (``sk_valid`` low). Note that for an odd d the first
+output word is j = (d + 1) / 2, whose first sample is s[1], so s[0] is never delivered.
+
+The SRAM holds 128 words of one pair each and is written at address j mod 128 for every
+valid word. It is never read and written at one address in one cycle, so its read distance
+stays within 1 to 127 words. Word delays q = floor(d/2) of 0 and 128 are served by registers,
+and an odd d uses one 32-bit realignment register. This makes every setting from 0 to 256
+reachable. The read data reach the lane's ``sk_data`` input through at most two mux levels
+with registered selects and no register on the way.
+
+Farrow interpolator and rate accumulator
+----------------------------------------
+
+The lane's input stream s[i] starts with i = 0 at the first sample of the first valid
+``sk`` word after the lane's reset, two samples per word. The lane holds the rate r
+(``RATE``, 16-bit unsigned), the fractional delay f (``FRAC_DELAY``, 16-bit unsigned, in units
+of 2^-16 sample) and the correction c (``eq_corr``, 16-bit signed, same unit). Output sample
+k has a base b_k and a phase phi_k::
+
+    b_0 = 2,  phi_0 = 0
+    t         = phi_k + r
+    carry     = 1 if t >= 65536, else 0
+    phi_(k+1) = t mod 65536
+    b_(k+1)   = b_k + 1 + carry
+
+Word j of the stream is the current word of accumulator step j. The outputs of step j are
+exactly those k with b_k equal to 2j or 2j + 1, so a step gives two outputs, or one on a carry,
+and step 0 gives none. A step runs when word j + 2 has arrived. The accumulator updates and
+picks both windows and both phases of a step in one ``clk_core`` cycle. This loop is the
+hardest timing of the design, and the lane is built and placed around it first.
+
+The offset is added outside the loop, ahead of the Horner stages, with the f and c in effect
+for that output::
+
+    u   = phi_k + f + c                 signed, within [-32768, 163837]
+    e   = b_k + (u >>> 16)              integer offset of -1 to 2 from b_k
+    mu  = u & 0xFFFF                    16-bit unsigned
+    w_m = s[e - 1 + m]                  m = 0 .. 3
+
+The window therefore reaches from s[b_k - 2] to s[b_k + 4], which lies in words j - 1 to
+j + 2, and the window buffer holds these four words. The four subfilters and the Horner
+stages, per component, are::
+
+    d3 = -w0 + 3*w1 - 3*w2 + w3
+    d2 = 3*w0 - 6*w1 + 3*w2
+    d1 = -2*w0 - 3*w1 + 6*w2 - w3
+    d0 = 6*w1
+
+    h3 = d3
+    h2 = d2 + ((h3 * mu) >>> 16)
+    h1 = d1 + ((h2 * mu) >>> 16)
+    h0 = d0 + ((h1 * mu) >>> 16)
+    y  = sat16((h0 * 10923 + 32768) >>> 16)
+
+Here 10923 / 65536 stands for 1/6 and mu is unsigned. At mu = 0 and abs(w1) < 2^14 the output
+equals w1. Each output sample carries its own valid through the Horner stages and the gearbox.
+
+Gearbox and output
+------------------
+
+The gearbox packs the Farrow outputs in order, four to a 128-bit word, oldest at [31:0]. The
+lane's word register on ``clk_half`` drives ``eq_data`` and ``eq_valid`` through the channel
+buffers to the ports ``eqK_data`` and ``eqK_valid``, with only the port gate on ``eqK_valid``
+at the top. A word goes out on a ``clk_half`` edge only when four samples are ready.
+Otherwise ``eq_valid`` is low for that ``clk_half`` cycle and ``eq_data`` keeps its previous
+value. The capacity is four samples per ``clk_half`` cycle against at most 3.5 needed, so
+``eq_valid`` has gaps, and a residue of 0 to 3 samples stays in the gearbox.
+
+The lane receives ``eq_phase`` from the clock unit. It is high in exactly those ``clk_core``
+cycles that end with a ``clk_half`` rising edge.
+
+Correction
+----------
+
+Each ``eqK_corr`` port is registered at the top on ``clk_half`` in a strip between lane K and
+the east edge and reaches lane K as ``eq_corr``. The lane registers it at the next
+``clk_core`` edge. The value in the lane's correction register when an output sample passes
+the offset add is the c used for that sample.
+
+
+Throughput
+==========
+
+Each lane delivers two samples per valid ``clk_core`` cycle, so at the ADC's 875 MHz word
+rate each subcarrier carries 1.75 GS/s. A carry of the rate accumulator slips one input
+sample, so the count is exact only at rate 0.
+
+Each output sample belongs to the valid word whose arrival lets its step run. For step j of
+a lane with skew delay d that is word::
+
+    w = j + TAPS + ceil(d / 2) + 2
+
+The figure ``samples_per_valid_cycle`` is measured in the top testbench's sustained workload
+(run ``workload``) at rate 0. For each lane the bench counts the output samples that belong
+to a window of valid words after that lane's first output and divides by the number of
+valid words in the window. It prints the fewest over the lanes as
+``FIGURE samples_per_valid_cycle X``. A design that loses nothing prints exactly 2.0, which is
+the bound at both levels, whatever the skew settings, because the window excludes the
+samples still inside the skew lines when the stream stops. The lane testbench prints the same
+figure for its one lane.
+
+
+Fixed timings
+=============
+
+Two timings are fixed. The rate accumulator loop closes in one ``clk_core`` cycle for both
+samples of a step, as described above. A correction moves its first output sample within 20
+core cycles, ports included, because the downstream timing loop is tuned for that delay.
+
+We count the correction latency from the equalizer's ``clk_half`` edge that launches a new
+``eqK_corr`` to the equalizer's ``clk_half`` edge that captures the first ``eqK_data`` word
+holding a sample computed with it. Both ends are ``clk_half`` edges, so the count is even.
+
+.. list-table:: Correction latency in core cycles
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - step
+     - cycles
+     - ends on
+   * - input hop, equalizer to the top's correction register
+     - 2
+     - ``clk_half`` edge
+   * - lane correction register
+     - 1
+     - ``clk_core`` edge
+   * - offset add and window pick
+     - 2
+     - ``clk_core`` edge
+   * - Horner, three stages of two cycles, rounding in the last
+     - 6
+     - ``clk_core`` edge
+   * - gearbox fill and lane word register
+     - 1, 3 or 5
+     - ``clk_half`` edge
+   * - output hop, lane word register to the equalizer
+     - 2
+     - ``clk_half`` edge
+   * - total
+     - 14 to 18
+     - limit 20
+
+The gearbox row is odd because it starts 11 cycles after a ``clk_half`` edge and ends on one.
+Its worst case of 5 occurs when the first moved sample opens a word and an invalid cycle
+follows it. The worst case of the block is 18 cycles, 2 inside the limit. Within the lane,
+from the ``clk_half`` edge that launches ``eq_corr`` to the edge on which the word register
+takes the word, the budget is 10 to 14 cycles.
+
+The top testbench measures the latency at the ports in run ``latency``. It changes the
+corrections during traffic with the worst alignment forced, checks that every output sample
+equals the model's value with either the old or the new correction and switches once, asserts
+the 20-cycle limit on every correction and prints ``FIGURE corr_latency_cycles N`` with the
+worst case seen. The lane testbench does the same for the lane's share in its run ``latency``
+and prints ``FIGURE lane_corr_latency_cycles N``.
+
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 24 12 16 34
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - paths
+   * - ``clk_core``
+     - port, chip PLL
+     - 1.000 ns
+     - 30 ps / 10 ps
+     - timed with ``clk_half`` both ways
+   * - ``clk_half``
+     - divide-by-2 of ``clk_core`` in the clock unit
+     - 2.000 ns
+     - 40 ps / 10 ps
+     - timed with ``clk_core`` both ways
+   * - ``clk_adc``
+     - port, ADC
+     - 1.1428 ns
+     - 30 ps / 10 ps
+     - asynchronous, crossings only through the ingest FIFO
+   * - ``scan_clk``
+     - port
+     - 10 ns
+     - 200 ps / 10 ps
+     - shift mode only, muxed onto every tree at its root
+
+Setup is timed at SS (0.63 V, 100 C) with 5% on-chip variation, early and late, on cells and
+nets. Hold is timed at SS, TT and FF. Both SRAMs have only a typical Liberty view, so they
+are timed with a 10% derate and every figure that rests on them is an estimate. The modes are
+``func`` and ``shift``.
+
+Divider and ``half_sync``
+-------------------------
+
+``clk_half`` is the output of the divider register taken through a gate, the half-clock mux,
+and the generated clock is defined on that gate's output pin. The divider is clocked by the
+muxed core clock, so a ``clk_half`` rising edge always coincides with a ``clk_core`` rising edge
+at the source.
+
+``half_sync`` is an input on ``clk_core``. A 1 sampled at edge t means that edge t + 1 is a
+``clk_half`` rising edge of the equalizers, and a 0 is always ignored. After a core reset the
+divider stays stopped with ``clk_half`` low until the first ``half_sync`` of 1, and then starts
+in that phase. Once running, the divider never moves. A ``half_sync`` of 1 that disagrees with
+the running phase sets the sticky status bit ``HALF_PHASE_ERROR``, and only a core reset
+realigns the divider. We chose this over a realignment in traffic because a moved divider
+gives one ``clk_half`` cycle of 1 ns or 3 ns, which no path is timed for.
+
+Each lane gets ``clk_core`` and ``clk_half`` as ports.
+
+Resets
+======
+
+``rst_core_n`` resets the ``clk_core`` and ``clk_half`` domains and ``rst_adc_n`` the ``clk_adc``
+domain. Each pin goes through a two-flop synchronizer on its own clock, for assertion and for
+release, so no asynchronous reset reaches any logic. Datapath flip-flops have no reset, and
+control flip-flops have synchronous resets so that scan flops can replace them. No port offers
+or accepts a transfer while the logic behind it is in reset. The ports close from flip-flops
+on their own clock before that logic enters reset and open after it has left.
+
+A core reset alone does the following:
+
+- It returns every configuration and lane register to 0, empties the pipelines, restarts the
+  skew lines and the accumulators and stops ``clk_half``. The profile SRAM keeps its content.
+- It empties the ingest FIFO. The read side clears its pointer at once. The write side sees
+  the core reset through a synchronizer, drops ADC words and clears its pointer as described
+  below, so both sides restart empty.
+- After it, the valid words are numbered again from w = 0 with the first word that the FIFO
+  delivers, and ``clk_half`` restarts on ``half_sync``.
+
+An ADC reset alone does the following:
+
+- It holds the FIFO's write side, which drops every word offered from then until the hold
+  ends. Every word written before the hold rose is still delivered on ``clk_core``.
+- It touches no configuration, and the core domain keeps running. The data path sees a gap
+  in the valid words and continues its stream with the next word delivered, so w is not
+  restarted and the commutator's history is the last word before the reset.
+- The first word taken after it is the word offered after the 19th ``clk_adc`` rising edge
+  after ``rst_adc_n`` rises, counted as the interface specification states.
+
+Ingest FIFO under reset
+-----------------------
+
+The FIFO has 8 entries of 129 bits in flip-flops with Gray pointers. Its handshake makes an
+ADC reset alone deterministic:
+
+- Write side (``clk_adc``). The hold ``wr_hold`` is the internal ADC reset or the internal core
+  reset synchronized to ``clk_adc``. While it is high no word is written. The write pointer is
+  cleared only when the hold has lasted 4 ``clk_adc`` cycles and ``rd_idle``, synchronized to
+  ``clk_adc``, is 1, so the read side is already holding when the Gray pointer jumps. The hold
+  is released only when both resets are low and the synchronized ``rd_idle`` is 1.
+- Read side (``clk_core``). Its hold ``rd_hold`` is the internal core reset, or ``wr_hold``
+  synchronized to ``clk_core`` and seen high in 4 consecutive cycles. Under a core reset the read
+  pointer clears at once and ``rd_idle`` is 1. Under a hold from the write side alone the read
+  side first delivers every word already written, then clears its pointer and sets ``rd_idle``.
+  ``rd_idle`` clears when ``rd_hold`` ends.
+
+The read side must report idle within 16 ``clk_core`` cycles of ``wr_hold`` rising, which its
+drain allows because the FIFO holds only a few words in normal operation. With the two
+synchronizer edges back to ``clk_adc`` that is about 18.3 ns. The ADC reset itself holds the
+write side from A4 after the pin falls to A20 after it rises, at least 18 ``clk_adc`` cycles
+(20.6 ns) for any pulse of two ``clk_adc`` cycles or more, so the ADC reset alone decides the
+release.
+
+Reset sequences
+---------------
+
+The counts below are ``clk_core`` rising edges C1, C2, ... after the pin changes between two
+edges. The order of the steps is binding, and the counts are ranges that the RTL must fall
+within.
+
+.. list-table:: Core reset entry
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - edge
+   * - synchronizer output asserts
+     - C2 to C3
+   * - ``cfg_in_ready`` low, ``cfg_out_valid`` low (without a transfer if one was offered)
+     - C3 to C5
+   * - ``eqK_valid`` port gates closed, at the next ``clk_half`` rising edge
+     - C3 to C7
+   * - internal resets asserted (top core logic, ``clk_half`` domain, FIFO read side, lanes'
+       ``rst_n`` and ``rst_half_n`` through their pipeline)
+     - C5 to C10
+   * - divider stopped, after the ``clk_half`` domain has seen its reset on at least one
+       ``clk_half`` rising edge
+     - C7 to C16
+
+.. list-table:: Core reset exit
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - edge
+   * - synchronizer output releases
+     - C2 to C3
+   * - internal reset held for at least 16 further cycles
+     - ends C18 to C20
+   * - divider starts at the first ``half_sync`` of 1 sampled after the hold, first
+       ``clk_half`` rising edge one cycle later
+     - C19 to C22
+   * - after at least two ``clk_half`` rising edges, the ``clk_half`` domain, the top core
+       logic, the lanes' ``rst_n`` (through a pipeline of equal depth for all eight) and the
+       FIFO read side are released from one pipeline stage
+     - C22 to C30
+   * - ports open, ``cfg_in_ready`` may rise and the ``eqK_valid`` gates open at the next
+       ``clk_half`` edge
+     - C23 to C32
+
+The exit counts assume that ``half_sync`` pulses every other cycle, as the equalizers drive it.
+The lanes' ``rst_n`` and the FIFO read side leave reset from the same stage, so no lane is in
+reset when the first pair arrives.
+
+.. list-table:: ADC reset
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - ``clk_adc`` edge after the pin changes
+   * - synchronizer output asserts
+     - A2 after the fall
+   * - internal ADC reset asserts, ``wr_hold`` rises one edge later
+     - A3, A4 after the fall
+   * - last word taken, the one offered after this edge
+     - A2 after the fall
+   * - synchronizer output releases
+     - A2 after the rise
+   * - 16 hold cycles counted
+     - A3 to A18 after the rise
+   * - internal ADC reset ends, ``wr_hold`` ends one edge later
+     - A19, A20 after the rise
+   * - first word taken, the one offered after this edge and written two edges later
+     - A19 after the rise
+
+The ADC port has no ready, so words offered during the hold are lost rather than refused.
+
+
+Test mode and scan
+==================
+
+``scan_mode`` is static in test and ``scan_en`` selects shift. There are two modes, ``func``
+(``scan_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``scan_mode`` = 1, ``scan_en`` = 1). Capture is not
+timed as a mode of its own.
+
+In shift mode ``scan_clk`` at 100 MHz drives every tree through the ``pfb_clock_mux`` wrappers
+at the roots of ``clk_core``, ``clk_half`` and ``clk_adc``. The divider is bypassed, the reset
+synchronizers are bypassed so that the internal resets are inactive, and the clock gates are
+opened by their test enable, which is ``scan_en``.
+
+Each lane has two chains (``scan_in[1:0]``, ``scan_out[1:0]``). The top has sixteen. Top chain
+k enters at ``scan_in[k]``, runs through chain k mod 2 of lane floor(k/2) and then through a
+segment of top flip-flops near that lane, and leaves at ``scan_out[k]``. Chains are stitched
+by clock branch and by location, so that neighbours in a chain share a leaf of the tree. A
+chain that leaves one tree for another, or a lane for the top, passes a lockup latch
+(``DLLx1``, open while the clock is low) at the crossing. No chain ends on the first stage of
+a synchronizer. In the lane RTL ``scan_in`` is unread and ``scan_out`` is tied low, the top RTL
+wires each top chain through its lane only, and the flow
+stitches the chains after synthesis.
+
+Shift is timed at 10 ns with 200 ps of setup uncertainty and 10 ps of hold. ``scan_in`` and
+``scan_out`` have 60% of the scan period, 6.0 ns, of input and output delay on ``scan_clk`` at
+both levels. Flat hold is also checked at TT in both modes.
+
+
+Floorplan
+=========
+
+Lane outline
+------------
+
+The lane is a 3:2 landscape rectangle at 58% utilization, routed on M1 to M6 with its power
+pins on M6. Its core follows from the standard-cell area A, including the scan flops::
+
+    W = sqrt(1.5 * A / 0.58)
+    H = W / 1.5
+
+W is then rounded up to the 0.054 um placement site and H to the 0.27 um row. Until synthesis
+gives A we use the estimate of 26,000 cells at ASAP7's average cell area of about 0.12 um2.
+The synthesized area replaces this estimate, and the flow computes the outline from it.
+
+.. list-table:: Lane outline, estimate
+   :header-rows: 1
+   :widths: 60 40
+
+   * - quantity
+     - value
+   * - standard-cell area A, 26,000 x 0.12 um2
+     - 3,120 um2
+   * - core area, A / 0.58
+     - 5,379 um2
+   * - width W
+     - 89.8 um
+   * - height H
+     - 59.9 um
+
+Lane pins sit on two edges. The west edge, toward the spine, carries ``clk_core``, ``clk_half``,
+``rst_n``, ``rst_half_n``, ``scan_*``, ``br_in_*``, ``br_out_*``, ``sk_*``, ``reg_*`` and
+``eq_phase``, grouped by interface in the order of the data flow. The east edge carries
+``eq_data``, ``eq_valid`` and ``eq_corr``, toward the equalizers.
+
+Top outline
+-----------
+
+The top is an L with the notch at the south-west, where the ADC deserializer sits beside the
+analog front end. The layout follows the data flow from the inner corner, where the ADC words
+enter, down the spine to the lanes and out of the east edge.
+
+- The eight lanes stand in one column along the east edge, lane 0 at the north, so each
+  lane's outputs leave eastwards in lane order. Lanes are separated by channels of at most
+  12 um.
+- A strip between the column and the east edge holds the correction registers and the port
+  buffers of ``eqK_*``, each beside its lane.
+- The spine runs north to south on the west side of the column, one channel of at most 12 um
+  away. It holds the commutator, the DFT at mid-height and the clock unit on its west side at
+  mid-height. Beside each lane, at the height of that lane's ``sk_*`` pins, stands the lane's
+  skew-line SRAM (``fakeregfile_128x64``, 8.36 x 33.6 um) against the spine's west edge,
+  mirrored so that its pins, on the LEF's west edge, face east toward the spine logic and the
+  lane. The read data then cross only the mux levels and one channel.
+- The north arm holds the configuration unit. The profile SRAM (``fakeram7_256x32``,
+  8.36 x 42.0 um) stands under the north edge at the arm's west end, pins facing east toward
+  the configuration unit. The ingest sits at the inner corner of the L.
+
+The sizes follow from the lane outline, the channel c and the areas of the top's own units.
+With an edge margin m of half a channel at the north and south ends::
+
+    column height   Hc = 8 H + 7 c + 2 m
+    spine width     Ws = 8.36 + 2 h + A_spine / (u * (8 H + 7 c))
+    arm width       Wa = (A_arm / u + 1.3 * 8.36 * 42.0) / Ha
+    die             width Wa + Ws + c + W + s,  height Hc
+    notch           width Wa,  height Hc - Ha
+
+Here h is the macro halo, u the top's placement utilization, Ha the arm height (at least the
+profile SRAM's 42.0 um plus its halo) and s the strip width. The factor 1.3 allows for the
+SRAM's halo.
+
+.. list-table:: Top outline, estimate
+   :header-rows: 1
+   :widths: 60 40
+
+   * - quantity
+     - value
+   * - channel c, strip s
+     - 12 um, 12 um
+   * - edge margin m, halo h
+     - 6 um, 2 um
+   * - spine logic A_spine (commutator, DFT, skew-line logic, clock unit), about 14,000 cells
+     - 1,680 um2
+   * - arm logic A_arm (configuration, ingest), about 5,000 cells
+     - 600 um2
+   * - utilization u
+     - 50%
+   * - column height Hc
+     - 576 um
+   * - spine width Ws
+     - 18.3 um, rounded to 20 um
+   * - arm height Ha
+     - 50 um
+   * - arm width Wa
+     - 33 um
+   * - die bounding box
+     - 167 x 576 um
+   * - notch
+     - 33 x 526 um
+
+All figures in this table are estimates from the planned cell counts. The synthesized areas
+replace them. The top's utilization is kept near 50% because the spine also carries the
+clock trunk, the hold buffers of the lane boundary and the 512-bit buses between the lanes
+and the DFT.
+
+Pins and layers
+---------------
+
+.. list-table:: Top pin sides
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ports
+     - side
+   * - ``cfg_*``
+     - north edge, above the configuration unit
+   * - ``eqK_data``, ``eqK_valid``, ``eqK_corr``
+     - east edge, in lane order, each group beside its lane
+   * - ``adc_data``, ``adc_valid``, ``clk_adc``
+     - the notch's two inner faces, at the inner corner beside the ingest
+   * - ``clk_core``, ``scan_clk``
+     - the notch's east face at the spine's mid-height, beside the clock unit, so that the
+       trunk is symmetric north and south
+   * - ``rst_core_n``, ``rst_adc_n``, ``half_sync``, ``scan_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - the notch's east face, beside the clock unit
+
+The lane uses M1 to M6 with power pins on M6. The top uses M1 to M7, and its M7 crosses the
+lanes for power and for the north-south buses.
+
+
+Clock trees
+===========
+
+Insertion and skew
+------------------
+
+The domain skew of 100 ps holds by construction if each level keeps its share. The lane
+builds its own trees, and the top builds a trunk to the lane pins and its own leaves.
+
+.. list-table:: Clock budgets by level
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - level
+     - item
+     - budget
+   * - lane
+     - skew of the ``clk_core`` and ``clk_half`` trees
+     - at most 50 ps (limit 80 ps)
+   * - lane
+     - insertion from the lane pin to the flops
+     - about 200 ps, within 15 ps of the target at each corner
+   * - top
+     - trunk from the root to the lane pins
+     - at most 330 ps
+   * - top
+     - spread of the eight lane pins
+     - within 10 ps
+   * - top
+     - top flops against the lanes' mean arrival
+     - within 20 ps
+   * - top
+     - SRAM clock tap against the top's register tree
+     - a lead of at most 35 ps
+   * - top
+     - ``clk_half`` against ``clk_core`` at each lane pin
+     - within 30 ps at every corner
+
+A lane flop sits within 25 ps of its lane's mean (half the 50 ps tree skew), a lane's mean
+within 15 ps of the target and a lane pin within 5 ps of the pins' mean. The lane flops
+therefore span 45 ps either side of the lanes' mean arrival. The top flops lie within 20 ps of
+it, inside that span.
+
+Insertion at the flops stays under the limits. ``clk_core`` reaches the lane flops in at most
+330 + 215 = 545 ps against 600 ps. ``clk_half`` reaches them in at most 330 + 30 + 215 = 575 ps
+against 710 ps. ``clk_adc`` feeds only the ingest at the inner corner and stays under 350 ps.
+
+SRAM clock tap
+--------------
+
+The nine SRAM clock pins hang on their own tap, taken from the top's register tree ahead of
+its leaves, so that the SRAM input hold of 50 ps needs fewer delay cells. The lead counts
+inside the domain skew. The earliest SRAM pin can arrive the lead plus 20 ps ahead of the
+lanes' mean, and the latest lane flop 45 ps after it, so::
+
+    45 + 20 + lead <= 100 ps      gives      lead <= 35 ps
+
+A lead of 60 ps would break the domain even with the register tree exactly on the mean
+(45 + 60 = 105 ps). We budget the lead at 35 ps and the rest of the SRAM input hold as delay
+cells::
+
+    SRAM input hold                  50 ps
+      tap lead                       35 ps
+      delay cells                    15 ps
+    hold uncertainty                 10 ps, covered by the launching flop's clock-to-output
+
+The launching flop's clock-to-output is at least 25 ps at FF with the 5% early derate (kit
+Liberty, ``DFFHQNx1`` at its lightest load). Where the built lead comes out below 35 ps, hold
+repair adds the difference, and the hold-buffer report counts it under macro pins. On the
+read side the SRAM data leave at least 196 ps after the SRAM clock (218 ps less the 10%
+derate). Against a lane flop up to 100 ps later that still leaves about 80 ps of hold
+margin after the uncertainty, so the read data need no delay cells.
+
+``clk_half`` window at the lane
+-------------------------------
+
+When a lane is timed alone, its SDC must cover every offset that the top can deliver between
+``clk_half`` and ``clk_core`` at its pins. The top's own check holds this offset within 30 ps
+at every corner. In addition, the two trunks after the divider are timed with opposite
+derates in a flat run. Each trunk is at most 330 ps, so the derates can move them apart by::
+
+    0.05 * 330 + 0.05 * 330 = 33 ps
+    window = 30 + 33 = 63 ps, rounded to 65 ps
+
+The lane SDC gives ``clk_half`` an early and a late source latency of 65 ps below and above
+that of ``clk_core``, so that its paths between the two clocks close in both directions when it
+is timed alone and stay closed in flat timing.
+
+
+Lane port budgets
+=================
+
+Every lane port is registered on at least one side of the boundary, so a boundary path is one
+flip-flop, the channel wire and little logic. We give each port an outside share of the
+path's time and time the lane against it. Delays count from the mean clock arrival at the
+lane's registers on the port's paths, as the sign-off timing counts them.
+
+The top's clock-to-output is about 60 ps at SS, and its longest channel route, from the centre
+of the spine to the farthest lane, is about 250 ps with repeaters. An outside share of 600 ps
+on ``clk_core`` ports leaves the top about 300 ps of margin and the lane 370 ps after the
+uncertainty for an input buffer and its wire to the first flop. Outputs to the spine get the
+same 600 ps, since the far end has the long wire and the DFT's first adder level. The
+skew-line path is the SRAM read (218 ps, 240 ps with the 10% derate) less the 35 ps tap lead,
+two mux levels and a short wire, about 330 ps, and 650 ps keeps a margin for that estimate.
+``eq_data`` leaves the lane 600 ps after the ``clk_half`` edge, which leaves the top 500 ps for
+the strip to the east edge ahead of the equalizer's 900 ps.
+
+.. list-table:: Lane port budgets
+   :header-rows: 1
+   :widths: 30 16 18 14 22
+
+   * - ports
+     - clock
+     - max delay (share)
+     - min delay
+     - far end
+   * - ``br_in_*``, ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``eq_phase``,
+       ``rst_n``
+     - ``clk_core``
+     - in 600 ps (60%)
+     - in 0 ps
+     - top register
+   * - ``sk_data``, ``sk_valid``
+     - ``clk_core``
+     - in 650 ps (65%)
+     - in 100 ps
+     - SRAM and mux, valid register
+   * - ``br_out_*``, ``reg_rdata``, ``reg_rvalid``
+     - ``clk_core``
+     - out 600 ps (60%)
+     - out 0 ps
+     - DFT input, bus register
+   * - ``eq_corr``
+     - ``clk_half`` launch, ``clk_core`` capture
+     - in 500 ps (50% of 1,000 ps)
+     - in 0 ps
+     - correction register in the strip
+   * - ``rst_half_n``
+     - ``clk_half``
+     - in 1,000 ps (50%)
+     - in 0 ps
+     - top register
+   * - ``eq_data``, ``eq_valid``
+     - ``clk_half``
+     - out 1,400 ps (70%)
+     - out 0 ps
+     - top port, equalizer
+   * - ``scan_in``, ``scan_out``
+     - ``clk_core`` in ``func``
+     - 600 ps (60%)
+     - 0 ps
+     - pin, top flop or lockup latch
+
+In shift mode every port keeps its share at 60% of the 10 ns scan period, 6,000 ps, with the
+functional minimum delays, because the trees and the flops are the same. ``scan_clk`` then
+reaches both clock pins, and no window is needed between them because chains change trees
+only through lockup latches.
+
+For hold each side promises that its launching flops change a port no earlier than the mean
+clock arrival. The minimum outside delay is then 0, and the capturing side pads its own
+paths. The skew-line inputs are the exception, because the SRAM read delay is always in front
+of them (196 ps with the 10% early derate, less the 35 ps lead), so 100 ps is taken. The
+``clk_half`` window applies at both ends of the ``eq_data`` and ``rst_half_n`` paths, so these are
+held about 140 ps past the clock inside the lane, which also covers the equalizer's 60 ps
+receiver hold at the top. Those hold buffers are then paid once in the lane and repeated in
+all eight copies.
+
+
+Hold budget
+===========
+
+Hold buffers must stay under 8% of the standard-cell area at each level. We plan them by
+cause before placement. One ``BUFx2`` (0.073 um2) gives 11 to 13 ps at FF by the kit's
+Liberty. The areas below come from the planned cell counts, and every figure in these tables
+is an estimate. The hold-buffer report by cause after routing replaces them.
+
+The top's own 19,000 cells give about 2,280 um2, so 8% is about 182 um2, or some 2,500
+buffers. Without the planned measures the top needed about 16%. The SRAMs' 682 live inputs
+(eight times two enables, 14 address bits and 64 data bits, and the profile SRAM's 42, with
+the write masks tied) needed
+60 ps each on a common tap, about five buffers a pin, the 1,032 east outputs needed 70 ps
+from the clock-to-output, and scan on about 5,000 top flops added some 1,400. We recompute
+this for the early tap of 35 ps, the east outputs met inside the lane and chains stitched by
+clock branch.
+
+.. list-table:: Top hold budget by cause
+   :header-rows: 1
+   :widths: 16 46 12 12 14
+
+   * - cause
+     - basis
+     - buffers
+     - um2
+     - share
+   * - macro pin
+     - 682 SRAM inputs, 15 ps each after the 35 ps lead, one or two buffers a pin
+     - 1,000
+     - 73
+     - 3.2%
+   * - lane boundary
+     - about 1,260 lane port bits launched or taken by top flops, up to 40 ps where a top
+       flop leads the lane's mean, most need none (``sk_*`` excluded, its read delay covers
+       hold, and the east outputs are met in the lane)
+     - 600
+     - 44
+     - 1.9%
+   * - scan
+     - about 5,000 top flops in sixteen segments, neighbours on one leaf, lockup latches at
+       every change of tree
+     - 300
+     - 22
+     - 1.0%
+   * - domain crossing
+     - about 30 bits between ``clk_core`` and ``clk_half`` in the clock unit and the
+       ``eqK_valid`` port gates, up to 50 ps after the clock-to-output, four or five buffers
+       each (``clk_adc`` crossings have no hold check)
+     - 150
+     - 11
+     - 0.5%
+   * - total
+     -
+     - 2,050
+     - 150
+     - 6.6% of 8%
+
+The lane's 26,000 cells give about 3,120 um2, so 8% is about 250 um2.
+
+.. list-table:: Lane hold budget by cause
+   :header-rows: 1
+   :widths: 16 46 12 12 14
+
+   * - cause
+     - basis
+     - buffers
+     - um2
+     - share
+   * - lane boundary
+     - 129 outputs ``eq_data`` and ``eq_valid``, held 140 ps past the clock (the 65 ps window
+       at both ends and 10 ps of uncertainty) less about 25 ps of clock-to-output, ten buffers
+       each
+     - 1,290
+     - 94
+     - 3.0%
+   * - lane boundary
+     - about 140 inputs at a minimum input delay of 0, up to 35 ps where a capturing flop is
+       late in the lane's tree
+     - 200
+     - 15
+     - 0.5%
+   * - domain crossing
+     - about 160 bits between ``clk_core`` and ``clk_half`` (gearbox to word register,
+       ``eq_corr``, flags back to ``clk_core``), 65 ps window and 10 ps uncertainty less 25 ps,
+       four buffers each
+     - 640
+     - 47
+     - 1.5%
+   * - scan
+     - two chains by branch and location, one lockup latch at the change of tree
+     - 400
+     - 29
+     - 0.9%
+   * - macro pin
+     - none, the lane holds no macro
+     - 0
+     - 0
+     - 0%
+   * - total
+     -
+     - 2,530
+     - 184
+     - 5.9% of 8%
+
+The largest share in the lane is the hold on ``eq_data``, which the window makes about twice
+what the equalizer's 60 ps receiver hold needs. We keep it because the lane is then safe for
+any offset that the top can deliver, and the lane still keeps 2.1% of margin. Hold inside a
+block can read a few ps worse in flat timing than when the block is timed alone, and a lane
+that must be hardened again costs more than buffers at the top.
+
+
+Power and IR drop
+=================
+
+Static IR drop is limited to 3% per rail in all. Drops add across the hierarchy, because a
+lane cell sees the top grid's drop at the lane's power pins plus the lane's own, so we share
+the limit as 1.0% in the lane and 2.0% at the top. At the typical corner's 0.70 V that is
+7 mV and 14 mV.
+
+The lane's grid ends in power pins on M6. The top's grid reaches M7, whose straps cross the
+lanes and join their M6 pins. The analysis counts 2.0 mW for each skew-line SRAM and 0.8 mW
+for the profile SRAM, 16.8 mW in all, added at their instances.
+
+
+Targets
+=======
+
+These are the specification's limits. Sign-off measures most of them, and the project's own
+scripts measure the rest.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 50 50
+
+   * - target
+     - limit
+   * - setup at SS 0.63 V 100 C, 5% OCV
+     - met on every clock in ``func`` and ``shift``
+   * - hold at SS, TT and FF
+     - met in every mode, flat hold also checked at TT in both modes
+   * - ADC port
+     - ``adc_*`` change no earlier than 40 ps and settle by 400 ps after each ``clk_adc`` rise
+   * - configuration stream and ``half_sync``
+     - 550 ps input and output delay on ``clk_core``
+   * - ``eqK_data``, ``eqK_valid``
+     - 900 ps output delay, 60 ps receiver hold, on ``clk_half``
+   * - ``eqK_corr``
+     - 900 ps input delay on ``clk_half``
+   * - skew
+     - 80 ps within a lane, 100 ps across a domain
+   * - insertion
+     - 600 ps ``clk_core``, 710 ps ``clk_half``, 350 ps ``clk_adc``
+   * - hold buffers
+     - under 8% of standard-cell area at each level
+   * - SLVT cells
+     - at most 28% of cells at each level
+   * - lane outline
+     - 3:2 rectangle at 58% utilization, M1 to M6
+   * - top outline
+     - channels of at most 12 um, M1 to M7
+   * - static IR drop
+     - 1.0% lane, 2.0% top, 3% per rail
+   * - throughput
+     - ``samples_per_valid_cycle`` of 2.0 at both levels
+   * - correction latency
+     - at most 20 core cycles, ports included
+
+
+References
+==========
+
+- High Rate Digital Demodulator ASIC, section "HRDD Architecture" (full-rate system clock with
+  a slower data valid clock).
+- Research on the synchronization algorithms and the parallel structure of a high-speed OQPSK
+  all-digital demodulator, thesis abstract, item 3 (parallel structure of the processing).
