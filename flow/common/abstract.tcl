@@ -1,0 +1,39 @@
+# Views of a hardened level for the level above: its LEF, and the Liberty timing model of
+# the one corner that CORNERS names. Each corner gets a session of its own, because with
+# several corners loaded the fast view takes the slow clock-to-output.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_ODB)
+set corner $::env(CORNERS)
+set design $::env(DESIGN_NAME)
+set stage [string index $::env(ABSTRACT_ODB) 0]
+file mkdir $::env(ABSTRACT_DIR)
+
+# write_timing_model counts a clock port's driving cell into every arc, so the views are
+# written from the flow's SDC without its set_driving_cell lines.
+set source_sdc [open $::env(FLOW_SDC)]
+set view_sdc_name $::env(ABSTRACT_DIR)/${design}_view.sdc
+set view_sdc [open $view_sdc_name w]
+foreach line [split [read $source_sdc] "\n"] {
+  if {![string match set_driving_cell* $line]} {
+    puts $view_sdc $line
+  }
+}
+close $source_sdc
+close $view_sdc
+
+global clock_tree_built
+set clock_tree_built [expr {$stage >= 4}]
+read_sdc $view_sdc_name
+source $::env(LAYER_PARASITICS_FILE)
+if {$stage >= 6 && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# The model carries the source latency, which belongs to the top's tree.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $::env(ABSTRACT_DIR)/${design}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef

@@ -1,0 +1,39 @@
+export FLOW_COMMON := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT := $(abspath $(FLOW_COMMON)/../..)
+
+export PLATFORM = asap7
+
+# CORNERS
+# Synthesis maps at the slow corner. Every later stage times and repairs the slow and the
+# fast corner in one session. A level adds the views of its macros and hardened blocks in
+# MACRO_LEFS and MACRO_SLOW_LIBS, MACRO_TYPICAL_LIBS and MACRO_FAST_LIBS.
+export CORNER = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_TYPICAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_SLOW_LIBS)
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+
+# CELLS
+# The first flavour gives the flops, clock buffers, taps and ties. SLVT is left to the
+# mapper and the repairs, and its share is measured after placement (at most 28% of cells).
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# SYNTHESIS
+# The stock adder map (FAx1, HAxp5) gives slow carry chains at this clock, so adders are
+# left to ABC. Each level decides whether its modules are kept (SYNTH_HIERARCHICAL).
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# PARASITICS
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/parasitics.tcl
+
+# CLOCK TREE
+# Port budgets follow the built tree, so the SDC is read again after the tree and the
+# stage's timing repair runs in the hook. Each level names its SDC in FLOW_SDC.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15

@@ -1,0 +1,35 @@
+include flow/common/orfs.mk
+
+LANE_BUILD := build/pfb_lane
+LANE_RESULTS := $(LANE_BUILD)/results
+LANE_FLOW = $(call orfs,flow/pfb_lane/config.mk,$(LANE_BUILD),8)
+
+.PHONY: lane-synth lane-floorplan lane-place lane-gpl-check lane-abstract lane-early
+
+lane-synth:
+	$(LANE_FLOW) synth
+
+lane-floorplan: lane-synth
+	$(LANE_FLOW) floorplan
+
+lane-place: lane-floorplan
+	$(LANE_FLOW) place
+	$(LANE_FLOW) run RUN_SCRIPT=flow/common/place_report.tcl RUN_LOG_NAME_STEM=3_place_report \
+	  REPORT_ODB=3_place.odb REPORT_IMAGE=$(LANE_BUILD)/place.png
+
+# CI: synthesis, floorplan and global placement, then the checks on that database.
+lane-gpl-check: lane-floorplan
+	$(LANE_FLOW) $(LANE_RESULTS)/3_3_place_gp.odb
+	$(LANE_FLOW) run RUN_SCRIPT=flow/common/gpl_check.tcl RUN_LOG_NAME_STEM=3_3_place_check \
+	  CHECK_ODB=3_3_place_gp.odb
+
+# Views for the top: one LEF, and one Liberty file per corner, each written in a session
+# that has only that corner loaded.
+lane-abstract: lane-place
+	for corner in WC TC BC; do \
+	  $(LANE_FLOW) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner ABSTRACT_ODB=3_place.odb ABSTRACT_DIR=$(LANE_BUILD)/abstract || exit 1; \
+	done
+
+lane-early: lane-place
+	signoff run signoff/pfb_lane.toml --early $(LANE_RESULTS)/3_place.odb

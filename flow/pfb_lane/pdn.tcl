@@ -1,0 +1,19 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# GRID
+# Rails on M1 and M2 follow the rows. M5 straps run north to south and M6 straps east to
+# west, both at 5.4 um (20 rows), so no rail runs more than 2.7 um from a via stack. The
+# M6 straps are the block's supply pins, and the top joins them from its M7 straps. The
+# lane's share of the IR drop is 1.0%, and the grid is fed over every M6 strap.
+define_pdn_grid -name lane -voltage_domains CORE -pins M6
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
+add_pdn_connect -grid lane -layers {M5 M6}
