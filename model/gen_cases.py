@@ -1,0 +1,329 @@
+"""Writes the top-level bench cases into tests/cases/top_*.hex.
+
+Run from the repository root: python3 model/gen_cases.py
+Every case is drawn from its own fixed seed, so the files are reproducible.
+
+Files of case NAME (one hex value a line, read by $readmemh):
+
+top_NAME_info.hex, 32 lines of 32 bits in this order:
+   0  0x50FB0001, marks a file that the bench can read
+   1  entries in top_NAME_adc.hex
+   2  entries in top_NAME_adc2.hex (0 when the case has one segment)
+   3  parameter 0 of the case (below)
+   4  parameter 1
+   5  parameter 2
+   6  parameter 3
+   7  parameter 4
+   8-15   samples of lane 0..7 in top_NAME_eq.hex
+   16-23  samples of lane 0..7 in top_NAME_eq2.hex
+   24 TAPS that the expected samples assume
+   25-31  zero
+
+top_NAME_adc.hex and top_NAME_adc2.hex: one entry per clk_adc cycle, 132 bits.
+   Bit 128 is adc_valid and bits 127:0 are adc_data. A stream with no entries
+   (and so any empty stream below) is not written.
+
+top_NAME_eq.hex and top_NAME_eq2.hex: the expected Farrow samples, lane 0
+   first, then lane 1 and so on; each lane holds the counts of the info file.
+   A sample is Q in bits 31:16 and I in bits 15:0. eq2 holds the second
+   segment after a core reset, or in the latency case the same samples
+   computed with correction B.
+
+top_workload_index.hex: for every sample of top_workload_eq.hex, in the same
+   order, the index of the valid ADC word (counted from 0 after the core
+   reset) whose arrival lets the sample be computed.
+
+top_NAME_cfg.hex, 256 lines of 32 bits:
+   0-63     coefficient set A, lane l tap t at line 8l+t (16 bits); taps at
+            or above TAPS are written too and must be ignored
+   64-127   coefficient set B, same layout
+   128-135  SKEW_DELAY of lane 0..7 as written
+   136-143  FRAC_DELAY
+   144-151  RATE
+   152-159  correction A (eqK_corr, 16 bits)
+   160-167  correction B
+   168-175  second SKEW_DELAY set (skew case, written between the segments)
+   176-255  zero
+
+Case parameters:
+   skew       none
+   swap       none (the swap marker rides on the pair of the first valid word
+              of adc2, the bench pauses the ADC between the segments)
+   reset_core p0 entry at which rst_core_n falls, p1 entries offered after it
+   reset_adc  p0 entry at which rst_adc_n falls, p1 entry at which it rises,
+              p2 entries of lag to the first dropped word, p3 entries of lag
+              to the first word taken after the release
+   half_sync  p0 entry at which the equalizer phase moves one cycle earlier,
+              p1 entry at which it moves back
+   latency    p0 eq edges from the start of traffic to the first correction,
+              p1 number of corrections, p2 eq edges between corrections (the
+              bench adds 0 to 4 more, so that the launches move against the
+              output words)
+"""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import pfb_model as model  # noqa: E402
+
+TAPS = model.DEFAULT_TAPS
+CASE_DIR = "tests/cases"
+INFO_MAGIC = 0x50FB0001
+
+# rst_adc_n falls and rises a quarter clk_adc period after the edge of entry
+# p. The word of entry p + 2 is the last one taken after the fall and entry
+# p + 19 the first one taken after the rise (Ponza-PFB interface, "ADC port").
+ADC_DROP_LAG = 3
+ADC_TAKE_LAG = 19
+
+
+# STIMULUS HELPERS
+
+def random_words(generator, count):
+    return [[(generator.randint(-128, 127), generator.randint(-128, 127)) for _ in range(8)]
+            for _ in range(count)]
+
+
+def entries_from(words, generator=None, gap_every=0):
+    """ADC entries (valid, word). With gap_every, invalid entries are mixed in at random."""
+    entries = []
+    for word in words:
+        if gap_every and generator.randrange(gap_every) == 0:
+            entries.append((0, generator.getrandbits(128)))
+        entries.append((1, model.pack_adc_word(word)))
+    return entries
+
+
+def valid_words(entries):
+    return [model.unpack_adc_word(word) for valid, word in entries if valid]
+
+
+def random_coefs(generator, limit):
+    return [[generator.randint(-limit, limit) for _ in range(8)] for _ in range(8)]
+
+
+def base_config(generator, limit=12000):
+    return {"coefs_a": random_coefs(generator, limit), "coefs_b": random_coefs(generator, limit),
+            "skew": [0] * 8, "frac": [0] * 8, "rate": [0] * 8, "corr_a": [0] * 8,
+            "corr_b": [0] * 8, "skew2": [0] * 8}
+
+
+def model_config(config, corr=None, swap_at=None):
+    return {"coefs": [lane[:TAPS] for lane in config["coefs_a"]],
+            "new_coefs": [lane[:TAPS] for lane in config["coefs_b"]],
+            "swap_at": swap_at,
+            "skew": config["skew"], "frac": config["frac"], "rate": config["rate"],
+            "corr": corr if corr is not None else config["corr_a"]}
+
+
+# WRITERS
+
+def write_hex(path, values, digits):
+    if not values:
+        if os.path.exists(path):
+            os.remove(path)
+        return
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write("%0*x\n" % (digits, value & ((1 << (4 * digits)) - 1)))
+
+
+def write_case(name, config, adc, adc2=(), eq=None, eq2=None, params=(), word_index=None):
+    eq = eq or [[] for _ in range(8)]
+    eq2 = eq2 or [[] for _ in range(8)]
+    prefix = os.path.join(CASE_DIR, "top_%s_" % name)
+    params = list(params) + [0] * (5 - len(params))
+    info = [INFO_MAGIC, len(adc), len(adc2)] + params
+    info += [len(lane) for lane in eq] + [len(lane) for lane in eq2] + [TAPS] + [0] * 7
+    write_hex(prefix + "info.hex", info, 8)
+    write_hex(prefix + "adc.hex", [(valid << 128) | word for valid, word in adc], 33)
+    write_hex(prefix + "adc2.hex", [(valid << 128) | word for valid, word in adc2], 33)
+    write_hex(prefix + "eq.hex", [model.pack_sample(s) for lane in eq for s in lane], 8)
+    write_hex(prefix + "eq2.hex", [model.pack_sample(s) for lane in eq2 for s in lane], 8)
+    cfg = []
+    for key in ("coefs_a", "coefs_b"):
+        cfg += [value & 0xFFFF for lane in config[key] for value in lane]
+    for key in ("skew", "frac", "rate", "corr_a", "corr_b", "skew2"):
+        cfg += [value & 0xFFFF for value in config[key]]
+    write_hex(prefix + "cfg.hex", cfg + [0] * (256 - len(cfg)), 8)
+    if word_index is not None:
+        write_hex(prefix + "index.hex", [value for lane in word_index for value in lane], 8)
+
+
+# CASES
+
+def case_workload():
+    generator = random.Random(101)
+    config = base_config(generator)
+    config["skew"] = [0, 3, 6, 1, 10, 0, 5, 2]
+    config["frac"] = [generator.getrandbits(16) for _ in range(8)]
+    config["corr_a"] = [generator.randint(-20000, 20000) for _ in range(8)]
+    adc = entries_from(random_words(generator, 2400))
+    result = model.chain(valid_words(adc), model_config(config))
+    write_case("workload", config, adc, eq=result["samples"], word_index=result["word_index"])
+
+
+def case_skew():
+    generator = random.Random(202)
+    config = base_config(generator)
+    config["skew"] = [0, 1, 2, 255, 300, 129, 254, 3]
+    config["skew2"] = [5, 1, 256, 0, 2, 129, 127, 400]
+    config["frac"] = [0, 0x4000, 0, 0x8000, 0, 0xC000, 0, 0x1000]
+    adc = entries_from(random_words(generator, 420), generator, 16)
+    adc2 = entries_from(random_words(generator, 330), generator, 16)
+    words = valid_words(adc) + valid_words(adc2)
+    first_segment = len(valid_words(adc))
+    pairs = model.commutate(words)
+    coefs = [lane[:TAPS] for lane in config["coefs_a"]]
+    filtered = [model.branch_filter(pairs[p], coefs[p]) for p in range(8)]
+    transformed = model.dft(filtered)
+    split = first_segment - TAPS
+    eq = []
+    for lane in range(8):
+        stream = [s for pair in transformed[lane] for s in pair]
+        delayed = model.skew_line(stream[:2 * split], config["skew"][lane])
+        delayed += model.skew_line(stream[2 * split:], config["skew2"][lane])
+        output = model.farrow(delayed, 0, config["frac"][lane], 0)
+        eq.append([sample for sample, _base in output])
+    write_case("skew", config, adc, adc2, eq=eq)
+
+
+def case_carry():
+    # The second half holds runs of four words at full scale of each sign.
+    # Every lane sums three taps of nearly unity gain, so the filters
+    # saturate and subcarrier 0 runs at both ends of the 16-bit range, where
+    # the cubic of lane 0 overshoots at mu = 0.5 and saturates again.
+    generator = random.Random(303)
+    config = base_config(generator, 30000)
+    for lane in range(8):
+        config["coefs_a"][lane][:TAPS] = [32767, 32767, 32767, 0]
+    config["rate"] = [0x8000, 0xFFFF, 0x0400, 0, 0, 0x7FFF, 0xC000, 0x0001]
+    config["frac"] = [0x8000, 0, 0x1234, 0, 0xFFFF, 0x8000, 0x0FFF, 0xFFFF]
+    config["corr_a"] = [0, 0, 0, 32767, -32768, -32768, 12345, 32767]
+    config["skew"] = [0, 2, 0, 1, 0, 0, 7, 0]
+    words = random_words(generator, 380)
+    for block in range(95):
+        level = (127, 127) if block % 2 else (-128, -128)
+        words += [[level] * 8 for _ in range(4)]
+    adc = entries_from(words, generator, 24)
+    result = model.chain(valid_words(adc), model_config(config))
+    lane_zero = result["samples"][0]
+    if 32767 not in [sample[0] for sample in lane_zero] or -32768 not in [sample[0] for sample in lane_zero]:
+        raise RuntimeError("the carry case no longer saturates lane 0 at both ends")
+    write_case("carry", config, adc, eq=result["samples"])
+
+
+def case_swap():
+    generator = random.Random(404)
+    config = base_config(generator)
+    config["skew"] = [0, 1, 0, 2, 0, 0, 4, 0]
+    config["frac"] = [generator.getrandbits(16) for _ in range(8)]
+    adc = entries_from(random_words(generator, 260), generator, 20)
+    adc2 = entries_from(random_words(generator, 260), generator, 20)
+    words = valid_words(adc) + valid_words(adc2)
+    swap_at = len(valid_words(adc)) - 1
+    result = model.chain(words, model_config(config, swap_at=swap_at))
+    write_case("swap", config, adc, adc2, eq=result["samples"])
+
+
+def case_reset_core():
+    generator = random.Random(505)
+    config = base_config(generator)
+    config["skew"] = [1, 0, 0, 3, 0, 2, 0, 0]
+    config["frac"] = [generator.getrandbits(16) for _ in range(8)]
+    config["rate"] = [0, 0x2000, 0, 0, 0x9000, 0, 0, 0]
+    fall_entry = 300
+    after_fall = 40
+    adc = entries_from(random_words(generator, fall_entry + after_fall))
+    adc2 = entries_from(random_words(generator, 300), generator, 30)
+    first = model.chain(valid_words(adc[:fall_entry]), model_config(config))
+    second = model.chain(valid_words(adc2), model_config(config))
+    write_case("reset_core", config, adc, adc2, eq=first["samples"], eq2=second["samples"],
+               params=(fall_entry, after_fall))
+
+
+def case_reset_adc():
+    generator = random.Random(606)
+    config = base_config(generator)
+    config["skew"] = [0, 0, 1, 0, 0, 0, 0, 6]
+    config["frac"] = [generator.getrandbits(16) for _ in range(8)]
+    fall_entry = 330
+    rise_entry = fall_entry + 30
+    adc = entries_from(random_words(generator, 700))
+    kept = adc[:fall_entry + ADC_DROP_LAG] + adc[rise_entry + ADC_TAKE_LAG:]
+    result = model.chain(valid_words(kept), model_config(config))
+    write_case("reset_adc", config, adc, eq=result["samples"],
+               params=(fall_entry, rise_entry, ADC_DROP_LAG, ADC_TAKE_LAG))
+
+
+def case_config():
+    generator = random.Random(707)
+    config = base_config(generator, 32767)
+    config["skew"] = [0, 1, 255, 256, 300, 511, 129, 77]
+    config["skew2"] = [generator.randint(0, 256) for _ in range(8)]
+    config["frac"] = [generator.getrandbits(16) for _ in range(8)]
+    config["rate"] = [generator.getrandbits(16) for _ in range(8)]
+    write_case("config", config, [])
+
+
+def case_cfg_reset():
+    generator = random.Random(808)
+    config = base_config(generator, 32767)
+    config["skew"] = [generator.randint(0, 256) for _ in range(8)]
+    write_case("cfg_reset", config, [])
+
+
+def case_half_sync():
+    generator = random.Random(909)
+    config = base_config(generator)
+    config["skew"] = [0, 2, 0, 0, 1, 0, 0, 0]
+    config["frac"] = [generator.getrandbits(16) for _ in range(8)]
+    config["corr_a"] = [generator.randint(-3000, 3000) for _ in range(8)]
+    adc = entries_from(random_words(generator, 520))
+    result = model.chain(valid_words(adc), model_config(config))
+    write_case("half_sync", config, adc, eq=result["samples"], params=(200, 360))
+
+
+def case_latency():
+    # The corrections alternate between A and B, so every sample must be
+    # one of two values. The seed is moved on until no sample is equal in
+    # both, so that the first moved sample is never ambiguous.
+    # The ADC sends without gaps, as in operation, so the only invalid cycles
+    # are the FIFO's one in eight that the 20-cycle bound allows for. The
+    # lanes with a rate give steps of one sample, which fill a word slowest.
+    for seed in range(1000, 1100):
+        generator = random.Random(seed)
+        config = base_config(generator, 9000)
+        config["skew"] = [0, 1, 0, 2, 0, 0, 3, 0]
+        config["frac"] = [generator.getrandbits(16) for _ in range(8)]
+        config["rate"] = [0, 0, 0, 0xFFFF, 0x8000, 0x0C00, 0x2000, 0x0400]
+        config["corr_a"] = [32767, -32768, 20000, -20000, 9000, 0, -12000, 16384]
+        config["corr_b"] = [-32768, 32767, -20000, 8000, -9000, 24000, 12000, -16384]
+        adc = entries_from(random_words(generator, 1650))
+        words = valid_words(adc)
+        first = model.chain(words, model_config(config, corr=config["corr_a"]))
+        second = model.chain(words, model_config(config, corr=config["corr_b"]))
+        if all(a != b for lane in range(8) for a, b in zip(first["samples"][lane], second["samples"][lane])):
+            break
+    else:
+        raise RuntimeError("no latency seed gives distinct samples under both corrections")
+    write_case("latency", config, adc, eq=first["samples"], eq2=second["samples"],
+               params=(80, 28, 25))
+
+
+CASES = [case_workload, case_skew, case_carry, case_swap, case_reset_core, case_reset_adc,
+         case_config, case_cfg_reset, case_half_sync, case_latency]
+
+
+def main():
+    os.makedirs(CASE_DIR, exist_ok=True)
+    for case in CASES:
+        case()
+    print("wrote %d top cases to %s" % (len(CASES), CASE_DIR))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,142 @@
+// Reset synchronizers and the ordered entry and exit of the core and ADC resets.
+module pfb_reset_ctrl (
+  input  logic       clk_core,
+  input  logic       clk_half,
+  input  logic       clk_adc,
+  input  logic       rst_core_n,
+  input  logic       rst_adc_n,
+  input  logic       scan_mode,
+  input  logic       eq_phase,
+  output logic       restart_request,
+  output logic       stop_request,
+  output logic       start_enable,
+  output logic       port_open,
+  output logic       core_rst_n,        // top core logic, lanes and FIFO read side
+  output logic       half_rst_n,
+  output logic       adc_rst_n
+);
+
+  localparam int HOLD_CYCLES = 16;
+  localparam int ENTRY_STEPS = 10;
+
+  // CORE PIN SYNCHRONIZER
+  logic core_pin_n;
+  logic core_pin_reset;
+
+  pfb_sync #(.WIDTH(1), .STAGES(2)) u_core_pin_sync (
+    .clk (clk_core),
+    .d   (rst_core_n),
+    .q   (core_pin_n)
+  );
+
+  // The synchronizer is bypassed in scan mode so that shift never sees a reset.
+  assign core_pin_reset = ~core_pin_n & ~scan_mode;
+
+  // CORE HOLD AFTER RELEASE
+  logic [4:0] core_release_count;
+  logic       core_hold;
+
+  always_ff @(posedge clk_core) begin
+    if (core_pin_reset)
+      core_release_count <= '0;
+    else if (core_release_count != 5'(HOLD_CYCLES))
+      core_release_count <= core_release_count + 5'd1;
+  end
+
+  assign core_hold = core_pin_reset | (core_release_count != 5'(HOLD_CYCLES));
+
+  // ENTRY SEQUENCE
+  // entry_q[i] is set after i + 1 cycles of hold. While the pin is held, the divider runs on
+  // until the clk_half domain has taken its reset and then stops.
+  logic [ENTRY_STEPS-1:0] entry_q;
+
+  always_ff @(posedge clk_core) begin
+    entry_q <= {entry_q[ENTRY_STEPS-2:0], 1'b1} & {ENTRY_STEPS{core_hold}};
+  end
+
+  // Early in the hold after the release, the divider restarts from a known phase and runs for
+  // six clk_half edges before it stops again. This gives the clk_half domain and the port gates
+  // their reset after power-up or after a reset that found the divider stopped.
+  assign restart_request = core_release_count == 5'd2;
+  assign stop_request    = (entry_q[ENTRY_STEPS-1] & core_pin_reset) | (core_release_count == 5'd14);
+
+  // EXIT SEQUENCE
+  logic       reset_request_q;
+  logic [1:0] half_edge_count;
+  logic       release_now;
+
+  assign start_enable = reset_request_q & ~entry_q[0];
+
+  always_ff @(posedge clk_core) begin
+    if (entry_q[0])
+      half_edge_count <= '0;
+    else if (eq_phase && half_edge_count != 2'd3)
+      half_edge_count <= half_edge_count + 2'd1;
+  end
+
+  // The request drops at a clk_half rise, so two stages later the core copy and the clk_half
+  // copy change at the same edge.
+  assign release_now = start_enable & eq_phase & (half_edge_count != 2'd0);
+
+  always_ff @(posedge clk_core) begin
+    if (entry_q[0])
+      reset_request_q <= 1'b1;
+    else if (release_now)
+      reset_request_q <= 1'b0;
+  end
+
+  // RESET DISTRIBUTION
+  // One stage feeds the core copy and the clk_half copy, so the lanes, the top core logic, the
+  // FIFO read side and the clk_half domain leave reset at one edge. Synthesis may duplicate the
+  // core copy for fanout, and every duplicate keeps the same depth.
+  logic stage_q;
+  logic core_reset_q;
+  logic half_reset_q;
+
+  always_ff @(posedge clk_core) begin
+    stage_q      <= reset_request_q;
+    core_reset_q <= stage_q;
+  end
+
+  always_ff @(posedge clk_half) begin
+    half_reset_q <= stage_q;
+  end
+
+  // Ports close on the first cycle of hold and open one cycle after the logic is released.
+  always_ff @(posedge clk_core) begin
+    port_open <= ~core_hold & ~core_reset_q;
+  end
+
+  assign core_rst_n = ~core_reset_q | scan_mode;
+  assign half_rst_n = ~half_reset_q | scan_mode;
+
+  // ADC PIN SYNCHRONIZER
+  logic adc_pin_n;
+  logic adc_pin_reset;
+
+  pfb_sync #(.WIDTH(1), .STAGES(2)) u_adc_pin_sync (
+    .clk (clk_adc),
+    .d   (rst_adc_n),
+    .q   (adc_pin_n)
+  );
+
+  assign adc_pin_reset = ~adc_pin_n & ~scan_mode;
+
+  // ADC HOLD AFTER RELEASE
+  logic [4:0] adc_release_count;
+  logic       adc_reset_q;
+
+  always_ff @(posedge clk_adc) begin
+    if (adc_pin_reset)
+      adc_release_count <= '0;
+    else if (adc_release_count != 5'(HOLD_CYCLES))
+      adc_release_count <= adc_release_count + 5'd1;
+  end
+
+  always_ff @(posedge clk_adc) begin
+    adc_reset_q <= adc_pin_reset | (adc_release_count != 5'(HOLD_CYCLES));
+  end
+
+  assign adc_rst_n = ~adc_reset_q | scan_mode;
+
+endmodule

@@ -1,0 +1,142 @@
+// Subcarrier delay line of 0 to 256 samples around one two-port SRAM.
+module pfb_skew_line (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [8:0]  delay,
+  input  logic        delay_write,
+  input  logic        in_valid,
+  input  logic [63:0] in_data,
+  output logic        out_valid,
+  output logic [63:0] out_data
+);
+
+  // DELAY DECODE
+  // The word delay is floor(d/2). Word delays 1 to 127 read the SRAM that many
+  // words behind the write. Word delay 128 reads 127 words behind, one valid word
+  // early, and passes the word through the held register, so that the SRAM never
+  // reads the address it writes. Word delay 0 takes in_data into the same register.
+  logic       full_delay;
+  logic [6:0] read_distance;
+  logic [7:0] output_start;
+  logic       hold_input;
+  logic       use_held;
+  logic       realign;
+
+  assign full_delay    = delay[8];
+  assign read_distance = full_delay ? 7'd127 : delay[7:1];
+  assign output_start  = full_delay ? 8'd128 : {1'b0, delay[7:1]} + {7'd0, delay[0]};
+  assign hold_input    = !full_delay && delay[7:1] == 7'd0;
+  assign use_held      = full_delay || delay[7:1] == 7'd0;
+  assign realign       = !full_delay && delay[0];
+
+  // SETTING REGISTERS
+  // A reset gives the setting of delay 0, the reset value of the delay register.
+  logic [6:0] read_start_q;     // valid words before the first SRAM read
+  logic [7:0] output_start_q;   // valid words before the first output word
+  logic       hold_input_q;
+  logic       use_held_q;
+  logic       realign_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_start_q   <= 7'd0;
+      output_start_q <= 8'd0;
+      hold_input_q   <= 1'b1;
+      use_held_q     <= 1'b1;
+      realign_q      <= 1'b0;
+    end
+    else if (delay_write) begin
+      read_start_q   <= read_distance;
+      output_start_q <= output_start;
+      hold_input_q   <= hold_input;
+      use_held_q     <= use_held;
+      realign_q      <= realign;
+    end
+  end
+
+  // POINTERS AND FILL
+  // A write of the delay restarts the line. The word offered in that cycle is
+  // dropped and the next valid word is word 0 of the new stream.
+  logic [6:0] write_address;
+  logic [6:0] read_address;
+  logic [7:0] fill_count;
+  logic [7:0] fill_next;
+  logic       read_on;
+  logic       output_on;
+
+  assign fill_next = fill_count + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_address <= 7'd0;
+      read_address  <= 7'd0;
+      fill_count    <= 8'd0;
+      read_on       <= 1'b0;
+      output_on     <= 1'b1;
+      out_valid     <= 1'b0;
+    end
+    else if (delay_write) begin
+      write_address <= 7'd0;
+      read_address  <= 7'd0 - read_distance;
+      fill_count    <= 8'd0;
+      read_on       <= 1'b0;
+      output_on     <= output_start == 8'd0;
+      out_valid     <= 1'b0;
+    end
+    else begin
+      out_valid <= in_valid && output_on;
+      if (in_valid) begin
+        write_address <= write_address + 7'd1;
+        read_address  <= read_address + 7'd1;
+        if (!output_on) begin
+          fill_count <= fill_next;
+          if (fill_next == {1'b0, read_start_q}) begin
+            read_on <= 1'b1;
+          end
+          if (fill_next == output_start_q) begin
+            output_on <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // SRAM
+  logic        read_enable;
+  logic [63:0] read_data;
+
+  assign read_enable = in_valid && read_on;
+
+  pfb_skew_ram u_skew_ram (
+    .clk           (clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data),
+    .write_enable  (in_valid),
+    .write_address (write_address),
+    .write_data    (in_data)
+  );
+
+  // HELD WORD AND REALIGNMENT
+  logic [63:0] held_word;
+  logic [63:0] source_word;
+  logic [31:0] align_sample;
+
+  assign source_word = use_held_q ? held_word : read_data;
+
+  always_ff @(posedge clk) begin
+    if (in_valid && use_held_q) begin
+      held_word <= hold_input_q ? in_data : read_data;
+    end
+    if (in_valid && realign_q) begin
+      align_sample <= source_word[63:32];
+    end
+  end
+
+  // OUTPUT
+  // Two mux levels after the SRAM, both selected by setting registers, because
+  // the lane registers this word straight after the top-to-lane wire.
+  assign out_data[31:0]  = realign_q ? align_sample : source_word[31:0];
+  assign out_data[63:32] = realign_q ? source_word[31:0] : source_word[63:32];
+
+endmodule

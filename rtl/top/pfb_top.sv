@@ -1,0 +1,520 @@
+// Top level of the eight-channel polyphase channelizer.
+module pfb_top (
+  input  logic         clk_core,
+  input  logic         clk_adc,
+  input  logic         scan_clk,
+  input  logic         rst_core_n,
+  input  logic         rst_adc_n,
+  input  logic         half_sync,
+  input  logic         scan_mode,
+  input  logic         scan_en,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out,
+
+  // ADC
+  input  logic [127:0] adc_data,
+  input  logic         adc_valid,
+
+  // CONFIGURATION
+  input  logic [31:0]  cfg_in_data,
+  input  logic         cfg_in_sop,
+  input  logic         cfg_in_valid,
+  output logic         cfg_in_ready,
+  output logic [31:0]  cfg_out_data,
+  output logic         cfg_out_sop,
+  output logic         cfg_out_valid,
+  input  logic         cfg_out_ready,
+
+  // EQUALIZERS
+  output logic [127:0] eq0_data,
+  output logic [127:0] eq1_data,
+  output logic [127:0] eq2_data,
+  output logic [127:0] eq3_data,
+  output logic [127:0] eq4_data,
+  output logic [127:0] eq5_data,
+  output logic [127:0] eq6_data,
+  output logic [127:0] eq7_data,
+  output logic         eq0_valid,
+  output logic         eq1_valid,
+  output logic         eq2_valid,
+  output logic         eq3_valid,
+  output logic         eq4_valid,
+  output logic         eq5_valid,
+  output logic         eq6_valid,
+  output logic         eq7_valid,
+  input  logic [15:0]  eq0_corr,
+  input  logic [15:0]  eq1_corr,
+  input  logic [15:0]  eq2_corr,
+  input  logic [15:0]  eq3_corr,
+  input  logic [15:0]  eq4_corr,
+  input  logic [15:0]  eq5_corr,
+  input  logic [15:0]  eq6_corr,
+  input  logic [15:0]  eq7_corr
+);
+
+  // Equal to the lane's default TAPS, which the top never overrides.
+  localparam int LANE_TAPS = 4;
+
+  // CLOCKS AND RESETS
+  logic       core_clock;
+  logic       adc_clock;
+  logic       half_clock;
+  logic       eq_phase;
+  logic       half_phase_error;
+  logic       restart_request;
+  logic       stop_request;
+  logic       start_enable;
+  logic       port_open;
+  logic       core_rst_n;
+  logic       half_rst_n;
+  logic       adc_rst_n;
+
+  pfb_clock_unit u_clock_unit (
+    .clk_core_in      (clk_core),
+    .clk_adc_in       (clk_adc),
+    .scan_clk         (scan_clk),
+    .scan_mode        (scan_mode),
+    .half_sync        (half_sync),
+    .restart_request  (restart_request),
+    .stop_request     (stop_request),
+    .start_enable     (start_enable),
+    .clk_core         (core_clock),
+    .clk_adc          (adc_clock),
+    .clk_half         (half_clock),
+    .eq_phase         (eq_phase),
+    .half_phase_error (half_phase_error)
+  );
+
+  pfb_reset_ctrl u_reset_ctrl (
+    .clk_core        (core_clock),
+    .clk_half        (half_clock),
+    .clk_adc         (adc_clock),
+    .rst_core_n      (rst_core_n),
+    .rst_adc_n       (rst_adc_n),
+    .scan_mode       (scan_mode),
+    .eq_phase        (eq_phase),
+    .restart_request (restart_request),
+    .stop_request    (stop_request),
+    .start_enable    (start_enable),
+    .port_open       (port_open),
+    .core_rst_n      (core_rst_n),
+    .half_rst_n      (half_rst_n),
+    .adc_rst_n       (adc_rst_n)
+  );
+
+  // INGEST
+  logic         word_valid;
+  logic [127:0] word_data;
+  logic         fifo_overflow;
+
+  pfb_ingest u_ingest (
+    .clk_adc    (adc_clock),
+    .clk_core   (core_clock),
+    .adc_rst_n  (adc_rst_n),
+    .core_rst_n (core_rst_n),
+    .adc_data   (adc_data),
+    .adc_valid  (adc_valid),
+    .out_valid  (word_valid),
+    .out_data   (word_data),
+    .overflow   (fifo_overflow)
+  );
+
+  // COMMUTATOR
+  logic         swap_request;
+  logic         swap_sent;
+  logic         branch_valid;
+  logic         branch_swap;
+  logic [255:0] branch_data;
+
+  pfb_commutator u_commutator (
+    .clk          (core_clock),
+    .rst_n        (core_rst_n),
+    .in_valid     (word_valid),
+    .in_data      (word_data),
+    .swap_request (swap_request),
+    .br_valid     (branch_valid),
+    .br_swap      (branch_swap),
+    .br_data      (branch_data),
+    .swap_sent    (swap_sent)
+  );
+
+  // CONFIGURATION
+  logic [71:0]  skew_delay;
+  logic [7:0]   skew_delay_write;
+  logic [7:0]   reg_valid;
+  logic         reg_write;
+  logic [4:0]   reg_addr;
+  logic [15:0]  reg_wdata;
+  logic [127:0] reg_rdata;
+  logic [7:0]   reg_rvalid;
+
+  pfb_config #(.TAPS(LANE_TAPS)) u_config (
+    .clk              (core_clock),
+    .rst_n            (core_rst_n),
+    .port_open        (port_open),
+    .cfg_in_data      (cfg_in_data),
+    .cfg_in_sop       (cfg_in_sop),
+    .cfg_in_valid     (cfg_in_valid),
+    .cfg_in_ready     (cfg_in_ready),
+    .cfg_out_data     (cfg_out_data),
+    .cfg_out_sop      (cfg_out_sop),
+    .cfg_out_valid    (cfg_out_valid),
+    .cfg_out_ready    (cfg_out_ready),
+    .half_phase_error (half_phase_error),
+    .fifo_overflow    (fifo_overflow),
+    .swap_request     (swap_request),
+    .swap_sent        (swap_sent),
+    .skew_delay       (skew_delay),
+    .skew_delay_write (skew_delay_write),
+    .reg_valid        (reg_valid),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_rdata        (reg_rdata),
+    .reg_rvalid       (reg_rvalid)
+  );
+
+  // DFT
+  logic [511:0] filter_data;
+  logic [7:0]   filter_valid;
+  logic         dft_valid;
+  logic [511:0] dft_data;
+
+  // The lanes leave reset together and take the same pairs, so lane 0's valid stands for all.
+  pfb_dft u_dft (
+    .clk       (core_clock),
+    .rst_n     (core_rst_n),
+    .in_valid  (filter_valid[0]),
+    .in_data   (filter_data),
+    .out_valid (dft_valid),
+    .out_data  (dft_data)
+  );
+
+  always_ff @(posedge core_clock) begin
+    if (core_rst_n)
+      assert (filter_valid == {8{filter_valid[0]}});
+  end
+
+  // SKEW LINES
+  logic [7:0]   skew_valid;
+  logic [511:0] skew_data;
+
+  pfb_skew_line u_skew0 (
+    .clk         (core_clock),
+    .rst_n       (core_rst_n),
+    .delay       (skew_delay[8:0]),
+    .delay_write (skew_delay_write[0]),
+    .in_valid    (dft_valid),
+    .in_data     (dft_data[63:0]),
+    .out_valid   (skew_valid[0]),
+    .out_data    (skew_data[63:0])
+  );
+
+  pfb_skew_line u_skew1 (
+    .clk         (core_clock),
+    .rst_n       (core_rst_n),
+    .delay       (skew_delay[17:9]),
+    .delay_write (skew_delay_write[1]),
+    .in_valid    (dft_valid),
+    .in_data     (dft_data[127:64]),
+    .out_valid   (skew_valid[1]),
+    .out_data    (skew_data[127:64])
+  );
+
+  pfb_skew_line u_skew2 (
+    .clk         (core_clock),
+    .rst_n       (core_rst_n),
+    .delay       (skew_delay[26:18]),
+    .delay_write (skew_delay_write[2]),
+    .in_valid    (dft_valid),
+    .in_data     (dft_data[191:128]),
+    .out_valid   (skew_valid[2]),
+    .out_data    (skew_data[191:128])
+  );
+
+  pfb_skew_line u_skew3 (
+    .clk         (core_clock),
+    .rst_n       (core_rst_n),
+    .delay       (skew_delay[35:27]),
+    .delay_write (skew_delay_write[3]),
+    .in_valid    (dft_valid),
+    .in_data     (dft_data[255:192]),
+    .out_valid   (skew_valid[3]),
+    .out_data    (skew_data[255:192])
+  );
+
+  pfb_skew_line u_skew4 (
+    .clk         (core_clock),
+    .rst_n       (core_rst_n),
+    .delay       (skew_delay[44:36]),
+    .delay_write (skew_delay_write[4]),
+    .in_valid    (dft_valid),
+    .in_data     (dft_data[319:256]),
+    .out_valid   (skew_valid[4]),
+    .out_data    (skew_data[319:256])
+  );
+
+  pfb_skew_line u_skew5 (
+    .clk         (core_clock),
+    .rst_n       (core_rst_n),
+    .delay       (skew_delay[53:45]),
+    .delay_write (skew_delay_write[5]),
+    .in_valid    (dft_valid),
+    .in_data     (dft_data[383:320]),
+    .out_valid   (skew_valid[5]),
+    .out_data    (skew_data[383:320])
+  );
+
+  pfb_skew_line u_skew6 (
+    .clk         (core_clock),
+    .rst_n       (core_rst_n),
+    .delay       (skew_delay[62:54]),
+    .delay_write (skew_delay_write[6]),
+    .in_valid    (dft_valid),
+    .in_data     (dft_data[447:384]),
+    .out_valid   (skew_valid[6]),
+    .out_data    (skew_data[447:384])
+  );
+
+  pfb_skew_line u_skew7 (
+    .clk         (core_clock),
+    .rst_n       (core_rst_n),
+    .delay       (skew_delay[71:63]),
+    .delay_write (skew_delay_write[7]),
+    .in_valid    (dft_valid),
+    .in_data     (dft_data[511:448]),
+    .out_valid   (skew_valid[7]),
+    .out_data    (skew_data[511:448])
+  );
+
+  // CORRECTIONS AND PORT GATES
+  logic [127:0] lane_corr;
+  logic [7:0]   lane_eq_valid;
+
+  pfb_corr_regs u_corr_regs (
+    .clk_half      (half_clock),
+    .port_open     (port_open),
+    .corr_in       ({eq7_corr, eq6_corr, eq5_corr, eq4_corr, eq3_corr, eq2_corr, eq1_corr, eq0_corr}),
+    .corr_out      (lane_corr),
+    .lane_eq_valid (lane_eq_valid),
+    .eq_valid      ({eq7_valid, eq6_valid, eq5_valid, eq4_valid, eq3_valid, eq2_valid, eq1_valid, eq0_valid})
+  );
+
+  // LANES
+  pfb_lane u_lane0 (
+    .clk_core     (core_clock),
+    .clk_half     (half_clock),
+    .rst_n        (core_rst_n),
+    .rst_half_n   (half_rst_n),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[1:0]),
+    .scan_out     (scan_out[1:0]),
+    .br_in_data   (branch_data[31:0]),
+    .br_in_valid  (branch_valid),
+    .br_in_swap   (branch_swap),
+    .br_out_data  (filter_data[63:0]),
+    .br_out_valid (filter_valid[0]),
+    .sk_data      (skew_data[63:0]),
+    .sk_valid     (skew_valid[0]),
+    .eq_data      (eq0_data),
+    .eq_valid     (lane_eq_valid[0]),
+    .eq_corr      (lane_corr[15:0]),
+    .eq_phase     (eq_phase),
+    .reg_valid    (reg_valid[0]),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata    (reg_rdata[15:0]),
+    .reg_rvalid   (reg_rvalid[0])
+  );
+
+  pfb_lane u_lane1 (
+    .clk_core     (core_clock),
+    .clk_half     (half_clock),
+    .rst_n        (core_rst_n),
+    .rst_half_n   (half_rst_n),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[3:2]),
+    .scan_out     (scan_out[3:2]),
+    .br_in_data   (branch_data[63:32]),
+    .br_in_valid  (branch_valid),
+    .br_in_swap   (branch_swap),
+    .br_out_data  (filter_data[127:64]),
+    .br_out_valid (filter_valid[1]),
+    .sk_data      (skew_data[127:64]),
+    .sk_valid     (skew_valid[1]),
+    .eq_data      (eq1_data),
+    .eq_valid     (lane_eq_valid[1]),
+    .eq_corr      (lane_corr[31:16]),
+    .eq_phase     (eq_phase),
+    .reg_valid    (reg_valid[1]),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata    (reg_rdata[31:16]),
+    .reg_rvalid   (reg_rvalid[1])
+  );
+
+  pfb_lane u_lane2 (
+    .clk_core     (core_clock),
+    .clk_half     (half_clock),
+    .rst_n        (core_rst_n),
+    .rst_half_n   (half_rst_n),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[5:4]),
+    .scan_out     (scan_out[5:4]),
+    .br_in_data   (branch_data[95:64]),
+    .br_in_valid  (branch_valid),
+    .br_in_swap   (branch_swap),
+    .br_out_data  (filter_data[191:128]),
+    .br_out_valid (filter_valid[2]),
+    .sk_data      (skew_data[191:128]),
+    .sk_valid     (skew_valid[2]),
+    .eq_data      (eq2_data),
+    .eq_valid     (lane_eq_valid[2]),
+    .eq_corr      (lane_corr[47:32]),
+    .eq_phase     (eq_phase),
+    .reg_valid    (reg_valid[2]),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata    (reg_rdata[47:32]),
+    .reg_rvalid   (reg_rvalid[2])
+  );
+
+  pfb_lane u_lane3 (
+    .clk_core     (core_clock),
+    .clk_half     (half_clock),
+    .rst_n        (core_rst_n),
+    .rst_half_n   (half_rst_n),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[7:6]),
+    .scan_out     (scan_out[7:6]),
+    .br_in_data   (branch_data[127:96]),
+    .br_in_valid  (branch_valid),
+    .br_in_swap   (branch_swap),
+    .br_out_data  (filter_data[255:192]),
+    .br_out_valid (filter_valid[3]),
+    .sk_data      (skew_data[255:192]),
+    .sk_valid     (skew_valid[3]),
+    .eq_data      (eq3_data),
+    .eq_valid     (lane_eq_valid[3]),
+    .eq_corr      (lane_corr[63:48]),
+    .eq_phase     (eq_phase),
+    .reg_valid    (reg_valid[3]),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata    (reg_rdata[63:48]),
+    .reg_rvalid   (reg_rvalid[3])
+  );
+
+  pfb_lane u_lane4 (
+    .clk_core     (core_clock),
+    .clk_half     (half_clock),
+    .rst_n        (core_rst_n),
+    .rst_half_n   (half_rst_n),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[9:8]),
+    .scan_out     (scan_out[9:8]),
+    .br_in_data   (branch_data[159:128]),
+    .br_in_valid  (branch_valid),
+    .br_in_swap   (branch_swap),
+    .br_out_data  (filter_data[319:256]),
+    .br_out_valid (filter_valid[4]),
+    .sk_data      (skew_data[319:256]),
+    .sk_valid     (skew_valid[4]),
+    .eq_data      (eq4_data),
+    .eq_valid     (lane_eq_valid[4]),
+    .eq_corr      (lane_corr[79:64]),
+    .eq_phase     (eq_phase),
+    .reg_valid    (reg_valid[4]),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata    (reg_rdata[79:64]),
+    .reg_rvalid   (reg_rvalid[4])
+  );
+
+  pfb_lane u_lane5 (
+    .clk_core     (core_clock),
+    .clk_half     (half_clock),
+    .rst_n        (core_rst_n),
+    .rst_half_n   (half_rst_n),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[11:10]),
+    .scan_out     (scan_out[11:10]),
+    .br_in_data   (branch_data[191:160]),
+    .br_in_valid  (branch_valid),
+    .br_in_swap   (branch_swap),
+    .br_out_data  (filter_data[383:320]),
+    .br_out_valid (filter_valid[5]),
+    .sk_data      (skew_data[383:320]),
+    .sk_valid     (skew_valid[5]),
+    .eq_data      (eq5_data),
+    .eq_valid     (lane_eq_valid[5]),
+    .eq_corr      (lane_corr[95:80]),
+    .eq_phase     (eq_phase),
+    .reg_valid    (reg_valid[5]),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata    (reg_rdata[95:80]),
+    .reg_rvalid   (reg_rvalid[5])
+  );
+
+  pfb_lane u_lane6 (
+    .clk_core     (core_clock),
+    .clk_half     (half_clock),
+    .rst_n        (core_rst_n),
+    .rst_half_n   (half_rst_n),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[13:12]),
+    .scan_out     (scan_out[13:12]),
+    .br_in_data   (branch_data[223:192]),
+    .br_in_valid  (branch_valid),
+    .br_in_swap   (branch_swap),
+    .br_out_data  (filter_data[447:384]),
+    .br_out_valid (filter_valid[6]),
+    .sk_data      (skew_data[447:384]),
+    .sk_valid     (skew_valid[6]),
+    .eq_data      (eq6_data),
+    .eq_valid     (lane_eq_valid[6]),
+    .eq_corr      (lane_corr[111:96]),
+    .eq_phase     (eq_phase),
+    .reg_valid    (reg_valid[6]),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata    (reg_rdata[111:96]),
+    .reg_rvalid   (reg_rvalid[6])
+  );
+
+  pfb_lane u_lane7 (
+    .clk_core     (core_clock),
+    .clk_half     (half_clock),
+    .rst_n        (core_rst_n),
+    .rst_half_n   (half_rst_n),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[15:14]),
+    .scan_out     (scan_out[15:14]),
+    .br_in_data   (branch_data[255:224]),
+    .br_in_valid  (branch_valid),
+    .br_in_swap   (branch_swap),
+    .br_out_data  (filter_data[511:448]),
+    .br_out_valid (filter_valid[7]),
+    .sk_data      (skew_data[511:448]),
+    .sk_valid     (skew_valid[7]),
+    .eq_data      (eq7_data),
+    .eq_valid     (lane_eq_valid[7]),
+    .eq_corr      (lane_corr[127:112]),
+    .eq_phase     (eq_phase),
+    .reg_valid    (reg_valid[7]),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata    (reg_rdata[127:112]),
+    .reg_rvalid   (reg_rvalid[7])
+  );
+
+endmodule
