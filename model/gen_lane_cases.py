@@ -20,6 +20,7 @@ consecutive settings differ in exactly one of FRAC_DELAY (a register write) and 
 correction (eq_corr). The testbench chooses the cycles of the pairs and words.
 """
 
+import argparse
 import os
 import random
 import sys
@@ -27,10 +28,9 @@ import sys
 MODEL_DIR = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, MODEL_DIR)
 
-import pfb_model  # noqa: E402
+import pfb_model
 
 ROOT = os.path.dirname(MODEL_DIR)
-CASE_DIR = os.path.join(ROOT, "tests", "cases")
 NO_SWAP = 0xFFFF
 TAPS_RANGE = range(3, 7)
 
@@ -171,14 +171,14 @@ def pair_out(pair):
     return (complex16(pair[1]) << 32) | complex16(pair[0])
 
 
-def write_stream(case, stream, values, digits):
-    path = os.path.join(CASE_DIR, f"lane_{case}_{stream}.hex")
+def write_stream(folder, case, stream, values, digits):
+    path = os.path.join(folder, f"lane_{case}_{stream}.hex")
     with open(path, "w") as handle:
         for value in values:
             handle.write(f"{value:0{digits}x}\n")
 
 
-def generate(case):
+def generate(case, folder):
     check_settings(case)
     amplitude = case.get("amplitude")
     low, high = (-amplitude, amplitude) if amplitude else (-32768, 32767)
@@ -205,22 +205,25 @@ def generate(case):
 
     info = [len(pairs), len(words), len(bases), len(case["settings"]), case["rate"],
             swap_a, swap_b, case.get("window", 0), case.get("changes", 0), case.get("period", 0)]
-    write_stream(name, "info", info, 8)
-    write_stream(name, "br_in", [pair_in(pair) for pair in pairs], 8)
-    write_stream(name, "coef", [value & 0xFFFF for value in bank_a + bank_b], 4)
+    write_stream(folder, name, "info", info, 8)
+    write_stream(folder, name, "br_in", [pair_in(pair) for pair in pairs], 8)
+    write_stream(folder, name, "coef", [value & 0xFFFF for value in bank_a + bank_b], 4)
     for taps in TAPS_RANGE:
         expected = expected_filter(pairs, bank_a, bank_b, swap_a, swap_b, taps)
-        write_stream(name, f"br_out_taps{taps}", [pair_out(pair) for pair in expected], 16)
-    write_stream(name, "sk", [pair_out(word) for word in words], 16)
-    write_stream(name, "setting", [value & 0xFFFF for setting in case["settings"] for value in setting], 4)
-    write_stream(name, "eq", [complex16(sample) for run in outputs for sample in run], 8)
-    write_stream(name, "word", [base // 2 for base in bases], 4)
+        write_stream(folder, name, f"br_out_taps{taps}", [pair_out(pair) for pair in expected], 16)
+    write_stream(folder, name, "sk", [pair_out(word) for word in words], 16)
+    write_stream(folder, name, "setting", [value & 0xFFFF for setting in case["settings"] for value in setting], 4)
+    write_stream(folder, name, "eq", [complex16(sample) for run in outputs for sample in run], 8)
+    write_stream(folder, name, "word", [base // 2 for base in bases], 4)
 
 
 def main():
-    os.makedirs(CASE_DIR, exist_ok=True)
+    parser = argparse.ArgumentParser(description="write the lane testbench cases")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"), help="folder for the case files")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
     for case in CASES:
-        generate(case)
+        generate(case, arguments.out)
 
 
 if __name__ == "__main__":

@@ -11,7 +11,6 @@ module pfb_lane_tb;
   localparam int EQ_MAX = 32768;
   localparam int SETTING_MAX = 16;
   localparam int QUEUE_SIZE = 128;
-  localparam int NO_SWAP = 32'hFFFF;
   localparam int ADDRESS_ACTIVE = 8;
   localparam int ADDRESS_FRAC = 16;
   localparam int ADDRESS_RATE = 17;
@@ -159,7 +158,7 @@ module pfb_lane_tb;
   int last_shadow_write = -1000;
   int last_swap = -1000;
 
-  // Register bus queue; kind 0 checks a read, 1 stores a probe read, 2 launches a setting
+  // Register bus queue. Kinds: 0 checks a read, 1 keeps a probe read, 2 launches a setting.
   bit queue_write [0:QUEUE_SIZE-1];
   logic [4:0] queue_addr [0:QUEUE_SIZE-1];
   logic [15:0] queue_data [0:QUEUE_SIZE-1];
@@ -301,7 +300,7 @@ module pfb_lane_tb;
 
   function automatic bit queue_has_shadow_write();
     for (int index = queue_head; index < queue_tail; index++) begin
-      if (queue_write[index % QUEUE_SIZE] && queue_addr[index % QUEUE_SIZE] < ADDRESS_ACTIVE) begin
+      if (queue_write[index % QUEUE_SIZE] && int'(queue_addr[index % QUEUE_SIZE]) < ADDRESS_ACTIVE) begin
         return 1'b1;
       end
     end
@@ -342,11 +341,9 @@ module pfb_lane_tb;
         if (cycle - pending_launch < latency_min) begin
           latency_min = cycle - pending_launch;
         end
-        if (test_name == "latency") begin
-          assert (cycle - pending_launch <= LANE_CORR_BUDGET)
-          else fail($sformatf("correction launched at cycle %0d first moved sample %0d in a word captured %0d cycles later, budget %0d",
-                              pending_launch, k, cycle - pending_launch, LANE_CORR_BUDGET));
-        end
+        assert (cycle - pending_launch <= LANE_CORR_BUDGET)
+        else fail($sformatf("correction launched at cycle %0d moved sample %0d first, in a word captured %0d cycles later, budget %0d",
+                            pending_launch, k, cycle - pending_launch, LANE_CORR_BUDGET));
       end
     end else if (!old_match && !new_match) begin
       fail($sformatf("sample %0d is %08h, model %08h with setting %0d%s", k, value,
@@ -468,8 +465,13 @@ module pfb_lane_tb;
     end
     index = queue_head % QUEUE_SIZE;
     address = int'(queue_addr[index]);
-    // Neither a shadow write nor an ACTIVE_COEF read may meet the copy of a swap.
-    if (cycle < last_swap + SWAP_SETTLE && (queue_write[index] ? address < ADDRESS_ACTIVE : address >= ADDRESS_ACTIVE && address < ADDRESS_FRAC)) begin
+    // Neither a shadow write nor an ACTIVE_COEF read may meet the copy of a swap,
+    // because the lane is free to order them.
+    if (queue_write[index] && address < ADDRESS_ACTIVE && cycle < last_swap + SWAP_SETTLE) begin
+      return;
+    end
+    if (!queue_write[index] && address >= ADDRESS_ACTIVE && address < ADDRESS_FRAC
+        && (cycle < last_swap + SWAP_SETTLE || (traffic_on && swap_pair(pairs_sent)))) begin
       return;
     end
     queue_head++;
@@ -624,10 +626,10 @@ module pfb_lane_tb;
       br_in_valid = 1'b1;
       sk_valid = 1'b1;
       reg_valid = 1'b1;
-      if (reg_addr >= ADDRESS_FRAC) begin
-        reg_addr = ADDRESS_FRAC + 5'(reg_addr[0]);
-      end else if (reg_addr >= ADDRESS_ACTIVE) begin
-        reg_addr = reg_addr - ADDRESS_ACTIVE;
+      if (int'(reg_addr) >= ADDRESS_FRAC) begin
+        reg_addr = 5'(ADDRESS_FRAC) + 5'(reg_addr[0]);
+      end else if (int'(reg_addr) >= ADDRESS_ACTIVE) begin
+        reg_addr = reg_addr - 5'(ADDRESS_ACTIVE);
       end
       return;
     end
@@ -670,6 +672,9 @@ module pfb_lane_tb;
     while (queue_head != queue_tail && guard < 1000) begin
       @(cycle_end);
       guard++;
+    end
+    if (queue_head != queue_tail) begin
+      fail("register requests still queued after 1000 cycles");
     end
     wait_cycles(3);
   endtask
@@ -753,6 +758,9 @@ module pfb_lane_tb;
       @(cycle_end);
       guard++;
     end
+    if (guard == 20000) begin
+      fail("the case's traffic did not finish within 20000 cycles");
+    end
     wait_cycles(DRAIN_CYCLES);
     check_drained();
     if (br_out_seen != ((pair_count >= taps) ? pair_count - taps + 1 : 0)) begin
@@ -814,8 +822,8 @@ module pfb_lane_tb;
   endtask
 
   // Goes on until a word count, then asks for a reset in mid-traffic with a gearbox
-  // residue and a register read in flight: the read leaves in the cycle before the
-  // reset, which the driver asserts in the cycle after.
+  // residue and a register read in flight. The read leaves in the cycle before the
+  // driver asserts the reset.
   task automatic traffic_until_reset(int words);
     int guard;
     guard = 0;
