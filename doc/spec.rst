@@ -294,26 +294,30 @@ holding a sample computed with it. Both ends are ``clk_half`` edges, so the coun
      - 1
      - ``clk_core`` edge
    * - offset add and window pick
-     - 2
+     - 1
      - ``clk_core`` edge
-   * - Horner, three stages of two cycles, rounding in the last
-     - 6
+   * - Horner, three stages of two cycles, then the scaling by 1/6 with the rounding
+     - 8
      - ``clk_core`` edge
    * - gearbox fill and lane word register
-     - 1, 3 or 5
+     - 2 or 4 (two samples a step), up to 6 (one sample a step)
      - ``clk_half`` edge
    * - output hop, lane word register to the equalizer
      - 2
      - ``clk_half`` edge
    * - total
-     - 14 to 18
+     - 16 to 20
      - limit 20
 
-The gearbox row is odd because it starts 11 cycles after a ``clk_half`` edge and ends on one.
-Its worst case of 5 occurs when the first moved sample opens a word and an invalid cycle
-follows it. The worst case of the block is 18 cycles, 2 inside the limit. Within the lane,
-from the ``clk_half`` edge that launches ``eq_corr`` to the edge on which the word register
-takes the word, the budget is 10 to 14 cycles.
+The plan gave the offset add two cycles and Horner six; the RTL takes one and eight, so the
+sum up to the gearbox is unchanged. The gearbox row is even because it starts one cycle after
+a ``clk_half`` edge and ends on one. Its worst case comes when the first moved sample opens a
+word and an invalid cycle follows it. While the rate accumulator emits two samples a step the
+worst case of the block is 18 cycles. At rates of 0x8000 and above most steps carry and emit
+one sample, so a word takes up to four steps to fill and the worst case is 20 cycles, exactly
+the limit and with no margin (rate 0xFFFF in the benches). Within the lane, from the capture
+of ``eq_corr`` in the lane's correction register to the ``clk_half`` edge on which the word
+register takes the word, the budget is 11 to 15 cycles.
 
 The top testbench measures the latency at the ports in run ``latency``. It changes the
 corrections during traffic with the worst alignment forced, checks that every output sample

@@ -1,4 +1,4 @@
-include = "signoff/pfb_lane.limits.toml"
+include = ["signoff/pfb_lane.limits.toml", "flow/pfb_lane/port_budgets.toml"]
 design = "designs/pfb_lane.json"
 
 [files]
@@ -19,3 +19,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow's own scripts after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock"

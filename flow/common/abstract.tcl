@@ -1,14 +1,11 @@
-# Views of a hardened level for the level above: its LEF, and the Liberty timing model of
-# the one corner that CORNERS names. Each corner gets a session of its own, because with
-# several corners loaded the fast view takes the slow clock-to-output.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_ODB)
-set corner $::env(CORNERS)
 set design $::env(DESIGN_NAME)
 set stage [string index $::env(ABSTRACT_ODB) 0]
 file mkdir $::env(ABSTRACT_DIR)
 
+# CONSTRAINTS
 # write_timing_model counts a clock port's driving cell into every arc, so the views are
 # written from the flow's SDC without its set_driving_cell lines.
 set source_sdc [open $::env(FLOW_SDC)]
@@ -32,8 +29,11 @@ if {$stage >= 6 && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
   estimate_parasitics -placement
 }
 
-# The model carries the source latency, which belongs to the top's tree.
+# VIEWS
+# The model would carry the source latency, which belongs to the top's tree. CORNERS names
+# one corner, because with several loaded the fast view takes the slow clock-to-output.
 set_clock_latency -source 0 [all_clocks]
+set corner $::env(CORNERS)
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(ABSTRACT_DIR)/${design}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef

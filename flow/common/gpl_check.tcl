@@ -1,11 +1,7 @@
-# Checks after global placement: every endpoint constrained, every object that the SDC
-# names found, every macro legal and every supply pin connected. Each failure is listed,
-# and any failure stops the run with a non-zero exit.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
 # CONSTRAINTS
@@ -90,6 +86,8 @@ foreach net [$block getNets] {
   }
 }
 
+# VERDICT
+# Any failure stops the run with a non-zero exit.
 puts "Checked [llength [$block getInsts]] instances, [llength $macros] macros"
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 49] {

@@ -1,6 +1,3 @@
-# Figures after placement: setup at the slow corner with OCV and uncertainty, the worst
-# paths with their units, cell counts, area, utilization and threshold flavours, and a
-# picture of the layout.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_ODB) [file rootname $::env(REPORT_ODB)].sdc
 estimate_parasitics -placement

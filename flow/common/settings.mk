@@ -28,12 +28,17 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# PARASITICS
+# PARASITICS AND REPORTS
+# Each level writes its own reports, so the stock metrics, about half a minute a stage, are
+# skipped.
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/parasitics.tcl
+export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
 # Port budgets follow the built tree, so the SDC is read again after the tree and the
-# stage's timing repair runs in the hook. Each level names its SDC in FLOW_SDC.
+# stage's timing repair runs in the hook. Each level names its SDC in FLOW_SDC. The hold
+# margin covers the few picoseconds by which flat timing reads hold inside a hardened
+# block worse than the block timed alone.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15

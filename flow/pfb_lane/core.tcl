@@ -1,3 +1,4 @@
+# SCAN FLOPS
 source $::env(FLOW_COMMON)/scan_swap.tcl
 
 # CORE SIZE

@@ -17,11 +17,12 @@ lane-place: lane-floorplan
 	$(LANE_FLOW) run RUN_SCRIPT=flow/common/place_report.tcl RUN_LOG_NAME_STEM=3_place_report \
 	  REPORT_ODB=3_place.odb REPORT_IMAGE=$(LANE_BUILD)/place.png
 
-# CI: synthesis, floorplan and global placement, then the checks on that database.
+# CI: synthesis, floorplan and global placement, then the checks on that database, which
+# need one corner only.
 lane-gpl-check: lane-floorplan
 	$(LANE_FLOW) $(LANE_RESULTS)/3_3_place_gp.odb
 	$(LANE_FLOW) run RUN_SCRIPT=flow/common/gpl_check.tcl RUN_LOG_NAME_STEM=3_3_place_check \
-	  CHECK_ODB=3_3_place_gp.odb
+	  CORNERS=WC CHECK_ODB=3_3_place_gp.odb
 
 # Views for the top: one LEF, and one Liberty file per corner, each written in a session
 # that has only that corner loaded.
@@ -31,5 +32,7 @@ lane-abstract: lane-place
 	    CORNERS=$$corner ABSTRACT_ODB=3_place.odb ABSTRACT_DIR=$(LANE_BUILD)/abstract || exit 1; \
 	done
 
-lane-early: lane-place
-	signoff run signoff/pfb_lane.toml --early $(LANE_RESULTS)/3_place.odb
+# CI: the early sign-off on the globally placed database that lane-gpl-check leaves.
+lane-early: lane-floorplan
+	$(LANE_FLOW) $(LANE_RESULTS)/3_3_place_gp.odb
+	signoff run signoff/pfb_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb
