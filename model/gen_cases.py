@@ -61,6 +61,7 @@ Case parameters:
               output words)
 """
 
+import argparse
 import os
 import random
 import sys
@@ -199,7 +200,7 @@ def case_carry():
     generator = random.Random(303)
     config = base_config(generator, 30000)
     for lane in range(8):
-        config["coefs_a"][lane][:TAPS] = [32767, 32767, 32767, 0]
+        config["coefs_a"][lane][:TAPS] = [32767, 32767, 32767, 0, 0, 0][:TAPS]
     config["rate"] = [0x8000, 0xFFFF, 0x0400, 0, 0, 0x7FFF, 0xC000, 0x0001]
     config["frac"] = [0x8000, 0, 0x1234, 0, 0xFFFF, 0x8000, 0x0FFF, 0xFFFF]
     config["corr_a"] = [0, 0, 0, 32767, -32768, -32768, 12345, 32767]
@@ -319,6 +320,10 @@ CASES = [case_workload, case_skew, case_carry, case_swap, case_reset_core, case_
 
 
 def main():
+    global CASE_DIR
+    parser = argparse.ArgumentParser(description="write the top testbench cases")
+    parser.add_argument("--out", default=CASE_DIR, help="folder for the case files")
+    CASE_DIR = parser.parse_args().out
     os.makedirs(CASE_DIR, exist_ok=True)
     for case in CASES:
         case()

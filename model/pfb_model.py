@@ -3,7 +3,7 @@ import random
 import sys
 
 BRANCHES = 8
-DEFAULT_TAPS = 4
+DEFAULT_TAPS = 3
 TWIDDLE = [(256, 0), (181, -181), (0, -256), (-181, -181),
            (-256, 0), (-181, 181), (0, 256), (181, 181)]
 ONE_SIXTH = 10923

@@ -1,6 +1,6 @@
 // One lane of the channelizer: branch filter, Farrow interpolator, output gearbox and lane registers.
 module pfb_lane #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic         clk_core,
   input  logic         clk_half,

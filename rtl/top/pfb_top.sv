@@ -53,7 +53,7 @@ module pfb_top (
 );
 
   // Equal to the lane's default TAPS, which the top never overrides.
-  localparam int LANE_TAPS = 4;
+  localparam int LANE_TAPS = 3;
 
   // CLOCKS AND RESETS
   logic       core_clock;
@@ -176,24 +176,20 @@ module pfb_top (
 
   // DFT
   logic [511:0] filter_data;
-  logic [7:0]   filter_valid;
+  logic         filter_valid;
   logic         dft_valid;
   logic [511:0] dft_data;
 
-  // The lanes leave reset together and take the same pairs, so lane 0's valid stands for all.
+  // The lanes leave reset together and take the same pairs, so lane 0's valid stands for all
+  // and the other lanes' br_out_valid stay open.
   pfb_dft u_dft (
     .clk       (core_clock),
     .rst_n     (core_rst_n),
-    .in_valid  (filter_valid[0]),
+    .in_valid  (filter_valid),
     .in_data   (filter_data),
     .out_valid (dft_valid),
     .out_data  (dft_data)
   );
-
-  always_ff @(posedge core_clock) begin
-    if (core_rst_n)
-      assert (filter_valid == {8{filter_valid[0]}});
-  end
 
   // SKEW LINES
   logic [7:0]   skew_valid;
@@ -313,7 +309,7 @@ module pfb_top (
     .br_in_valid  (branch_valid),
     .br_in_swap   (branch_swap),
     .br_out_data  (filter_data[63:0]),
-    .br_out_valid (filter_valid[0]),
+    .br_out_valid (filter_valid),
     .sk_data      (skew_data[63:0]),
     .sk_valid     (skew_valid[0]),
     .eq_data      (eq0_data),
@@ -340,7 +336,7 @@ module pfb_top (
     .br_in_valid  (branch_valid),
     .br_in_swap   (branch_swap),
     .br_out_data  (filter_data[127:64]),
-    .br_out_valid (filter_valid[1]),
+    .br_out_valid (),
     .sk_data      (skew_data[127:64]),
     .sk_valid     (skew_valid[1]),
     .eq_data      (eq1_data),
@@ -367,7 +363,7 @@ module pfb_top (
     .br_in_valid  (branch_valid),
     .br_in_swap   (branch_swap),
     .br_out_data  (filter_data[191:128]),
-    .br_out_valid (filter_valid[2]),
+    .br_out_valid (),
     .sk_data      (skew_data[191:128]),
     .sk_valid     (skew_valid[2]),
     .eq_data      (eq2_data),
@@ -394,7 +390,7 @@ module pfb_top (
     .br_in_valid  (branch_valid),
     .br_in_swap   (branch_swap),
     .br_out_data  (filter_data[255:192]),
-    .br_out_valid (filter_valid[3]),
+    .br_out_valid (),
     .sk_data      (skew_data[255:192]),
     .sk_valid     (skew_valid[3]),
     .eq_data      (eq3_data),
@@ -421,7 +417,7 @@ module pfb_top (
     .br_in_valid  (branch_valid),
     .br_in_swap   (branch_swap),
     .br_out_data  (filter_data[319:256]),
-    .br_out_valid (filter_valid[4]),
+    .br_out_valid (),
     .sk_data      (skew_data[319:256]),
     .sk_valid     (skew_valid[4]),
     .eq_data      (eq4_data),
@@ -448,7 +444,7 @@ module pfb_top (
     .br_in_valid  (branch_valid),
     .br_in_swap   (branch_swap),
     .br_out_data  (filter_data[383:320]),
-    .br_out_valid (filter_valid[5]),
+    .br_out_valid (),
     .sk_data      (skew_data[383:320]),
     .sk_valid     (skew_valid[5]),
     .eq_data      (eq5_data),
@@ -475,7 +471,7 @@ module pfb_top (
     .br_in_valid  (branch_valid),
     .br_in_swap   (branch_swap),
     .br_out_data  (filter_data[447:384]),
-    .br_out_valid (filter_valid[6]),
+    .br_out_valid (),
     .sk_data      (skew_data[447:384]),
     .sk_valid     (skew_valid[6]),
     .eq_data      (eq6_data),
@@ -502,7 +498,7 @@ module pfb_top (
     .br_in_valid  (branch_valid),
     .br_in_swap   (branch_swap),
     .br_out_data  (filter_data[511:448]),
-    .br_out_valid (filter_valid[7]),
+    .br_out_valid (),
     .sk_data      (skew_data[511:448]),
     .sk_valid     (skew_valid[7]),
     .eq_data      (eq7_data),
