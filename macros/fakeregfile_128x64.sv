@@ -35,10 +35,20 @@ module fakeregfile_128x64 (
     end
   end
 
-  // A Verilator build without --assert skips this check. The unknown read data
-  // above still make a collision visible there.
+  // COLLISION CHECK
+  // Enables are random until the design's reset has acted, so the check starts on the
+  // first edge with both ports idle, which every reset gives. A Verilator build without
+  // --assert skips it, and the unknown read data above still show a collision there.
+  logic checking = 1'b0;
+
   always @(posedge rclk) begin
-    if (ren_in && wen_in) begin
+    if (!ren_in && !wen_in) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (checking && ren_in && wen_in) begin
       assert (raddr_in != waddr_in)
       else $error("fakeregfile_128x64: read and write of address %0d at one edge", raddr_in);
     end

@@ -3,7 +3,7 @@ module pfb_ingest (
   input  logic         clk_adc,
   input  logic         clk_core,
   input  logic         adc_rst_n,        // ADC internal reset
-  input  logic         core_rst_n,       // core internal reset, FIFO read-side copy
+  input  logic         core_rst_n,       // core internal reset
   input  logic [127:0] adc_data,
   input  logic         adc_valid,
   output logic         out_valid,
