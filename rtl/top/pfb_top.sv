@@ -141,12 +141,12 @@ module pfb_top (
   // CONFIGURATION
   logic [71:0]  skew_delay;
   logic [7:0]   skew_delay_write;
-  logic [7:0]   reg_valid;
-  logic         reg_write;
-  logic [4:0]   reg_addr;
-  logic [15:0]  reg_wdata;
-  logic [127:0] reg_rdata;
-  logic [7:0]   reg_rvalid;
+  logic [7:0]   config_reg_valid;
+  logic         config_reg_write;
+  logic [4:0]   config_reg_addr;
+  logic [15:0]  config_reg_wdata;
+  logic [127:0] config_reg_rdata;
+  logic [7:0]   config_reg_rvalid;
 
   pfb_config #(.TAPS(LANE_TAPS)) u_config (
     .clk              (core_clock),
@@ -166,27 +166,70 @@ module pfb_top (
     .swap_sent        (swap_sent),
     .skew_delay       (skew_delay),
     .skew_delay_write (skew_delay_write),
-    .reg_valid        (reg_valid),
-    .reg_write        (reg_write),
-    .reg_addr         (reg_addr),
-    .reg_wdata        (reg_wdata),
-    .reg_rdata        (reg_rdata),
-    .reg_rvalid       (reg_rvalid)
+    .reg_valid        (config_reg_valid),
+    .reg_write        (config_reg_write),
+    .reg_addr         (config_reg_addr),
+    .reg_wdata        (config_reg_wdata),
+    .reg_rdata        (config_reg_rdata),
+    .reg_rvalid       (config_reg_rvalid)
   );
+
+  // LANE REGISTER BUS STAGES
+  // Lane 7 sits eight lane pitches south of the configuration unit, so the bus takes one
+  // register stage each way on the spine. The unit waits for reg_rvalid and gives the lanes
+  // four cycles before a swap marker, so the stages change no behaviour at the ports.
+  logic [7:0]   reg_valid;
+  logic         reg_write;
+  logic [4:0]   reg_addr;
+  logic [15:0]  reg_wdata;
+  logic [127:0] reg_rdata;
+  logic [7:0]   reg_rvalid;
+
+  always_ff @(posedge core_clock) begin
+    if (!core_rst_n) begin
+      reg_valid <= '0;
+      config_reg_rvalid <= '0;
+    end else begin
+      reg_valid <= config_reg_valid;
+      config_reg_rvalid <= reg_rvalid;
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    reg_write <= config_reg_write;
+    reg_addr <= config_reg_addr;
+    reg_wdata <= config_reg_wdata;
+    config_reg_rdata <= reg_rdata;
+  end
 
   // DFT
   logic [511:0] filter_data;
   logic         filter_valid;
+  logic [511:0] dft_in_data;
+  logic         dft_in_valid;
   logic         dft_valid;
   logic [511:0] dft_data;
+
+  // The DFT sits at mid-height and the outer lanes four lane pitches away, so the filter
+  // results are registered in front of it.
+  always_ff @(posedge core_clock) begin
+    if (!core_rst_n)
+      dft_in_valid <= 1'b0;
+    else
+      dft_in_valid <= filter_valid;
+  end
+
+  always_ff @(posedge core_clock) begin
+    dft_in_data <= filter_data;
+  end
 
   // The lanes leave reset together and take the same pairs, so lane 0's valid stands for all
   // and the other lanes' br_out_valid stay open.
   pfb_dft u_dft (
     .clk       (core_clock),
     .rst_n     (core_rst_n),
-    .in_valid  (filter_valid),
-    .in_data   (filter_data),
+    .in_valid  (dft_in_valid),
+    .in_data   (dft_in_data),
     .out_valid (dft_valid),
     .out_data  (dft_data)
   );
