@@ -1,0 +1,56 @@
+==========
+Flow runs
+==========
+
+One row per run that decided something. Slack figures are setup at the SS corner (WC
+libraries, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty, from the flow's
+own timer with ideal clocks and estimated wires unless a row says otherwise. Hold is not
+judged before the clock tree is built. Overflow and DRC counts need global and detailed
+routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 12 10 10 8 10 10 18
+
+   * - run
+     - level
+     - source
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2), cells
+   * - L1
+     - lane
+     - a413f40, TAPS 4
+     - placement
+     - +4.0
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 6,222, 42,073
+   * - T1
+     - top
+     - 781cec7, planned lane outline
+     - placement
+     - -203.5
+     - -29,788
+     - not judged
+     - not routed
+     - not routed
+     - 5,709, 39,568
+   * - L2
+     - lane
+     - 65a957e, TAPS 3
+     - placement
+     - +29.7
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 5,923, 40,068
+
+Records: ``L1.rst``, ``T1.rst``, ``L2.rst``.
