@@ -31,8 +31,8 @@ module pfb_config #(
   output logic         reg_write,
   output logic [4:0]   reg_addr,
   output logic [15:0]  reg_wdata,
-  input  logic [127:0] reg_rdata,        // lane l at [16l+15:16l]
-  input  logic [7:0]   reg_rvalid
+  input  logic [15:0]  reg_rdata,        // from the addressed lane only
+  input  logic         reg_rvalid
 );
 
   localparam logic [3:0] OP_WRITE = 4'd1;
@@ -51,8 +51,9 @@ module pfb_config #(
   localparam logic [15:0] ADDR_DISCARD_COUNT = 16'h0103;
   localparam logic [15:0] ADDR_TAPS          = 16'h0104;
 
-  // Shadow writes reach the lane within this many cycles of their bus cycle.
-  localparam int SWAP_DRAIN_CYCLES = 4;
+  // Shadow writes reach the lane within this many cycles of their bus cycle, two of them
+  // in the bus stages on the spine.
+  localparam int SWAP_DRAIN_CYCLES = 6;
   // The marked pair passes every lane's filter input within this many cycles of leaving.
   localparam int SWAP_PASS_CYCLES  = 8;
 
@@ -181,8 +182,8 @@ module pfb_config #(
     read_value = '0;
     read_ready = 1'b1;
     if (read_class[3]) begin
-      read_value = {16'd0, reg_rdata[16*read_lane +: 16]};
-      read_ready = reg_rvalid[read_lane];
+      read_value = {16'd0, reg_rdata};
+      read_ready = reg_rvalid;
     end else if (read_class == CLASS_SKEW) begin
       read_value = {23'd0, skew_delay_q[word_address[2:0]]};
     end else if (word_address[8] == 1'b0) begin

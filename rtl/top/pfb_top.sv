@@ -145,8 +145,8 @@ module pfb_top (
   logic         config_reg_write;
   logic [4:0]   config_reg_addr;
   logic [15:0]  config_reg_wdata;
-  logic [127:0] config_reg_rdata;
-  logic [7:0]   config_reg_rvalid;
+  logic [15:0]  config_reg_rdata;
+  logic         config_reg_rvalid;
 
   pfb_config #(.TAPS(LANE_TAPS)) u_config (
     .clk              (core_clock),
@@ -175,31 +175,68 @@ module pfb_top (
   );
 
   // LANE REGISTER BUS STAGES
-  // Lane 7 sits eight lane pitches south of the configuration unit, so the bus takes one
-  // register stage each way on the spine. The unit waits for reg_rvalid and gives the lanes
-  // four cycles before a swap marker, so the stages change no behaviour at the ports.
+  // Lane 7 sits eight lane pitches south of the configuration unit, so the bus takes two
+  // register stages each way on the spine: one shared stage and one copy beside each lane
+  // on the way out, one gated stage beside each lane and one shared stage on the way back.
+  // Only the addressed lane answers a read, so the answers are gated by their valid and
+  // merged. The unit waits for reg_rvalid and allows for both outbound stages before a
+  // swap marker, so the stages change no behaviour at the ports.
+  logic [7:0]   bus_valid;
+  logic         bus_write;
+  logic [4:0]   bus_addr;
+  logic [15:0]  bus_wdata;
   logic [7:0]   reg_valid;
-  logic         reg_write;
-  logic [4:0]   reg_addr;
-  logic [15:0]  reg_wdata;
+  logic [7:0]   reg_write;
+  logic [39:0]  reg_addr;
+  logic [127:0] reg_wdata;
   logic [127:0] reg_rdata;
   logic [7:0]   reg_rvalid;
+  logic [127:0] answer_data;
+  logic [7:0]   answer_valid;
+  logic [15:0]  answer_merged;
 
   always_ff @(posedge core_clock) begin
     if (!core_rst_n) begin
+      bus_valid <= '0;
       reg_valid <= '0;
-      config_reg_rvalid <= '0;
+      answer_valid <= '0;
+      config_reg_rvalid <= 1'b0;
     end else begin
-      reg_valid <= config_reg_valid;
-      config_reg_rvalid <= reg_rvalid;
+      bus_valid <= config_reg_valid;
+      reg_valid <= bus_valid;
+      answer_valid <= reg_rvalid;
+      config_reg_rvalid <= |answer_valid;
     end
   end
 
   always_ff @(posedge core_clock) begin
-    reg_write <= config_reg_write;
-    reg_addr <= config_reg_addr;
-    reg_wdata <= config_reg_wdata;
-    config_reg_rdata <= reg_rdata;
+    bus_write <= config_reg_write;
+    bus_addr <= config_reg_addr;
+    bus_wdata <= config_reg_wdata;
+    config_reg_rdata <= answer_merged;
+  end
+
+  // Each lane's copy loads only for that lane's own accesses, which also keeps synthesis
+  // from merging the eight copies into one.
+  always_ff @(posedge core_clock) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (bus_valid[lane]) begin
+        reg_write[lane] <= bus_write;
+        reg_addr[5*lane +: 5] <= bus_addr;
+        reg_wdata[16*lane +: 16] <= bus_wdata;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    for (int lane = 0; lane < 8; lane++)
+      answer_data[16*lane +: 16] <= reg_rdata[16*lane +: 16] & {16{reg_rvalid[lane]}};
+  end
+
+  always_comb begin
+    answer_merged = '0;
+    for (int lane = 0; lane < 8; lane++)
+      answer_merged = answer_merged | answer_data[16*lane +: 16];
   end
 
   // DFT
@@ -360,9 +397,9 @@ module pfb_top (
     .eq_corr      (lane_corr[15:0]),
     .eq_phase     (eq_phase),
     .reg_valid    (reg_valid[0]),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
+    .reg_write    (reg_write[0]),
+    .reg_addr     (reg_addr[4:0]),
+    .reg_wdata    (reg_wdata[15:0]),
     .reg_rdata    (reg_rdata[15:0]),
     .reg_rvalid   (reg_rvalid[0])
   );
@@ -387,9 +424,9 @@ module pfb_top (
     .eq_corr      (lane_corr[31:16]),
     .eq_phase     (eq_phase),
     .reg_valid    (reg_valid[1]),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
+    .reg_write    (reg_write[1]),
+    .reg_addr     (reg_addr[9:5]),
+    .reg_wdata    (reg_wdata[31:16]),
     .reg_rdata    (reg_rdata[31:16]),
     .reg_rvalid   (reg_rvalid[1])
   );
@@ -414,9 +451,9 @@ module pfb_top (
     .eq_corr      (lane_corr[47:32]),
     .eq_phase     (eq_phase),
     .reg_valid    (reg_valid[2]),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
+    .reg_write    (reg_write[2]),
+    .reg_addr     (reg_addr[14:10]),
+    .reg_wdata    (reg_wdata[47:32]),
     .reg_rdata    (reg_rdata[47:32]),
     .reg_rvalid   (reg_rvalid[2])
   );
@@ -441,9 +478,9 @@ module pfb_top (
     .eq_corr      (lane_corr[63:48]),
     .eq_phase     (eq_phase),
     .reg_valid    (reg_valid[3]),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
+    .reg_write    (reg_write[3]),
+    .reg_addr     (reg_addr[19:15]),
+    .reg_wdata    (reg_wdata[63:48]),
     .reg_rdata    (reg_rdata[63:48]),
     .reg_rvalid   (reg_rvalid[3])
   );
@@ -468,9 +505,9 @@ module pfb_top (
     .eq_corr      (lane_corr[79:64]),
     .eq_phase     (eq_phase),
     .reg_valid    (reg_valid[4]),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
+    .reg_write    (reg_write[4]),
+    .reg_addr     (reg_addr[24:20]),
+    .reg_wdata    (reg_wdata[79:64]),
     .reg_rdata    (reg_rdata[79:64]),
     .reg_rvalid   (reg_rvalid[4])
   );
@@ -495,9 +532,9 @@ module pfb_top (
     .eq_corr      (lane_corr[95:80]),
     .eq_phase     (eq_phase),
     .reg_valid    (reg_valid[5]),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
+    .reg_write    (reg_write[5]),
+    .reg_addr     (reg_addr[29:25]),
+    .reg_wdata    (reg_wdata[95:80]),
     .reg_rdata    (reg_rdata[95:80]),
     .reg_rvalid   (reg_rvalid[5])
   );
@@ -522,9 +559,9 @@ module pfb_top (
     .eq_corr      (lane_corr[111:96]),
     .eq_phase     (eq_phase),
     .reg_valid    (reg_valid[6]),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
+    .reg_write    (reg_write[6]),
+    .reg_addr     (reg_addr[34:30]),
+    .reg_wdata    (reg_wdata[111:96]),
     .reg_rdata    (reg_rdata[111:96]),
     .reg_rvalid   (reg_rvalid[6])
   );
@@ -549,9 +586,9 @@ module pfb_top (
     .eq_corr      (lane_corr[127:112]),
     .eq_phase     (eq_phase),
     .reg_valid    (reg_valid[7]),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
+    .reg_write    (reg_write[7]),
+    .reg_addr     (reg_addr[39:35]),
+    .reg_wdata    (reg_wdata[127:112]),
     .reg_rdata    (reg_rdata[127:112]),
     .reg_rvalid   (reg_rvalid[7])
   );
