@@ -1,6 +1,6 @@
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command line. It is
-# the platform's own list plus DFFHQx4, which has no scan twin.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# the platform's own list plus DFFHQx4 and DFFLQx4, which have no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must point to the OpenROAD-flow-scripts flow directory)

@@ -32,3 +32,4 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(LANE_SCRIPTS)/global_place.tcl
+export PRE_RESIZE_TCL = $(LANE_SCRIPTS)/pre_resize.tcl

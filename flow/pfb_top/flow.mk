@@ -1,0 +1,71 @@
+# TOP LEVEL FLOW
+TOP_CONFIG   = flow/pfb_top/config.mk
+TOP_BUILD    = build/pfb_top
+TOP_RESULTS  = $(TOP_BUILD)/results/asap7/pfb_top/base
+TOP_THREADS ?= 4
+
+include flow/common/orfs.mk
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) \
+  FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+LANE_ABSTRACT_LEF = build/pfb_lane/abstract/pfb_lane.lef
+TOP_LANE_PLAN     = $(TOP_BUILD)/lane_plan/pfb_lane.lef
+
+.PHONY: top-lane-plan top-synth top-floorplan top-place top-early
+
+# PLANNED LANE ABSTRACT
+# Only while the lane has no abstract of its own: the lane's ports from its
+# RTL, on the planned outline.
+ifeq ($(wildcard $(LANE_ABSTRACT_LEF)),)
+top-lane-plan: $(TOP_LANE_PLAN)
+else
+top-lane-plan:
+endif
+
+# The kit cells that the wrappers instantiate are read as black boxes.
+TOP_KIT_CELLS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
+  asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz \
+  asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz)
+
+$(TOP_LANE_PLAN): flow/pfb_top/lane_plan.py $(wildcard rtl/lane/*.sv) $(wildcard rtl/common/*.sv)
+	mkdir -p $(@D)
+	yosys -q -p "$(foreach lib,$(TOP_KIT_CELLS),read_liberty -lib $(lib);) \
+	  read_slang --top pfb_lane $(filter %.sv,$^); write_json $(@D)/pfb_lane_ports.json"
+	python3 flow/pfb_top/lane_plan.py --ports $(@D)/pfb_lane_ports.json \
+	  --lef $@ --lib $(@D)/pfb_lane.lib
+
+# SYNTHESIS
+top-synth: top-lane-plan
+	$(TOP_ORFS) synth
+
+# FLOORPLAN
+# The L is sized from the synthesized area on every run, so the floorplan
+# stage always runs again.
+top-floorplan: top-synth
+	mkdir -p $(TOP_BUILD)/floorplan
+	PFB_ROOT=$(CURDIR) PFB_SYNTH_ODB=$(TOP_RESULTS)/1_synth.odb PFB_AREA_JSON=$(TOP_BUILD)/floorplan/unit_areas.json \
+	  openroad -no_init -no_splash -exit flow/pfb_top/unit_areas.tcl
+	python3 flow/pfb_top/outline.py \
+	  --lane-lef $(if $(wildcard $(LANE_ABSTRACT_LEF)),$(LANE_ABSTRACT_LEF),$(TOP_LANE_PLAN)) \
+	  --skew-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  --profile-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
+	  --areas $(TOP_BUILD)/floorplan/unit_areas.json \
+	  --mk $(TOP_BUILD)/floorplan/outline.mk --report $(TOP_BUILD)/floorplan/outline.txt
+	$(TOP_ORFS) do-floorplan
+
+# PLACEMENT
+top-place: top-floorplan
+	$(TOP_ORFS) place
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pfb_top/place_report.tcl) \
+	  RUN_LOG_NAME_STEM=3_place_report
+	klayout -zz -rd def_file=$(TOP_RESULTS)/3_place.def -rd png=$(TOP_BUILD)/place.png \
+	  -rd lane_lef=$(abspath $(if $(wildcard $(LANE_ABSTRACT_LEF)),$(LANE_ABSTRACT_LEF),$(TOP_LANE_PLAN))) \
+	  -r flow/pfb_top/layout_picture.py
+
+# EARLY SIGN-OFF
+# The top is not placed in CI, so its constraints are judged on the
+# synthesized netlist.
+top-early: top-synth
+	signoff run signoff/pfb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v

@@ -1,0 +1,69 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set report $::env(PFB_TOP_BUILD)/place_report.txt
+set out [open $report w]
+
+# CELLS AND AREA
+set cells 0
+set cell_area 0.0
+set physical_area 0.0
+set slvt 0
+set macros 0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [$master getWidth] * [$master getHeight] / 1.0e6 }]
+  if { [$master isBlock] } {
+    incr macros
+    set macro_area [expr { $macro_area + $area }]
+  } elseif { [$master getType] ne "CORE" } {
+    set physical_area [expr { $physical_area + $area }]
+  } else {
+    incr cells
+    set cell_area [expr { $cell_area + $area }]
+    if { [string match "*_SL" [$master getName]] } {
+      incr slvt
+    }
+  }
+}
+set core_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set core_area [expr { $core_area + [$box dx] * [$box dy] / 1.0e6 }]
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_points [[$block getDieAreaPolygon] getPoints]
+
+puts $out [format "%-34s %s" "die bounding box" [format "%.3f x %.3f um" \
+  [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]]
+set vertices {}
+for { set index 0 } { $index < [$die_points size] } { incr index } {
+  set point [$die_points get $index]
+  lappend vertices [format "(%.3f, %.3f)" [expr { [$point getX] / 1000.0 }] \
+    [expr { [$point getY] / 1000.0 }]]
+}
+puts $out [format "%-34s %s" "die polygon" [join $vertices " "]]
+puts $out [format "%-34s %d" "placed standard cells" $cells]
+puts $out [format "%-34s %.1f um2" "standard-cell area" $cell_area]
+puts $out [format "%-34s %d (%.1f um2)" "macros" $macros $macro_area]
+puts $out [format "%-34s %.1f um2" "row area (free of macros)" $core_area]
+puts $out [format "%-34s %.1f %%" "standard-cell utilization of rows" \
+  [expr { 100.0 * ($cell_area + $physical_area) / $core_area }]]
+puts $out [format "%-34s %.1f %%" "SLVT share of cells" [expr { 100.0 * $slvt / max($cells, 1) }]]
+close $out
+
+# TIMING AT THE SLOW CORNER
+report_worst_slack -max >> $report
+report_tns -max >> $report
+report_checks -path_delay max -scenes WC -group_path_count 20 -endpoint_path_count 1 \
+  -format summary >> $report
+report_checks -path_delay max -scenes WC -group_path_count 3 -fields {slew cap fanout} \
+  -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+write_def $::env(RESULTS_DIR)/3_place.def
+puts "place report written to $report"
