@@ -134,8 +134,11 @@ Filter output pair i therefore belongs to word i + TAPS.
 
 The filter uses the active bank. A pair that carries the swap marker copies the shadow bank
 into the active bank and is itself filtered with the new coefficients, as is every later
-pair. Both banks are 0 after reset. TAPS is a parameter of ``pfb_lane``, 4 as planned and 3
-to 6 allowed, and is not overridden at the top. Throughput does not depend on it.
+pair. Both banks are 0 after reset. TAPS is a parameter of ``pfb_lane``, 3 to 6 allowed, and is not
+overridden at the top. Throughput does not depend on it. The plan named 4; at the first
+synthesis the lane placed at 42,073 cells at TAPS 4 against the planned 26,000, and because
+the Farrow holds about 72% of the lane, TAPS moves the size least. We set TAPS to 3, the value
+nearest the plan, which placed at 40,068 cells (run L2).
 
 DFT
 ---
@@ -368,10 +371,16 @@ are timed with a 10% derate and every figure that rests on them is an estimate. 
 Divider and ``half_sync``
 -------------------------
 
-``clk_half`` is the output of the divider register taken through a gate, the half-clock mux,
-and the generated clock is defined on that gate's output pin. The divider is clocked by the
-muxed core clock, so a ``clk_half`` rising edge always coincides with a ``clk_core`` rising edge
-at the source.
+The divider register, clocked by the muxed core clock, drives the enable of a clock gate
+(``u_clock_unit.u_half_gate``) on ``clk_core``, and the gate's output passes the half-clock mux
+(``u_clock_unit.u_half_mux``). The generated clock is defined on that mux's output pin, with the
+edges 1, 2 and 5 of ``clk_core``: ``clk_half`` is high for the first half of every other
+``clk_core`` cycle, and each of its rising edges is a ``clk_core`` rising edge passed through the
+gate. We take the clock from a gate rather than from the divider register itself because a
+register-driven clock changes after the ``clk_core`` registers in a zero-delay simulation, so
+that ``clk_half`` registers would take the new value of every ``clk_core`` register that feeds
+them, which the silicon never does. With the gate, simulation and silicon agree on every path
+between the two clocks.
 
 ``half_sync`` is an input on ``clk_core``. A 1 sampled at edge t means that edge t + 1 is a
 ``clk_half`` rising edge of the equalizers, and a 0 is always ignored. After a core reset the
@@ -484,7 +493,11 @@ within.
        ``clk_half`` edge
      - C23 to C32
 
-The exit counts assume that ``half_sync`` pulses every other cycle, as the equalizers drive it.
+While the internal reset is held (C5 to C17 after the release), the divider runs on its own
+phase for a few cycles and stops again, so that the ``clk_half`` domain and the port gates take
+their synchronous reset on real ``clk_half`` edges also after power-up, when the divider was
+already stopped. No port is open during that run. The exit counts assume that ``half_sync``
+pulses every other cycle, as the equalizers drive it.
 The lanes' ``rst_n`` and the FIFO read side leave reset from the same stage, so no lane is in
 reset when the first pair arrives.
 

@@ -53,4 +53,15 @@ routing, which no run has reached yet.
      - not routed
      - 5,923, 40,068
 
-Records: ``L1.rst``, ``T1.rst``, ``L2.rst``.
+   * - L3
+     - lane
+     - 25b2378, TAPS 3
+     - placement
+     - +30.0
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 5,982, 40,252
+
+Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``.

@@ -1,4 +1,4 @@
-include = "signoff/pfb_top.limits.toml"
+include = ["signoff/pfb_top.limits.toml", "flow/pfb_top/port_budgets.toml"]
 design = "design.json"
 
 [files]
