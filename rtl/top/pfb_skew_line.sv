@@ -10,11 +10,36 @@ module pfb_skew_line (
   output logic [63:0] out_data
 );
 
+  // INPUT STAGE
+  // The DFT at mid-height feeds eight lines spread over the whole column, so each line
+  // registers its input beside itself. The delay setting takes the same stage, so a write
+  // still meets the word that it met at the ports.
+  logic        word_valid;
+  logic [63:0] word_data;
+  logic [8:0]  setting;
+  logic        setting_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid    <= 1'b0;
+      setting_write <= 1'b0;
+    end
+    else begin
+      word_valid    <= in_valid;
+      setting_write <= delay_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_data <= in_data;
+    setting   <= delay;
+  end
+
   // DELAY DECODE
   // The word delay is floor(d/2). Word delays 1 to 127 read the SRAM that many
   // words behind the write. Word delay 128 reads 127 words behind, one valid word
   // early, and passes the word through the held register, so that the SRAM never
-  // reads the address it writes. Word delay 0 takes in_data into the same register.
+  // reads the address it writes. Word delay 0 takes the input word into the same register.
   logic       full_delay;
   logic [6:0] read_distance;
   logic [7:0] output_start;
@@ -22,12 +47,12 @@ module pfb_skew_line (
   logic       use_held;
   logic       realign;
 
-  assign full_delay    = delay[8];
-  assign read_distance = full_delay ? 7'd127 : delay[7:1];
-  assign output_start  = full_delay ? 8'd128 : {1'b0, delay[7:1]} + {7'd0, delay[0]};
-  assign hold_input    = !full_delay && delay[7:1] == 7'd0;
-  assign use_held      = full_delay || delay[7:1] == 7'd0;
-  assign realign       = !full_delay && delay[0];
+  assign full_delay    = setting[8];
+  assign read_distance = full_delay ? 7'd127 : setting[7:1];
+  assign output_start  = full_delay ? 8'd128 : {1'b0, setting[7:1]} + {7'd0, setting[0]};
+  assign hold_input    = !full_delay && setting[7:1] == 7'd0;
+  assign use_held      = full_delay || setting[7:1] == 7'd0;
+  assign realign       = !full_delay && setting[0];
 
   // SETTING REGISTERS
   // A reset gives the setting of delay 0, the reset value of the delay register.
@@ -45,7 +70,7 @@ module pfb_skew_line (
       use_held_q     <= 1'b1;
       realign_q      <= 1'b0;
     end
-    else if (delay_write) begin
+    else if (setting_write) begin
       read_start_q   <= read_distance;
       output_start_q <= output_start;
       hold_input_q   <= hold_input;
@@ -75,7 +100,7 @@ module pfb_skew_line (
       output_on     <= 1'b1;
       out_valid     <= 1'b0;
     end
-    else if (delay_write) begin
+    else if (setting_write) begin
       write_address <= 7'd0;
       read_address  <= 7'd0 - read_distance;
       fill_count    <= 8'd0;
@@ -84,8 +109,8 @@ module pfb_skew_line (
       out_valid     <= 1'b0;
     end
     else begin
-      out_valid <= in_valid && output_on;
-      if (in_valid) begin
+      out_valid <= word_valid && output_on;
+      if (word_valid) begin
         write_address <= write_address + 7'd1;
         read_address  <= read_address + 7'd1;
         if (!output_on) begin
@@ -105,16 +130,16 @@ module pfb_skew_line (
   logic        read_enable;
   logic [63:0] read_data;
 
-  assign read_enable = in_valid && read_on;
+  assign read_enable = word_valid && read_on;
 
   pfb_skew_ram u_skew_ram (
     .clk           (clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data),
-    .write_enable  (in_valid),
+    .write_enable  (word_valid),
     .write_address (write_address),
-    .write_data    (in_data)
+    .write_data    (word_data)
   );
 
   // HELD WORD AND REALIGNMENT
@@ -125,10 +150,10 @@ module pfb_skew_line (
   assign source_word = use_held_q ? held_word : read_data;
 
   always_ff @(posedge clk) begin
-    if (in_valid && use_held_q) begin
-      held_word <= hold_input_q ? in_data : read_data;
+    if (word_valid && use_held_q) begin
+      held_word <= hold_input_q ? word_data : read_data;
     end
-    if (in_valid && realign_q) begin
+    if (word_valid && realign_q) begin
       align_sample <= source_word[63:32];
     end
   end
