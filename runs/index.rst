@@ -64,4 +64,15 @@ routing, which no run has reached yet.
      - not routed
      - 5,982, 40,252
 
-Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``.
+   * - T2
+     - top
+     - 25b2378, lane views of L3
+     - placement
+     - -178.9
+     - -2,637
+     - not judged
+     - not routed
+     - not routed
+     - 6,717, 44,550
+
+Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``.
