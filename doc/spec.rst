@@ -564,24 +564,30 @@ pins on M6. Its core follows from the standard-cell area A, including the scan f
     W = sqrt(1.5 * A / 0.58)
     H = W / 1.5
 
-W is then rounded up to the 0.054 um placement site and H to the 0.27 um row. Until synthesis
-gives A we use the estimate of 26,000 cells at ASAP7's average cell area of about 0.12 um2.
-The synthesized area replaces this estimate, and the flow computes the outline from it.
+W is then rounded up to 0.432 um (a common multiple of the 0.054 um site and the M3 and M5
+pitches) and H to the 0.27 um row. The flow computes the outline from the synthesized area
+with scan flops on every run. The plan estimated 26,000 cells at about 0.12 um2 each, which
+gave a core of 89.8 x 59.9 um; the synthesized lane is larger (run L3, TAPS 3).
 
-.. list-table:: Lane outline, estimate
+.. list-table:: Lane outline
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - quantity
-     - value
-   * - standard-cell area A, 26,000 x 0.12 um2
+     - plan estimate
+     - run L3
+   * - standard-cell area A with scan flops
      - 3,120 um2
+     - 6,019 um2
    * - core area, A / 0.58
      - 5,379 um2
-   * - width W
-     - 89.8 um
-   * - height H
-     - 59.9 um
+     - 10,377 um2
+   * - core width W x height H
+     - 89.8 x 59.9 um
+     - 124.848 x 83.430 um
+   * - placed cells
+     - 26,000
+     - 40,252
 
 Lane pins sit on two edges. The west edge, toward the spine, carries ``clk_core``, ``clk_half``,
 ``rst_n``, ``rst_half_n``, ``scan_*``, ``br_in_*``, ``br_out_*``, ``sk_*``, ``reg_*`` and

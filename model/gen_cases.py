@@ -42,10 +42,16 @@ top_NAME_cfg.hex, 256 lines of 32 bits:
    144-151  RATE
    152-159  correction A (eqK_corr, 16 bits)
    160-167  correction B
-   168-175  second SKEW_DELAY set (skew case, written between the segments)
-   176-255  zero
+   168-175  second SKEW_DELAY set (skew case, written between the segments;
+            carry case, the second segment)
+   176-183  FRAC_DELAY of the carry case's second segment
+   184-191  RATE of the carry case's second segment
+   192-199  correction of the carry case's second segment
+   200-255  zero
 
 Case parameters:
+   carry      none (the second segment follows a core reset and uses
+              coefficient set B and the second settings)
    skew       none
    swap       none (the swap marker rides on the pair of the first valid word
               of adc2, the bench pauses the ADC between the segments)
@@ -80,6 +86,13 @@ INFO_MAGIC = 0x50FB0001
 ADC_DROP_LAG = 3
 ADC_TAKE_LAG = 19
 
+# The boundary windows of the even lanes need an odd mu at which every Horner
+# step can be put on both edges of its truncation with samples within +-5700.
+BOUNDARY_LANES = [0, 2, 4, 6]
+BOUNDARY_MU = 0x8C55
+BOUNDARY_REPEATS = 3
+BOUNDARY_START = 10
+
 
 # STIMULUS HELPERS
 
@@ -109,7 +122,8 @@ def random_coefs(generator, limit):
 def base_config(generator, limit=12000):
     return {"coefs_a": random_coefs(generator, limit), "coefs_b": random_coefs(generator, limit),
             "skew": [0] * 8, "frac": [0] * 8, "rate": [0] * 8, "corr_a": [0] * 8,
-            "corr_b": [0] * 8, "skew2": [0] * 8}
+            "corr_b": [0] * 8, "skew2": [0] * 8, "frac2": [0] * 8, "rate2": [0] * 8,
+            "corr2": [0] * 8}
 
 
 def model_config(config, corr=None, swap_at=None):
@@ -147,7 +161,7 @@ def write_case(name, config, adc, adc2=(), eq=None, eq2=None, params=(), word_in
     cfg = []
     for key in ("coefs_a", "coefs_b"):
         cfg += [value & 0xFFFF for lane in config[key] for value in lane]
-    for key in ("skew", "frac", "rate", "corr_a", "corr_b", "skew2"):
+    for key in ("skew", "frac", "rate", "corr_a", "corr_b", "skew2", "frac2", "rate2", "corr2"):
         cfg += [value & 0xFFFF for value in config[key]]
     write_hex(prefix + "cfg.hex", cfg + [0] * (256 - len(cfg)), 8)
     if word_index is not None:
@@ -192,6 +206,67 @@ def case_skew():
     write_case("skew", config, adc, adc2, eq=eq)
 
 
+def boundary_segment(generator, config):
+    """Second carry segment: Horner products on the edge of their truncation.
+
+    Branches 0 to 2 pass their newest sample with a gain of 15 and branch 3
+    with a gain of 1, and the other taps and branches are 0. The DFT then
+    gives an even subcarrier exactly the weighted sum of the four samples of
+    a frame's newest half-word, within +-5722, so each window sample of the
+    even lanes is set by one half-word. The even lanes take the windows of
+    pfb_model.boundary_plan one lane after another at rate 0.
+    """
+    gains = [15, 15, 15, 1]
+    coefs = []
+    for lane in range(8):
+        taps = [gains[lane] * 2048 if lane < 4 else 0] + [0] * (TAPS - 1)
+        coefs.append(taps + [generator.randint(-32768, 32767) for _ in range(8 - TAPS)])
+    config["coefs_b"] = coefs
+    config["skew2"] = [0] * 8
+    config["rate2"] = [0, 0x3000, 0, 0x0100, 0, 0xF000, 0, 0x8001]
+    config["corr2"] = [generator.randint(-4000, 4000) for _ in range(8)]
+    config["frac2"] = [generator.getrandbits(16) for _ in range(8)]
+    for lane in BOUNDARY_LANES:
+        config["frac2"][lane] = BOUNDARY_MU - config["corr2"][lane]
+
+    # Every output is read from samples k+1 to k+4 of its lane, and sample i
+    # of a lane is DFT frame i + 2 TAPS.
+    plan = model.boundary_plan(BOUNDARY_REPEATS)
+    span = 10 * 6 * BOUNDARY_REPEATS
+    frames = 2 * TAPS + BOUNDARY_START + span * len(BOUNDARY_LANES) + 16
+    samples = [list(sample) for word in random_words(generator, frames // 2 + 1) for sample in word]
+    planted = []
+    for order, lane in enumerate(BOUNDARY_LANES):
+        for k, *combos in plan:
+            output = BOUNDARY_START + span * order + k
+            windows = [model.boundary_window(generator, BOUNDARY_MU, step, sign, -5700, 5700) for step, sign in combos]
+            for m in range(4):
+                frame = output + 1 + m + 2 * TAPS
+                plant_frame(samples, frame, lane, gains, [windows[0][m], windows[1][m]])
+            planted.append((lane, output, windows))
+    words = [[tuple(samples[8 * n + s]) for s in range(8)] for n in range(len(samples) // 8)]
+    return words, planted
+
+
+def plant_frame(samples, frame, lane, gains, target):
+    """Sets the half-word of a frame so that the lane's DFT output is target (I, Q)."""
+    # sample x[4n+3-p] enters branch p, whose twiddle for the lane is 1, -j, -1 or j
+    places = {0: ((0, 1), (1, 1)), 2: ((1, 1), (0, -1)), 4: ((0, -1), (1, -1)), 6: ((1, -1), (0, 1))}
+    for part in range(2):
+        uses = []
+        for branch in range(4):
+            twiddle = (branch * lane) % 8
+            uses.append(places[twiddle][part])
+        heavy = round(target[part] / gains[0])
+        share, left = divmod(heavy, 3)
+        values = [share + (branch < left) for branch in range(3)] + [target[part] - gains[0] * heavy]
+        for branch, value in enumerate(values):
+            component, sign = uses[branch]
+            if not -127 <= value <= 127:
+                raise RuntimeError("boundary window sample %d is out of reach" % target[part])
+            samples[4 * frame + 3 - branch][component] = sign * value
+
+
 def case_carry():
     # The second half holds runs of four words at full scale of each sign.
     # Every lane sums three taps of nearly unity gain, so the filters
@@ -214,7 +289,21 @@ def case_carry():
     lane_zero = result["samples"][0]
     if 32767 not in [sample[0] for sample in lane_zero] or -32768 not in [sample[0] for sample in lane_zero]:
         raise RuntimeError("the carry case no longer saturates lane 0 at both ends")
-    write_case("carry", config, adc, eq=result["samples"])
+
+    words, planted = boundary_segment(generator, config)
+    adc2 = entries_from(words, generator, 24)
+    second = {"coefs_a": config["coefs_b"], "coefs_b": config["coefs_b"], "skew": config["skew2"],
+              "frac": config["frac2"], "rate": config["rate2"], "corr_a": config["corr2"]}
+    boundary = model.chain(valid_words(adc2), model_config(second))
+    for lane, output, windows in planted:
+        stream = boundary["skew_samples"][lane]
+        for part, window in enumerate(windows):
+            if [stream[output + 1 + m][part] for m in range(4)] != window:
+                raise RuntimeError("lane %d output %d does not read its boundary window" % (lane, output))
+            y = model.horner_output(model.horner_terms(window, BOUNDARY_MU)[0][2])
+            if boundary["samples"][lane][output][part] != y:
+                raise RuntimeError("lane %d output %d is not the window's interpolation" % (lane, output))
+    write_case("carry", config, adc, adc2, eq=result["samples"], eq2=boundary["samples"])
 
 
 def case_swap():

@@ -18,6 +18,11 @@ Every file holds one hex value per line. Samples are two's complement, I in the 
 Setting 0 holds from the start. Change n (n = 1, 2, ...) applies setting n mod M, and
 consecutive settings differ in exactly one of FRAC_DELAY (a register write) and the
 correction (eq_corr). The testbench chooses the cycles of the pairs and words.
+
+A case with boundary=R runs at rate 0 with one setting whose FRAC_DELAY plus correction
+is an odd mu below 2^16. From output BOUNDARY_START on, pfb_model.boundary_plan(R) gives
+outputs whose I and Q windows put a Horner product exactly on the edge of its truncation,
+so that a carry gained or lost in that step changes the output.
 """
 
 import argparse
@@ -33,6 +38,7 @@ import pfb_model
 ROOT = os.path.dirname(MODEL_DIR)
 NO_SWAP = 0xFFFF
 TAPS_RANGE = range(3, 7)
+BOUNDARY_START = 20
 
 
 # CASES
@@ -73,6 +79,8 @@ CASES = [
          settings=[(0x0000, -0x3000)], swap_a=30),
     dict(name="gaps", seed=113, pairs=500, words=500, rate=0x0C00,
          settings=[(0x8000, 0x2000)]),
+    dict(name="horner", seed=115, pairs=48, words=210, rate=0x0000,
+         settings=[(0xB5C3, -0x1234)], boundary=6),
 ]
 
 
@@ -100,6 +108,33 @@ def make_coefs(rng, extreme):
         return [rng.choice(choices) if rng.random() < 0.5 else rng.randint(-32768, 32767)
                 for _ in range(8)]
     return [rng.randint(-20000, 20000) for _ in range(8)]
+
+
+def plant_boundaries(rng, words, case):
+    frac, corr = case["settings"][0]
+    mu = frac + corr
+    if case["rate"] != 0 or len(case["settings"]) != 1 or not 0 <= mu < 0x10000 or mu % 2 == 0:
+        raise SystemExit(f"{case['name']}: boundary windows need rate 0 and one setting with an odd mu")
+    samples = [list(sample) for word in words for sample in word]
+    plan = pfb_model.boundary_plan(case["boundary"])
+    for k, *combos in plan:
+        windows = [pfb_model.boundary_window(rng, mu, step, sign, -32768, 32767) for step, sign in combos]
+        for m in range(4):
+            samples[BOUNDARY_START + k + 1 + m] = [windows[0][m], windows[1][m]]
+    return [(tuple(samples[2 * n]), tuple(samples[2 * n + 1])) for n in range(len(words))], plan
+
+
+def check_boundaries(case, samples, outputs, plan):
+    frac, corr = case["settings"][0]
+    mu = frac + corr
+    for k, *combos in plan:
+        index = BOUNDARY_START + k
+        for component, (step, sign) in enumerate(combos):
+            window = [samples[index + 1 + m][component] for m in range(4)]
+            terms = pfb_model.horner_terms(window, mu)
+            expected = 0xFFFF if sign > 0 else 0
+            if (terms[step][0] * mu) & 0xFFFF != expected or outputs[0][index][component] != pfb_model.horner_output(terms[0][2]):
+                raise SystemExit(f"{case['name']}: output {index} does not carry its boundary window")
 
 
 # EXPECTED VALUES
@@ -190,8 +225,12 @@ def generate(case, folder):
         bank_b = make_coefs(rng, case.get("extreme_coefs", False))
         words = [(random_sample(rng, low, high), random_sample(rng, low, high))
                  for _ in range(case["words"])]
+        if case.get("boundary"):
+            words, plan = plant_boundaries(rng, words, case)
         samples = [sample for word in words for sample in word]
         outputs, bases = expected_farrow(samples, case["rate"], case["settings"])
+        if case.get("boundary"):
+            check_boundaries(case, samples, outputs, plan)
         if not case.get("distinct"):
             break
 

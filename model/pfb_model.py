@@ -195,6 +195,103 @@ def farrow(samples, rate, frac, corr):
     return output
 
 
+# HORNER BOUNDARY WINDOWS
+
+def horner_terms(window, mu):
+    """Subfilter terms and Horner results of one component of one window.
+
+    Returns per step s (2, 1, 0 for h2, h1, h0) the multiplicand that the step
+    takes times mu, its addend and its result.
+    """
+    w0, w1, w2, w3 = window
+    d3 = -w0 + 3 * w1 - 3 * w2 + w3
+    d2 = 3 * w0 - 6 * w1 + 3 * w2
+    d1 = -2 * w0 - 3 * w1 + 6 * w2 - w3
+    d0 = 6 * w1
+    h2 = d2 + ((d3 * mu) >> 16)
+    h1 = d1 + ((h2 * mu) >> 16)
+    h0 = d0 + ((h1 * mu) >> 16)
+    return {2: (d3, d2, h2), 1: (h2, d1, h1), 0: (h1, d0, h0)}
+
+
+def horner_output(h0):
+    return sat16((h0 * ONE_SIXTH + 32768) >> 16)
+
+
+def horner_moved(window, mu, step, change):
+    """Output when the result of one Horner step is off by change."""
+    terms = horner_terms(window, mu)
+    value = terms[step][2] + change
+    for later in range(step - 1, -1, -1):
+        value = terms[later][1] + ((value * mu) >> 16)
+    return horner_output(value)
+
+
+def boundary_window(generator, mu, step, sign, low, high, accept=None):
+    """Four samples of one component, each in [low, high], that put the product of
+    one Horner step on the edge of its truncation.
+
+    The low 16 bits of multiplicand * mu are 0xFFFF for sign +1 and 0 for sign -1,
+    so a carry that the step gains or loses moves its result by sign, and the
+    window is kept only if that move changes the rounded output. mu must be odd.
+    The last sample is found by bisection, because every multiplicand is
+    monotonic in it with steps of at most one.
+    """
+    if mu % 2 == 0:
+        raise ValueError("mu must be odd")
+    target = 0xFFFF if sign > 0 else 0
+    residue = (target * pow(mu, -1, PHASE_ONE)) % PHASE_ONE
+
+    def multiplicand(head, last):
+        return horner_terms(head + [last], mu)[step][0]
+
+    for _attempt in range(20000):
+        head = [generator.randint(low, high) for _ in range(3)]
+        first = multiplicand(head, low)
+        rising = multiplicand(head, high) >= first
+        lowest = min(first, multiplicand(head, high))
+        highest = max(first, multiplicand(head, high))
+        values = list(range(lowest + (residue - lowest) % PHASE_ONE, highest + 1, PHASE_ONE))
+        generator.shuffle(values)
+        for value in values:
+            below, above = low, high
+            while below < above:
+                middle = (below + above) // 2
+                reached = multiplicand(head, middle)
+                if (reached < value) if rising else (reached > value):
+                    below = middle + 1
+                else:
+                    above = middle
+            window = head + [below]
+            if multiplicand(head, below) != value:
+                continue
+            output = horner_output(horner_terms(window, mu)[0][2])
+            if horner_moved(window, mu, step, sign) == output:
+                continue
+            if accept is not None and not accept(window):
+                continue
+            return window
+    raise RuntimeError("no boundary window for step h%d, sign %d, mu 0x%04X" % (step, sign, mu))
+
+
+BOUNDARY_COMBOS = [(step, sign) for step in (2, 1, 0) for sign in (1, -1)]
+
+
+def boundary_plan(repeats):
+    """Outputs that get boundary windows at rate 0, as (k, (step, sign) of I, of Q).
+
+    At rate 0 with an offset inside one sample, output k reads samples k+1 to
+    k+4 and is the first output of its step when k is even. Outputs 10b and
+    10b+5 then leave one free sample before each window. Every 12 outputs
+    cover each pairing of step output, component, Horner step and sign once.
+    """
+    plan = []
+    for location in range(12 * repeats):
+        block, second = divmod(location, 2)
+        plan.append((10 * block + 5 * second, BOUNDARY_COMBOS[block % 6], BOUNDARY_COMBOS[(block + 3) % 6]))
+    return plan
+
+
 # GEARBOX
 
 def gearbox(samples):
@@ -337,6 +434,19 @@ def self_test():
     check(half == (550, -275), "midpoint of a ramp is %s" % (half,))
     back = farrow_sample(line, 5, 0, 0, -0x8000)
     check(back == (450, -225), "negative correction midpoint is %s" % (back,))
+
+    # Horner terms agree with the interpolator, boundary windows sit on the edge
+    line = [_random_sample(generator, 16) for _ in range(12)]
+    mu = 0x6F3B
+    expected = farrow_sample(line, 5, 0, mu, 0)
+    terms = [horner_terms([sample[part] for sample in line[4:8]], mu) for part in range(2)]
+    check(tuple(horner_output(term[0][2]) for term in terms) == expected, "horner_terms disagrees with farrow_sample")
+    for step, sign in BOUNDARY_COMBOS:
+        window = boundary_window(generator, mu, step, sign, -32768, 32767)
+        product = horner_terms(window, mu)[step][0] * mu
+        check(product & 0xFFFF == (0xFFFF if sign > 0 else 0), "boundary window h%d sign %d misses the edge" % (step, sign))
+        check(horner_moved(window, mu, step, sign) != horner_output(horner_terms(window, mu)[0][2]),
+              "boundary window h%d sign %d does not move the output" % (step, sign))
 
     # full chain at rate 0 keeps two samples per word
     words = [[_random_sample(generator, 8) for _ in range(8)] for _ in range(60)]

@@ -982,6 +982,7 @@ module pfb_lane_tb;
         add_segment("carry", 0, 1'b0, 0);
         add_segment("carry_half", 0, 1'b0, 0);
         add_segment("carry_max", 0, 1'b0, 0);
+        add_segment("horner", 0, 1'b0, 0);
       end
       "small_rate": add_segment("small_rate", 0, 1'b0, 0);
       "corr": add_segment("corr", 0, 1'b0, 0);

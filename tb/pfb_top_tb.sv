@@ -23,6 +23,8 @@ module pfb_top_tb;
   localparam int WAIT_LIMIT = 4000;
   localparam int WATCHDOG_CYCLES = 80000;
   localparam int CFG_RESET_WORDS = 40;
+  localparam int SCAN_WORDS = 64;
+  localparam int SCAN_CYCLES = 160;
 
   // REGISTER MAP
   localparam logic [15:0] ADDR_PROFILE_LOAD = 16'h0100;
@@ -146,6 +148,7 @@ module pfb_top_tb;
   logic [31:0] random_state = 32'h1234_5678;
 
   bit          eq_parity = 1'b0;
+  bit          scan_traffic = 1'b0;
   bit          half_sync_enable = 1'b1;
   bit          half_sync_withheld = 1'b0;
 
@@ -161,6 +164,8 @@ module pfb_top_tb;
   int unsigned core_fall_edge = 0;
   int unsigned core_release_edge = 0;
   bit          eq_window_armed = 1'b0;
+  bit          eq_gate_known = 1'b0;
+  int unsigned eq_gate_edge = 0;
 
   bit          eq_hold_check = 1'b0;
   bit          eq_data_known [LANES];
@@ -325,13 +330,15 @@ module pfb_top_tb;
           core_reset_entry_seen = 1'b1;
         adc_index++;
       end
-      settle = 0.001 * (next_random() % 360);
-      #0.040;
-      adc_valid = next_random() % 2 == 0;
-      adc_data = ~entry[127:0];
-      #(settle);
-      adc_valid = entry[128];
-      adc_data = entry[127:0];
+      if (!scan_traffic) begin
+        settle = 0.001 * (next_random() % 360);
+        #0.040;
+        adc_valid = next_random() % 2 == 0;
+        adc_data = ~entry[127:0];
+        #(settle);
+        adc_valid = entry[128];
+        adc_data = entry[127:0];
+      end
     end
   end
 
@@ -396,8 +403,14 @@ module pfb_top_tb;
     end
   endfunction
 
+  // A response held by cfg_out_ready shows the edge at which the core reset
+  // closes the ports. The eqK_valid gates close at the next clk_half edge.
   function automatic void monitor_cfg_out();
     bit exempt = core_window || !rst_core_n;
+    if (rx_previous_stall && core_window && !core_released && !cfg_out_valid && !eq_gate_known) begin
+      eq_gate_edge = is_eq_edge(core_edge + 1) ? core_edge + 1 : core_edge + 2;
+      eq_gate_known = 1'b1;
+    end
     if (rx_previous_stall && !exempt) begin
       if (!cfg_out_valid)
         fail("cfg_out_valid fell without a transfer");
@@ -411,10 +424,11 @@ module pfb_top_tb;
   endfunction
 
   function automatic void monitor_eq(input int unsigned edge_index);
-    bit closed = core_window && eq_window_armed && edge_index >= core_fall_edge + EQ_CLOSE_CYCLES;
+    bit closed = core_window && eq_window_armed
+                 && (edge_index >= core_fall_edge + EQ_CLOSE_CYCLES || (eq_gate_known && edge_index >= eq_gate_edge + 2));
     for (int lane = 0; lane < LANES; lane++) begin
       if (closed && eq_valid[lane])
-        fail($sformatf("eq%0d_valid is high while the logic behind it is in reset", lane));
+        fail($sformatf("eq%0d_valid is high after the core reset closed its port gate", lane));
       if (eq_hold_check && !core_window && eq_data_known[lane] && !eq_valid[lane] && eq_data[lane] != eq_last[lane])
         fail($sformatf("eq%0d_data changed while eq%0d_valid was low", lane, lane));
       if (half_sync_withheld && core_released && edge_index >= core_release_edge + RESET_EXIT_CYCLES
@@ -595,6 +609,7 @@ module pfb_top_tb;
     core_fall_edge = core_edge;
     core_window = 1'b1;
     core_released = 1'b0;
+    eq_gate_known = 1'b0;
   endtask
 
   task automatic core_reset_release();
@@ -673,28 +688,32 @@ module pfb_top_tb;
     end
   endtask
 
-  task automatic write_rates();
+  task automatic write_rates(input int frac_line = 136, input int rate_line = 144);
     for (int lane = 0; lane < LANES; lane++) begin
-      write_buffer[0] = cfg_mem[136 + lane];
-      write_buffer[1] = cfg_mem[144 + lane];
+      write_buffer[0] = cfg_mem[frac_line + lane];
+      write_buffer[1] = cfg_mem[rate_line + lane];
       cfg_write(lane_address(lane, LANE_FRAC_DELAY), 2);
     end
   endtask
 
-  // Sets the data path of the case. The swap stays pending until the first
-  // pair, so set A is active from the first output.
-  task automatic configure(input int by_profile, input int profile);
-    write_skew(128);
-    write_rates();
-    if (by_profile != 0)
-      load_coefs_by_profile(0, profile);
+  // Sets the data path of the case, from the first settings or, with set 1, from
+  // coefficient set B and the second settings. The swap stays pending until the
+  // first pair, so the loaded set is active from the first output.
+  task automatic configure(input int by_profile, input int profile, input int set = 0);
+    write_skew(set == 0 ? 128 : 168);
+    if (set == 0)
+      write_rates();
     else
-      load_coefs_by_lane(0);
-    check_bank(0, LANE_SHADOW, "SHADOW_COEF");
+      write_rates(176, 184);
+    if (by_profile != 0)
+      load_coefs_by_profile(set, profile);
+    else
+      load_coefs_by_lane(set);
+    check_bank(set, LANE_SHADOW, "SHADOW_COEF");
     cfg_write_one(ADDR_SWAP, 1);
     cfg_expect(ADDR_STATUS, 32'h1, "STATUS with the swap pending");
     for (int lane = 0; lane < LANES; lane++)
-      eq_corr_next[lane] = cfg_mem[152 + lane][15:0];
+      eq_corr_next[lane] = cfg_mem[(set == 0 ? 152 : 192) + lane][15:0];
     repeat (8) @(drive_point);
   endtask
 
@@ -812,6 +831,21 @@ module pfb_top_tb;
       if (read_buffer[0] != cfg_mem[136 + lane] || read_buffer[1] != cfg_mem[144 + lane])
         fail($sformatf("lane %0d FRAC_DELAY and RATE read %h %h after traffic", lane, read_buffer[0], read_buffer[1]));
     end
+
+    // Second segment after a core reset, with every Horner step of the even
+    // lanes on the edge of its truncation
+    core_reset_assert();
+    repeat (30) @(drive_point);
+    eq_segment = 1;
+    for (int lane = 0; lane < LANES; lane++)
+      eq_pointer[lane] = 0;
+    core_reset_release();
+    @(drive_point);
+    first_access(WAIT_LIMIT);
+    repeat (40) @(drive_point);
+    configure(0, 0, 1);
+    adc_play(1);
+    wait_outputs("carry boundary windows");
   endtask
 
   task automatic run_swap();
@@ -867,7 +901,8 @@ module pfb_top_tb;
       @(drive_point);
     ready_mode = READY_HELD_LOW;
     cfg_send(1'b1, header(OPCODE_READ, 1, ADDR_STATUS));
-    repeat (4) @(drive_point);
+    for (int cycle = 0; cycle < 16 && !cfg_out_valid; cycle++)
+      @(drive_point);
     if (!cfg_out_valid)
       fail("no response is waiting on the configuration output before the reset");
     core_reset_assert();
@@ -1186,6 +1221,45 @@ module pfb_top_tb;
     cfg_expect(ADDR_STATUS, 32'h0, "STATUS after clearing HALF_PHASE_ERROR");
     adc_wait_done();
     wait_outputs("half_sync");
+    check_scan_clock_roots();
+  endtask
+
+  // In scan mode scan_clk drives every clock tree, and the running clk_core and
+  // clk_adc must reach no flip-flop. ADC words offered once per scan_clk cycle
+  // must reach every lane's output, and the FIFO, written and read on one clock,
+  // must not overflow. scan_en stays low, so the flip-flops capture as in operation.
+  task automatic check_scan_clock_roots();
+    int words_seen [LANES];
+    cfg_write_one(ADDR_STATUS, 32'h6);
+    eq_window_armed = 1'b0;
+    eq_hold_check = 1'b0;
+    scan_traffic = 1'b1;
+    adc_valid = 1'b0;
+    @(negedge scan_clk);
+    scan_mode = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      words_seen[lane] = 0;
+    for (int cycle = 0; cycle < SCAN_CYCLES; cycle++) begin
+      @(posedge scan_clk);
+      #(SCAN_PERIOD_NS * 0.1);
+      adc_valid = cycle < SCAN_WORDS;
+      adc_data = {next_random(), next_random(), next_random(), next_random()};
+      #(SCAN_PERIOD_NS * 0.7);
+      for (int lane = 0; lane < LANES; lane++)
+        if (eq_valid[lane])
+          words_seen[lane]++;
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      if (words_seen[lane] == 0)
+        fail($sformatf("eq%0d_valid never rose in scan mode after %0d ADC words on scan_clk", lane, SCAN_WORDS));
+    adc_valid = 1'b0;
+    @(negedge scan_clk);
+    scan_mode = 1'b0;
+    scan_traffic = 1'b0;
+    repeat (40) @(drive_point);
+    cfg_read(ADDR_STATUS, 1);
+    if (read_buffer[0][2])
+      fail("FIFO_OVERFLOW is set after scan mode, so clk_adc reached the ingest");
   endtask
 
   task automatic run_latency();

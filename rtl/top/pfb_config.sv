@@ -90,21 +90,62 @@ module pfb_config #(
   state_t state;
   state_t state_next;
 
+  // INPUT BUFFER
+  // The port feeds flip-flops only: two entries behind a registered ready, so that the
+  // packet engine's acceptance logic stays out of the paths that the 550 ps input budget
+  // leaves. The engine takes words from the buffer as it took them from the port.
+  logic [32:0] buffer_entry [2];
+  logic [1:0]  buffer_count;
+  logic [1:0]  buffer_count_next;
+  logic        buffer_ready_q;
+  logic        port_accept;
+  logic        head_valid;
+  logic [31:0] head_data;
+  logic        head_sop;
+
+  assign cfg_in_ready      = buffer_ready_q & port_open;
+  assign port_accept       = cfg_in_valid & cfg_in_ready;
+  assign head_valid        = buffer_count != 2'd0;
+  assign head_data         = buffer_entry[0][31:0];
+  assign head_sop          = buffer_entry[0][32];
+  assign buffer_count_next = buffer_count + 2'(port_accept) - 2'(accept);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_count   <= 2'd0;
+      buffer_ready_q <= 1'b0;
+    end else begin
+      buffer_count   <= buffer_count_next;
+      buffer_ready_q <= buffer_count_next != 2'd2;
+    end
+  end
+
+  // A push into a full buffer cannot happen, because ready falls as the second entry fills.
+  always_ff @(posedge clk) begin
+    if (port_accept && (buffer_count == 2'd0 || (buffer_count == 2'd1 && accept)))
+      buffer_entry[0] <= {cfg_in_sop, cfg_in_data};
+    else if (accept && buffer_count == 2'd2)
+      buffer_entry[0] <= buffer_entry[1];
+    if (port_accept && buffer_count == 2'd1 && !accept)
+      buffer_entry[1] <= {cfg_in_sop, cfg_in_data};
+  end
+
   // INPUT WORD
   logic        ready_q;
+  logic        engine_ready;
   logic        accept;
   logic [31:0] in_word;
   logic        in_sop;
   logic        in_pending;
   logic [15:0] in_address;
 
-  assign cfg_in_ready = ready_q & port_open;
-  assign accept       = cfg_in_valid & cfg_in_ready;
+  assign engine_ready = ready_q & port_open;
+  assign accept       = head_valid & engine_ready;
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      in_word <= cfg_in_data;
-      in_sop  <= cfg_in_sop;
+      in_word <= head_data;
+      in_sop  <= head_sop;
     end
   end
 
@@ -260,7 +301,7 @@ module pfb_config #(
   // registered ready would otherwise admit one more word.
   logic busy_word;
 
-  assign busy_word = cfg_in_sop | (state == WRITE_DATA && (next_is_last || next_is_load));
+  assign busy_word = head_sop | (state == WRITE_DATA && (next_is_last || next_is_load));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -353,7 +394,7 @@ module pfb_config #(
       remaining    <= header_count;
       next_is_last <= header_count == 8'd1;
       next_is_load <= header_address == ADDR_PROFILE_LOAD;
-    end else if (state == WRITE_DATA && accept && !cfg_in_sop) begin
+    end else if (state == WRITE_DATA && accept && !head_sop) begin
       in_address   <= word_address;
       word_address <= word_address + 16'd1;
       remaining    <= remaining - 8'd1;
