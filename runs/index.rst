@@ -75,4 +75,18 @@ routing, which no run has reached yet.
      - not routed
      - 6,717, 44,550
 
-Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``.
+   * - T4
+     - top
+     - 97cab12, lane views of L3
+     - placement
+     - -124.8
+     - -872
+     - not judged
+     - not routed
+     - not routed
+     - 6,927, 45,826
+
+Run T3 (commit 87b50d4) was stopped in global placement once the configuration input buffer
+of commit 97cab12 was ready, since T4 carries both fixes.
+
+Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``, ``T4.rst``.

@@ -155,7 +155,7 @@ if "lane_order" in targets:
 
 # SCAN CHAINS
 def is_flop(master):
-    return master.isSequential() and not master.getName().startswith(("ICG", "DLL"))
+    return master.isSequential() and not master.isBlock() and not master.getName().startswith(("ICG", "DLL"))
 
 
 flops = [inst for inst in insts if is_flop(inst.getMaster())]
