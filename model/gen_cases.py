@@ -94,7 +94,7 @@ BOUNDARY_REPEATS = 3
 BOUNDARY_START = 10
 
 
-# STIMULUS HELPERS
+# STIMULUS FUNCTIONS
 
 def random_words(generator, count):
     return [[(generator.randint(-128, 127), generator.randint(-128, 127)) for _ in range(8)]

@@ -10,7 +10,7 @@ ONE_SIXTH = 10923
 PHASE_ONE = 1 << 16
 
 
-# ARITHMETIC HELPERS
+# ARITHMETIC FUNCTIONS
 
 def sat16(value):
     return max(-32768, min(32767, value))

@@ -660,7 +660,7 @@ module pfb_lane_tb;
     end
   end
 
-  // SEQUENCE HELPERS
+  // SEQUENCE TASKS
 
   task automatic wait_cycles(int count);
     repeat (count) @(cycle_end);

@@ -60,7 +60,7 @@ Open:
   timing, skew and insertion, hold buffers by cause, SLVT share, the `clk_half` offset at the
   lane pins, the four-state run and the scan shift simulation; coverage and gate-level
   simulation in CI.
-- CI takes about 35 minutes, above the 20 that it aims at: the top's mutants (about 9 minutes)
+- CI took 26 minutes on commit 97cab12 (beside a flow run), above the 20 that it aims at: the top's mutants (about 9 minutes)
   and the lane's global placement (10 to 16 minutes) take most of it.
 
 ## Using it
@@ -87,7 +87,7 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 | `rtl/` | `common/` wrappers, `lane/`, `top/`; `macros/` holds the SRAM simulation models |
 | `tb/`, `tests/cases/` | the two benches and their generated cases |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS configuration and hooks by level, and the shared pieces |
+| `flow/` | ORFS configuration and hooks by level, and the pieces common to both levels (`flow/common`) |
 | `signoff/` | sign-off configurations (the `*.limits.toml` files are the specification's limits) |
 | `scripts/` | own checks |
 | `runs/` | run table and records |
