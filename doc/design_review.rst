@@ -64,9 +64,11 @@ Tests are runs of the top testbench (``tb/pfb_top_tb.sv``) and the lane testbenc
      - high
      - Count from the equalizer's launch edge to its capture edge, the lane takes the
        correction at the first ``clk_core`` edge, the rounding sits in the last Horner stage,
-       and the lane's word register drives the port with no second register. Worst case 18.
-     - top ``latency`` (assertion on every correction, worst alignment forced), lane
-       ``latency``
+       and the lane's word register drives the port with no second register. Worst case 18
+       while a rate step emits two samples; measured 20, at the limit, at rates of 0x8000
+       and above, where a step emits one sample and a word fills in four steps.
+     - top ``latency`` (assertion on every correction, worst alignment forced, 20 cycles
+       measured), lane ``latency``
    * - DR-6
      - The top's 19,000 cells give about 2,300 um2, so 8% is about 180 um2. The SRAMs' 682
        live inputs need 60 ps each on a common tap, the 1,032 east outputs 70 ps, and scan on
