@@ -51,7 +51,8 @@ Open:
   It can only release the hold earlier than the read side reports idle, and no reset sequence
   at 875 MHz and 1.0 GHz lets it; no test makes it visible at the ports.
 - The lane is 1.5 times the planned cell count: the Farrow's twelve Horner multipliers hold
-  about 72% of it (`runs/L1.rst`).
+  about 72% of it (`runs/L1.rst`). The locked limits plan 52,000 cells a lane and 38,000 at the
+  top, twice the requirements' estimates; this stands in `signoff/pending`.
 - The correction latency meets its bound of 20 cycles with no margin at rates of 0x8000 and
   above.
 - The top's sixteen scan chains are not stitched yet, and the check of the placed top against
