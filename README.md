@@ -48,8 +48,9 @@ Open:
 - Top setup at placement, -124.8 ps: the reset register's fanout along the column and the DFT's
   input registers drawn toward the lanes (`runs/T4.rst`).
 - One top mutant survives: the write-hold age flag of the ingest FIFO (`pfb_ingest.sv`, line 75).
-  It can only release the hold earlier than the read side reports idle, and no reset sequence
-  at 875 MHz and 1.0 GHz lets it; no test makes it visible at the ports.
+  It can only release the hold earlier than the read side reports idle. Reasoning about the
+  RTL, and about 5,000 simulated reset sequences at 875 MHz and 1.0 GHz, found no sequence that
+  lets it act, so no test makes it visible at the ports; this rests partly on simulation.
 - The lane is 1.5 times the planned cell count: the Farrow's twelve Horner multipliers hold
   about 72% of it (`runs/L1.rst`). The locked limits plan 52,000 cells a lane and 38,000 at the
   top, twice the requirements' estimates; this stands in `signoff/pending`.
@@ -61,8 +62,9 @@ Open:
   timing, skew and insertion, hold buffers by cause, SLVT share, the `clk_half` offset at the
   lane pins, the four-state run and the scan shift simulation; coverage and gate-level
   simulation in CI.
-- CI took 26 minutes on commit 97cab12 (beside a flow run), above the 20 that it aims at: the top's mutants (about 9 minutes)
-  and the lane's global placement (10 to 16 minutes) take most of it.
+- CI took 26 minutes on commit 97cab12 (beside a flow run), above the 20 that it aims at: the
+  top's mutants (about 9 minutes) and the lane's global placement (10 to 16 minutes) take most
+  of it.
 
 ## Using it
 
