@@ -94,6 +94,9 @@ module pfb_config #(
   // The port feeds flip-flops only: two entries behind a registered ready, so that the
   // packet engine's acceptance logic stays out of the paths that the 550 ps input budget
   // leaves. The engine takes words from the buffer as it took them from the port.
+  logic        ready_q;
+  logic        engine_ready;
+  logic        accept;
   logic [32:0] buffer_entry [2];
   logic [1:0]  buffer_count;
   logic [1:0]  buffer_count_next;
@@ -131,9 +134,6 @@ module pfb_config #(
   end
 
   // INPUT WORD
-  logic        ready_q;
-  logic        engine_ready;
-  logic        accept;
   logic [31:0] in_word;
   logic        in_sop;
   logic        in_pending;
