@@ -25,6 +25,7 @@
     "rtl/top/pfb_ingest.sv",
     "rtl/top/pfb_profile_ram.sv",
     "rtl/top/pfb_reset_ctrl.sv",
+    "rtl/top/pfb_reset_stage.sv",
     "rtl/top/pfb_skew_line.sv",
     "rtl/top/pfb_skew_ram.sv",
     "rtl/top/pfb_top.sv"

@@ -11,7 +11,7 @@ module pfb_reset_ctrl (
   output logic       stop_request,
   output logic       start_enable,
   output logic       port_open,
-  output logic       core_rst_n,        // top core logic, lanes and FIFO read side
+  output logic [9:0] core_rst_n,        // lanes 0 to 7, north arm, DFT
   output logic       half_rst_n,
   output logic       adc_rst_n
 );
@@ -86,16 +86,24 @@ module pfb_reset_ctrl (
   end
 
   // RESET DISTRIBUTION
-  // One stage feeds the core copy and the clk_half copy, so the lanes, the top core logic, the
-  // FIFO read side and the clk_half domain leave reset at one edge. Synthesis may duplicate the
-  // core copy for fanout, and every duplicate keeps the same depth.
-  logic stage_q;
-  logic core_reset_q;
-  logic half_reset_q;
+  // One stage feeds the core copies and the clk_half copy, so the lanes, the top core logic,
+  // the FIFO read side and the clk_half domain leave reset at one edge. The core copies are
+  // separate instances, one beside each lane and two on the spine, because a single register
+  // cannot reach the whole column in one cycle and synthesis would merge plain duplicates.
+  logic       stage_q;
+  logic [9:0] core_reset_q;
+  logic       half_reset_q;
 
   always_ff @(posedge clk_core) begin
-    stage_q      <= reset_request_q;
-    core_reset_q <= stage_q;
+    stage_q <= reset_request_q;
+  end
+
+  for (genvar copy = 0; copy < 10; copy++) begin : g_core_copy
+    pfb_reset_stage u_stage (
+      .clk (clk_core),
+      .d   (stage_q),
+      .q   (core_reset_q[copy])
+    );
   end
 
   always_ff @(posedge clk_half) begin
@@ -104,10 +112,10 @@ module pfb_reset_ctrl (
 
   // Ports close on the first cycle of hold and open one cycle after the logic is released.
   always_ff @(posedge clk_core) begin
-    port_open <= ~core_hold & ~core_reset_q;
+    port_open <= ~core_hold & ~core_reset_q[8];
   end
 
-  assign core_rst_n = ~core_reset_q | scan_mode;
+  assign core_rst_n = ~core_reset_q | {10{scan_mode}};
   assign half_rst_n = ~half_reset_q | scan_mode;
 
   // ADC PIN SYNCHRONIZER

@@ -65,7 +65,7 @@ module pfb_top (
   logic       stop_request;
   logic       start_enable;
   logic       port_open;
-  logic       core_rst_n;
+  logic [9:0] core_rst_n;        // lanes 0 to 7, north arm, DFT
   logic       half_rst_n;
   logic       adc_rst_n;
 
@@ -111,7 +111,7 @@ module pfb_top (
     .clk_adc    (adc_clock),
     .clk_core   (core_clock),
     .adc_rst_n  (adc_rst_n),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (core_rst_n[8]),
     .adc_data   (adc_data),
     .adc_valid  (adc_valid),
     .out_valid  (word_valid),
@@ -128,7 +128,7 @@ module pfb_top (
 
   pfb_commutator u_commutator (
     .clk          (core_clock),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[8]),
     .in_valid     (word_valid),
     .in_data      (word_data),
     .swap_request (swap_request),
@@ -150,7 +150,7 @@ module pfb_top (
 
   pfb_config #(.TAPS(LANE_TAPS)) u_config (
     .clk              (core_clock),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_rst_n[8]),
     .port_open        (port_open),
     .cfg_in_data      (cfg_in_data),
     .cfg_in_sop       (cfg_in_sop),
@@ -196,16 +196,25 @@ module pfb_top (
   logic [15:0]  answer_merged;
 
   always_ff @(posedge core_clock) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n[8]) begin
       bus_valid <= '0;
-      reg_valid <= '0;
-      answer_valid <= '0;
       config_reg_rvalid <= 1'b0;
     end else begin
       bus_valid <= config_reg_valid;
-      reg_valid <= bus_valid;
-      answer_valid <= reg_rvalid;
       config_reg_rvalid <= |answer_valid;
+    end
+  end
+
+  // The stages beside each lane take that lane's reset copy.
+  always_ff @(posedge core_clock) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!core_rst_n[lane]) begin
+        reg_valid[lane] <= 1'b0;
+        answer_valid[lane] <= 1'b0;
+      end else begin
+        reg_valid[lane] <= bus_valid[lane];
+        answer_valid[lane] <= reg_rvalid[lane];
+      end
     end
   end
 
@@ -250,7 +259,7 @@ module pfb_top (
   // The DFT sits at mid-height and the outer lanes four lane pitches away, so the filter
   // results are registered in front of it.
   always_ff @(posedge core_clock) begin
-    if (!core_rst_n)
+    if (!core_rst_n[9])
       dft_in_valid <= 1'b0;
     else
       dft_in_valid <= filter_valid;
@@ -264,7 +273,7 @@ module pfb_top (
   // and the other lanes' br_out_valid stay open.
   pfb_dft u_dft (
     .clk       (core_clock),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[9]),
     .in_valid  (dft_in_valid),
     .in_data   (dft_in_data),
     .out_valid (dft_valid),
@@ -277,7 +286,7 @@ module pfb_top (
 
   pfb_skew_line u_skew0 (
     .clk         (core_clock),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[0]),
     .delay       (skew_delay[8:0]),
     .delay_write (skew_delay_write[0]),
     .in_valid    (dft_valid),
@@ -288,7 +297,7 @@ module pfb_top (
 
   pfb_skew_line u_skew1 (
     .clk         (core_clock),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[1]),
     .delay       (skew_delay[17:9]),
     .delay_write (skew_delay_write[1]),
     .in_valid    (dft_valid),
@@ -299,7 +308,7 @@ module pfb_top (
 
   pfb_skew_line u_skew2 (
     .clk         (core_clock),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[2]),
     .delay       (skew_delay[26:18]),
     .delay_write (skew_delay_write[2]),
     .in_valid    (dft_valid),
@@ -310,7 +319,7 @@ module pfb_top (
 
   pfb_skew_line u_skew3 (
     .clk         (core_clock),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[3]),
     .delay       (skew_delay[35:27]),
     .delay_write (skew_delay_write[3]),
     .in_valid    (dft_valid),
@@ -321,7 +330,7 @@ module pfb_top (
 
   pfb_skew_line u_skew4 (
     .clk         (core_clock),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[4]),
     .delay       (skew_delay[44:36]),
     .delay_write (skew_delay_write[4]),
     .in_valid    (dft_valid),
@@ -332,7 +341,7 @@ module pfb_top (
 
   pfb_skew_line u_skew5 (
     .clk         (core_clock),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[5]),
     .delay       (skew_delay[53:45]),
     .delay_write (skew_delay_write[5]),
     .in_valid    (dft_valid),
@@ -343,7 +352,7 @@ module pfb_top (
 
   pfb_skew_line u_skew6 (
     .clk         (core_clock),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[6]),
     .delay       (skew_delay[62:54]),
     .delay_write (skew_delay_write[6]),
     .in_valid    (dft_valid),
@@ -354,7 +363,7 @@ module pfb_top (
 
   pfb_skew_line u_skew7 (
     .clk         (core_clock),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[7]),
     .delay       (skew_delay[71:63]),
     .delay_write (skew_delay_write[7]),
     .in_valid    (dft_valid),
@@ -380,7 +389,7 @@ module pfb_top (
   pfb_lane u_lane0 (
     .clk_core     (core_clock),
     .clk_half     (half_clock),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[0]),
     .rst_half_n   (half_rst_n),
     .scan_en      (scan_en),
     .scan_in      (scan_in[1:0]),
@@ -407,7 +416,7 @@ module pfb_top (
   pfb_lane u_lane1 (
     .clk_core     (core_clock),
     .clk_half     (half_clock),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[1]),
     .rst_half_n   (half_rst_n),
     .scan_en      (scan_en),
     .scan_in      (scan_in[3:2]),
@@ -434,7 +443,7 @@ module pfb_top (
   pfb_lane u_lane2 (
     .clk_core     (core_clock),
     .clk_half     (half_clock),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[2]),
     .rst_half_n   (half_rst_n),
     .scan_en      (scan_en),
     .scan_in      (scan_in[5:4]),
@@ -461,7 +470,7 @@ module pfb_top (
   pfb_lane u_lane3 (
     .clk_core     (core_clock),
     .clk_half     (half_clock),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[3]),
     .rst_half_n   (half_rst_n),
     .scan_en      (scan_en),
     .scan_in      (scan_in[7:6]),
@@ -488,7 +497,7 @@ module pfb_top (
   pfb_lane u_lane4 (
     .clk_core     (core_clock),
     .clk_half     (half_clock),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[4]),
     .rst_half_n   (half_rst_n),
     .scan_en      (scan_en),
     .scan_in      (scan_in[9:8]),
@@ -515,7 +524,7 @@ module pfb_top (
   pfb_lane u_lane5 (
     .clk_core     (core_clock),
     .clk_half     (half_clock),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[5]),
     .rst_half_n   (half_rst_n),
     .scan_en      (scan_en),
     .scan_in      (scan_in[11:10]),
@@ -542,7 +551,7 @@ module pfb_top (
   pfb_lane u_lane6 (
     .clk_core     (core_clock),
     .clk_half     (half_clock),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[6]),
     .rst_half_n   (half_rst_n),
     .scan_en      (scan_en),
     .scan_in      (scan_in[13:12]),
@@ -569,7 +578,7 @@ module pfb_top (
   pfb_lane u_lane7 (
     .clk_core     (core_clock),
     .clk_half     (half_clock),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[7]),
     .rst_half_n   (half_rst_n),
     .scan_en      (scan_en),
     .scan_in      (scan_in[15:14]),
