@@ -7,8 +7,8 @@ file mkdir $::env(ABSTRACT_DIR)
 
 # CONSTRAINTS
 # write_timing_model counts a clock port's driving cell into every arc, so the views are
-# written from the flow's SDC without its set_driving_cell lines.
-set source_sdc [open $::env(FLOW_SDC)]
+# written from the flow's SDC (or VIEW_SDC) without its set_driving_cell lines.
+set source_sdc [open [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : $::env(FLOW_SDC)}]]
 set view_sdc_name $::env(ABSTRACT_DIR)/${design}_view.sdc
 set view_sdc [open $view_sdc_name w]
 foreach line [split [read $source_sdc] "\n"] {
@@ -34,6 +34,15 @@ if {$stage >= 6 && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
 # one corner, because with several loaded the fast view takes the slow clock-to-output.
 set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNERS)
+
+# The mean insertion behind each clock pin, which the top balances its trunk to.
+if {$clock_tree_built} {
+  set insertion [open $::env(ABSTRACT_DIR)/${design}_${corner}_insertion.tcl w]
+  foreach clock [all_clocks] {
+    puts $insertion [format "set insertion(%s) %.2f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+  }
+  close $insertion
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(ABSTRACT_DIR)/${design}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef

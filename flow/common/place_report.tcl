@@ -1,6 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_ODB) [file rootname $::env(REPORT_ODB)].sdc
-estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/[file rootname $::env(REPORT_ODB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -33,3 +33,8 @@ export PLACE_DENSITY = 0.62
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(LANE_SCRIPTS)/global_place.tcl
 export PRE_RESIZE_TCL = $(LANE_SCRIPTS)/pre_resize.tcl
+
+# CLOCK TREE
+# The stock tree builder makes both trees. The clk_half root is then padded to clk_core's
+# mean arrival, ahead of the timing repair.
+export CLOCK_BALANCE_TCL = $(LANE_SCRIPTS)/clock_balance.tcl

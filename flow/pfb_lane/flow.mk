@@ -4,7 +4,7 @@ LANE_BUILD := build/pfb_lane
 LANE_RESULTS := $(LANE_BUILD)/results
 LANE_FLOW = $(call orfs,flow/pfb_lane/config.mk,$(LANE_BUILD),8)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-gpl-check lane-abstract lane-early
+.PHONY: lane-synth lane-floorplan lane-place lane-gpl-check lane-final lane-abstract lane-early
 
 lane-synth:
 	$(LANE_FLOW) synth
@@ -24,12 +24,20 @@ lane-gpl-check: lane-floorplan
 	$(LANE_FLOW) run RUN_SCRIPT=flow/common/gpl_check.tcl RUN_LOG_NAME_STEM=3_3_place_check \
 	  CORNERS=WC CHECK_ODB=3_3_place_gp.odb
 
+# Clock tree, routing, fill and GDS, then the report and picture of the routed lane.
+lane-final: lane-place
+	$(LANE_FLOW) finish
+	$(LANE_FLOW) run RUN_SCRIPT=flow/common/place_report.tcl RUN_LOG_NAME_STEM=6_final_report \
+	  REPORT_ODB=6_final.odb REPORT_IMAGE=$(LANE_BUILD)/final.png
+
 # Views for the top: one LEF, and one Liberty file per corner, each written in a session
-# that has only that corner loaded.
-lane-abstract: lane-place
+# that has only that corner loaded. LANE_ABSTRACT_ODB=3_place.odb gives early views from
+# the placed lane, which the top may use up to its placement.
+LANE_ABSTRACT_ODB ?= 6_final.odb
+lane-abstract: $(if $(filter 6_final.odb,$(LANE_ABSTRACT_ODB)),lane-final,lane-place)
 	for corner in WC TC BC; do \
 	  $(LANE_FLOW) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    CORNERS=$$corner ABSTRACT_ODB=3_place.odb ABSTRACT_DIR=$(LANE_BUILD)/abstract || exit 1; \
+	    CORNERS=$$corner ABSTRACT_ODB=$(LANE_ABSTRACT_ODB) ABSTRACT_DIR=$(LANE_BUILD)/abstract || exit 1; \
 	done
 
 # CI: the early sign-off on the globally placed database that lane-gpl-check leaves.

@@ -1,0 +1,90 @@
+# CLOCK BALANCE
+# Procedures that the levels' balance hooks share. Arrivals are the midpoint of the early and
+# late clock arrival at one corner, in ps, as the port budgets count them.
+source /opt/signoff/sdc.tcl
+
+proc pin_clock_arrival {pin_name clock corner} {
+  set pin [get_pins $pin_name]
+  set vertex [lindex [$pin vertices] 0]
+  set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $arrivals $clock $corner]} {
+    error "clock balance: no $clock arrival at $pin_name at $corner"
+  }
+  return [expr {[dict get $arrivals $clock $corner] * 1e12}]
+}
+
+proc mean_pin_arrival {pin_names clock corner} {
+  set total 0.0
+  foreach name $pin_names {
+    set total [expr {$total + [pin_clock_arrival $name $clock $corner]}]
+  }
+  return [expr {$total / [llength $pin_names]}]
+}
+
+# One buffer behind the driver of net, which takes over every load of the net.
+proc insert_root_buffer {net_name master_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  while {[$block findInst ${net_name}_delay$count] ne "NULL"} {
+    incr count
+  }
+  set buffer [odb::dbInst_create $block $master ${net_name}_delay$count]
+  set load_net [odb::dbNet_create $block ${net_name}_delay${count}_y]
+  $load_net setSigType CLOCK
+
+  # The buffer stands where the net is driven, at a port or at the driving pin.
+  set location {}
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      set location [list $x $y]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        set location [list $x $y]
+      }
+    } else {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+  }
+  set core [$block getCoreArea]
+  lassign $location x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $load_net
+  return $load_net
+}
+
+# Buffers behind the driver of net until measure, a command that gives an arrival in ps,
+# reaches target within half a buffer's delay. Returns the buffers added.
+proc pad_clock_root {net_name master_name measure target} {
+  set added 0
+  set arrival [{*}$measure]
+  set step 0.0
+  while {$arrival < $target - $step / 2} {
+    if {$added >= 40} {
+      error "clock balance: $net_name still at $arrival ps after $added buffers, target $target ps"
+    }
+    insert_root_buffer $net_name $master_name
+    incr added
+    estimate_parasitics -placement
+    set before $arrival
+    set arrival [{*}$measure]
+    set step [expr {max($step, $arrival - $before)}]
+    if {$arrival - $before <= 0} {
+      error "clock balance: a buffer on $net_name did not delay it"
+    }
+  }
+  puts [format "Clock balance: %s %d buffers, arrival %.1f ps, target %.1f ps" \
+    $net_name $added $arrival $target]
+  return $added
+}
