@@ -6,8 +6,8 @@ import time
 CHECKS = [
     ("model self-test", "python3 model/pfb_model.py --self-test"),
     ("cases regenerate", "make cases-check"),
-    ("lane function", "signoff run signoff/pfb_lane.toml --only lock,design,bench,mutants --out build/ci/pfb_lane.function"),
-    ("top function", "signoff run signoff/pfb_top.toml --only lock,design,bench,mutants --out build/ci/pfb_top.function"),
+    ("lane function", "signoff run signoff/pfb_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/pfb_lane.function"),
+    ("top function", "signoff run signoff/pfb_top.toml --only lock,design,bench,coverage,mutants --out build/ci/pfb_top.function"),
     ("lane global placement", "make lane-gpl-check"),
     ("lane early", "make lane-early"),
     ("top early", "make top-early"),

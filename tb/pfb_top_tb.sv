@@ -184,6 +184,8 @@ module pfb_top_tb;
   int          latency_slot_seen [4];
 
   bit          adc_running = 1'b0;
+  int          adc_loose_words = 0;
+  bit          core_clock_stopped = 1'b0;
   int          adc_segment = 0;
   int          adc_index = 0;
   int          adc_reset_fall_entry = -1;
@@ -225,12 +227,14 @@ module pfb_top_tb;
   endfunction
 
   // CLOCKS
+  // clk_core stops low while core_clock_stopped is set and resumes on the half-period grid.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     forever begin
       #(period_ns / 2.0);
-      clk_core = ~clk_core;
+      if (clk_core || !core_clock_stopped)
+        clk_core = ~clk_core;
     end
   end
 
@@ -329,6 +333,10 @@ module pfb_top_tb;
         if (adc_segment == 0 && adc_index == core_reset_entry)
           core_reset_entry_seen = 1'b1;
         adc_index++;
+      end
+      else if (adc_loose_words > 0) begin
+        entry[128] = 1'b1;
+        adc_loose_words--;
       end
       if (!scan_traffic) begin
         settle = 0.001 * (next_random() % 360);
@@ -960,6 +968,25 @@ module pfb_top_tb;
     adc_wait_done();
     wait_outputs("reset_adc");
     cfg_expect(ADDR_STATUS, 32'h0, "STATUS after the ADC reset");
+    overflow_fifo();
+  endtask
+
+  // clk_core stops, so the FIFO fills with the invalid words that clk_adc still writes, and one
+  // valid word then meets it full. Only one is offered because the overflow crosses as a toggle,
+  // and two drops would cancel before the stopped side samples it.
+  task automatic overflow_fifo();
+    @(drive_point);
+    core_clock_stopped = 1'b1;
+    repeat (16) @(posedge clk_adc);
+    adc_loose_words = 1;
+    repeat (8) @(posedge clk_adc);
+    if (adc_loose_words != 0)
+      fail("the ADC driver did not offer the word for the full FIFO");
+    core_clock_stopped = 1'b0;
+    repeat (40) @(drive_point);
+    cfg_expect(ADDR_STATUS, 32'h4, "STATUS after a valid word met a full FIFO");
+    cfg_write_one(ADDR_STATUS, 32'h4);
+    cfg_expect(ADDR_STATUS, 32'h0, "STATUS after clearing FIFO_OVERFLOW");
   endtask
 
   task automatic run_config();
