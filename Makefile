@@ -4,13 +4,18 @@ SHELL := /bin/bash
 include flow/pfb_lane/flow.mk
 include flow/pfb_top/flow.mk
 
-.PHONY: help check cases cases-check floorplan-check floorplan-check-bad signoff-function
+.PHONY: help check cases cases-check floorplan-check floorplan-check-bad signoff-function \
+  signoff handoff own-checks own-checks-bad
+
+-include scripts/*.mk
 
 help:
 	@echo "make check          landing checks (what CI runs)"
 	@echo "make cases          regenerate tests/cases from the model"
 	@echo "make lane-place     lane partition through placement"
 	@echo "make top-place      top level through placement"
+	@echo "make signoff        both levels to GDS, the sign-off command and the own checks"
+	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 
 check:
 	python3 scripts/run_checks.py
@@ -41,3 +46,54 @@ floorplan-check-bad:
 	sed 's/^export MAX_ROUTING_LAYER = M6/export MAX_ROUTING_LAYER = M7/' flow/pfb_lane/config.mk > build/ci/bad_config.mk
 	! $(OPENROAD_PYTHON) scripts/check_floorplan.py flow/pfb_lane/targets.toml \
 	  $(LANE_RESULTS)/3_3_place_gp.odb build/ci/bad_config.mk
+
+# SIGN-OFF
+# Both levels from the checkout to GDS, then the sign-off command on each, the lane first
+# because the top's levels check reads its run, and then the own checks. Every step runs,
+# and the target fails at the end if any of them failed.
+SIGNOFF_RECORD ?= --record
+signoff:
+	$(MAKE) lane-abstract
+	$(MAKE) top-final
+	status=0; \
+	signoff run signoff/pfb_lane.toml $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/pfb_top.toml $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# OWN CHECKS
+# What the sign-off command does not measure, on the routed databases, and each of those
+# checks once on a bad input, where it must fail.
+own-checks:
+	status=0; \
+	$(MAKE) reports || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) scan-shift-lane || status=1; \
+	$(MAKE) scan-shift-top || status=1; \
+	exit $$status
+
+own-checks-bad:
+	status=0; \
+	for target in cell-mix-bad clock-report-bad hold-buffers-bad flat-timing-bad xcheck-bad \
+	  scan-shift-lane-bad floorplan-check-bad; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# For each level: GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode.
+HANDOFF = build/handoff
+handoff:
+	$(MAKE) lane-abstract
+	$(MAKE) top-abstract
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/pfb_lane $(HANDOFF)/pfb_top
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef \
+	  $(LANE_BUILD)/abstract/pfb_lane.lef $(LANE_BUILD)/abstract/pfb_lane_*.lib \
+	  constraints/pfb_lane_*.sdc $(HANDOFF)/pfb_lane/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	  $(TOP_BUILD)/abstract/pfb_top.lef $(TOP_BUILD)/abstract/pfb_top_*.lib \
+	  constraints/pfb_top_*.sdc $(HANDOFF)/pfb_top/
+	cd $(HANDOFF) && for level in pfb_lane pfb_top; do \
+	  mv $$level/6_final.gds $$level/$$level.gds; mv $$level/6_final.v $$level/$$level.v; \
+	  mv $$level/6_final.spef $$level/$$level.spef; done
+	ls -l $(HANDOFF)/*

@@ -45,7 +45,7 @@ set_load 4 [all_outputs]
 #   rst_half_n               top clk_half flop      lane clk_half flop       1000 ps
 #   br_out_*, reg_rdata,     lane flop              top flop, after the      600 ps
 #     reg_rvalid, scan_out                          DFT's first adder
-#   eq_data, eq_valid        lane clk_half flop     equalizer, 900 ps        1400 ps
+#   eq_data, eq_valid        lane clk_half flop     equalizer, 900 ps        1200 ps
 #                                                   output delay at the top
 #
 # The top's clock-to-output at SS is about 60 ps and its longest channel route, from the
@@ -54,8 +54,10 @@ set_load 4 [all_outputs]
 # wire to the first flop. The skew-line path is the SRAM's read (218 ps typical, 240 ps
 # with the 10% derate) less the 35 ps lead of the SRAM tap, two AO22 levels and a short
 # wire, about 330 ps, and 650 ps keeps a margin for that estimate. eq_data leaves the lane
-# 600 ps after the clk_half edge, which gives the top 500 ps for the strip to the east
-# edge before its own 900 ps output delay.
+# 800 ps after the clk_half edge, which gives the top 300 ps for the strip to the east
+# edge before its own 900 ps output delay. The lane needs the 800 ps because the same
+# paths carry about 140 ps of hold buffers at FF (below), which take about three times that
+# at SS.
 #
 # Hold: each side promises that its launching flops change a port no earlier than the mean
 # clock arrival, so the minimum outside delay is 0 and the capturing side pads its own
@@ -90,5 +92,5 @@ set_output_delay {*}$core -max 600 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 set half_outputs [get_ports {eq_data[*] eq_valid}]
-set_output_delay {*}$half -max 1400 $half_outputs
+set_output_delay {*}$half -max 1200 $half_outputs
 set_output_delay {*}$half -min 0 $half_outputs

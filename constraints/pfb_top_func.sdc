@@ -67,17 +67,28 @@ set_output_delay {*}$half -max 900 $eq_outputs
 set_output_delay {*}$half -min -60 $eq_outputs
 
 # SCAN PORTS
-# The chains are idle in this mode, but each scan port still reaches a lane's
-# chain end through a port buffer and no top flop. The lane takes 400 ps of
-# the path inside, so the ports get 450 ps outside and the top keeps about
-# 100 ps for the buffer and the wire across the spine.
+# The chains are idle in this mode. Each scan_in still reaches a lane's first scan flop
+# through a port buffer and no top flop. The lane takes 400 ps of that path, so the input
+# gets 450 ps outside and the top keeps about 100 ps for the buffer and the wire across the
+# spine. Each scan_out comes from the last flop of a top segment, which can stand anywhere
+# on the spine or in the north arm, and nothing samples it in this mode, so the output
+# gets 100 ps outside and the wire to the notch most of the period.
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$core -max 450 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 
 set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$core -max 450 $scan_outputs
+set_output_delay {*}$core -max 100 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
+
+# Each lockup latch drives exactly one scan flop's SI, which scan_en = 0 deselects in this
+# mode, and the flow's stitch checks that. Where a chain changes clock the latch and that
+# flop are on unrelated clocks, so these paths are false here. The latches exist only after
+# the chains are stitched.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+  set_false_path -from $lockup_latches
+}
 
 # RESETS
 # Both reset pins are asynchronous and enter only their two-flop synchronizers.

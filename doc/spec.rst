@@ -446,6 +446,13 @@ write side from A4 after the pin falls to A20 after it rises, at least 18 ``clk_
 (20.6 ns) for any pulse of two ``clk_adc`` cycles or more, so the ADC reset alone decides the
 release.
 
+The last stage of the core reset stands in ten copies of one register, all fed by the same
+stage and so of the same depth: one beside each lane (its ``rst_n``, its skew line and its
+register-bus stages), one in the north arm (configuration, ingest read side, commutator and
+the shared bus stages) and one at the DFT. A single register could not reach the whole column
+in one cycle (run T4 missed setup by 124.8 ps on the southern bus stages). Each copy is its
+own ``pfb_reset_stage`` instance, so that synthesis does not merge them.
+
 Reset sequences
 ---------------
 
@@ -538,14 +545,23 @@ synchronizers are bypassed so that the internal resets are inactive, and the clo
 opened by their test enable, which is ``scan_en``.
 
 Each lane has two chains (``scan_in[1:0]``, ``scan_out[1:0]``). The top has sixteen. Top chain
-k enters at ``scan_in[k]``, runs through chain k mod 2 of lane floor(k/2) and then through a
-segment of top flip-flops near that lane, and leaves at ``scan_out[k]``. Chains are stitched
-by clock branch and by location, so that neighbours in a chain share a leaf of the tree. A
-chain that leaves one tree for another, or a lane for the top, passes a lockup latch
-(``DLLx1``, open while the clock is low) at the crossing. No chain ends on the first stage of
-a synchronizer. In the lane RTL ``scan_in`` is unread and ``scan_out`` is tied low, the top RTL
-wires each top chain through its lane only, and the flow
-stitches the chains after synthesis.
+k enters at ``scan_in[k]``, runs through chain k mod 2 of lane floor(k/2), returns to the top
+through a lockup latch on that lane's ``clk_core`` net, runs through the k-th segment of the
+top's flip-flops and leaves at ``scan_out[k]``. The top's flip-flops are grouped by clock and
+ordered in serpentine bands from north to south, and the joined list is cut into sixteen
+segments of equal length (about 494 flip-flops), so the first segments lie in the north arm
+and not beside their lanes. Neighbours in a chain are on one clock and near each other, so
+that they share a leaf of the tree. A chain that changes clock passes a lockup latch
+(``DLLx1``, open while the clock is low) on the clock of the flip-flop before it. No chain ends
+on the first stage of a synchronizer. In the lane RTL ``scan_in`` is unread and ``scan_out`` is
+tied low, the top RTL wires each top chain through its lane only, and the flow stitches the
+chains after global placement.
+
+Each lockup latch drives exactly one SI pin, which the flow's stitch checks. In ``func``
+``scan_en`` is 0, so these paths carry nothing, and where a chain changes clock they cross
+between unrelated clocks. The functional SDC therefore takes every path from a lockup latch
+as false. The segment's last flip-flop can stand anywhere on the spine or in the north arm,
+and nothing samples ``scan_out`` in ``func``, so it has 100 ps of output delay in that mode.
 
 Shift is timed at 10 ns with 200 ps of setup uncertainty and 10 ps of hold. ``scan_in`` and
 ``scan_out`` have 60% of the scan period, 6.0 ns, of input and output delay on ``scan_clk`` at
@@ -736,6 +752,59 @@ Insertion at the flops stays under the limits. ``clk_core`` reaches the lane flo
 330 + 215 = 545 ps against 600 ps. ``clk_half`` reaches them in at most 330 + 30 + 215 = 575 ps
 against 710 ps. ``clk_adc`` feeds only the ingest at the inner corner and stays under 350 ps.
 
+Tree construction
+-----------------
+
+The lane's trees come from the stock tree builder, one for each clock pin. It gives
+``clk_half`` fewer buffer levels than ``clk_core``, so after the tree the ``clk_half`` root is
+padded with ``BUFx12f`` buffers until both clocks reach their flops together at WC. The lane's
+views carry, beside the Liberty file of each corner, the mean insertion behind each clock pin
+at that corner, and the top balances its trunk to those figures. The lane's insertion target
+at each corner is the figure of the routed lane that the top was balanced to. Every copy of
+the lane is the same layout, so the lanes' means differ only by the trunk.
+
+At the top each root of the clock unit feeds its own trees, built separately by the tree
+builder:
+
+.. list-table:: Top clock trees
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - root
+     - tree
+     - sinks
+   * - ``clk_core`` mux
+     - ``clock_core_top``
+     - top flip-flops and lockup latches
+   * -
+     - ``clock_core_lane``
+     - the eight lanes' ``clk_core`` pins
+   * -
+     - ``clock_core_sram``
+     - the seventeen clock pins of the nine SRAMs
+   * -
+     - (none)
+     - the divider's clock gate, which stays on the root
+   * - ``clk_half`` mux
+     - ``clock_half_top``
+     - top ``clk_half`` flip-flops
+   * -
+     - ``clock_half_lane``
+     - the eight lanes' ``clk_half`` pins
+   * - ``clk_adc`` mux
+     - ``clock_adc``
+     - the ingest's write side and the ADC reset
+
+The divider's gate sits on the ``clk_core`` root ahead of every tree, so ``clk_half`` reaches
+the lane pins through the same kind of tree as ``clk_core`` plus the gate and its mux. After the
+tree the roots are padded at WC in this order: the earlier of the two lane trees to the later
+one, the top's ``clk_core`` flip-flops to the lanes' mean arrival at their flip-flops (pin
+arrival plus the lane's insertion), the top's ``clk_half`` flip-flops likewise, and the SRAM tap
+to 25 ps ahead of the top's ``clk_core`` flip-flops, inside the 35 ps lead allowed below. Timing-driven
+placement cloned the ``clk_adc`` mux onto part of its net, so the split first returns the
+loads of any clone of a root mux to the original and removes the clone. The other corners follow from the same
+trees, and the own clock report checks every budget at SS, TT and FF.
+
 SRAM clock tap
 --------------
 
@@ -793,8 +862,12 @@ uncertainty for an input buffer and its wire to the first flop. Outputs to the s
 same 600 ps, since the far end has the long wire and the DFT's first adder level. The
 skew-line path is the SRAM read (218 ps, 240 ps with the 10% derate) less the 35 ps tap lead,
 two mux levels and a short wire, about 330 ps, and 650 ps keeps a margin for that estimate.
-``eq_data`` leaves the lane 600 ps after the ``clk_half`` edge, which leaves the top 500 ps for
-the strip to the east edge ahead of the equalizer's 900 ps.
+``eq_data`` leaves the lane 800 ps after the ``clk_half`` edge, which leaves the top 300 ps for
+the strip to the east edge ahead of the equalizer's 900 ps. The strip is a few micrometres
+long, because the lanes stand against the east edge. The lane needs the 800 ps because the
+same paths carry about 140 ps of hold buffers at FF, which take about three times that at
+SS. With 600 ps the routed lane missed setup on ``eq_data`` by 32.7 ps (run L4), and with
+700 ps by 9.7 ps (run L5).
 
 .. list-table:: Lane port budgets
    :header-rows: 1
@@ -833,7 +906,7 @@ the strip to the east edge ahead of the equalizer's 900 ps.
      - top register
    * - ``eq_data``, ``eq_valid``
      - ``clk_half``
-     - out 1,400 ps (70%)
+     - out 1,200 ps (60%)
      - out 0 ps
      - top port, equalizer
    * - ``scan_in``, ``scan_out``

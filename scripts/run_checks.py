@@ -13,6 +13,8 @@ CHECKS = [
     ("top early", "make top-early"),
     ("floorplan targets", "make floorplan-check"),
     ("floorplan check rejects a bad input", "make floorplan-check-bad"),
+    ("four-state run", "make xcheck"),
+    ("four-state run rejects a bad input", "make xcheck-bad"),
 ]
 
 

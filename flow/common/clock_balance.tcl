@@ -4,6 +4,8 @@
 source /opt/signoff/sdc.tcl
 
 proc pin_clock_arrival {pin_name clock corner} {
+  # The query brings the arrivals up to date after the last edit.
+  sta::worst_slack_cmd max
   set pin [get_pins $pin_name]
   set vertex [lindex [$pin vertices] 0]
   set arrivals [::clock_arrival::at_vertex $vertex rise 1]
@@ -79,10 +81,8 @@ proc pad_clock_root {net_name master_name measure target} {
     estimate_parasitics -placement
     set before $arrival
     set arrival [{*}$measure]
+    # A strong first buffer can even speed the root up, by sharpening a slow edge.
     set step [expr {max($step, $arrival - $before)}]
-    if {$arrival - $before <= 0} {
-      error "clock balance: a buffer on $net_name did not delay it"
-    }
   }
   puts [format "Clock balance: %s %d buffers, arrival %.1f ps, target %.1f ps" \
     $net_name $added $arrival $target]

@@ -1,9 +1,13 @@
 # SCAN CHAINS
 # The scan flops are grouped by clock, the largest group first, and ordered inside each
 # group in serpentine bands of 2.7 um from north to south. The joined list is cut into one
-# chain per scan_in port, of equal length. Where a chain changes clock, a lockup latch
+# chain per scan_out port, of equal length. Where a chain changes clock, a lockup latch
 # (DLLx1, open while its clock is low) on the clock net of the flop before it holds the
-# data for half a period. Chains end on the scan_out ports, which the RTL ties low.
+# data for half a period. Chains end on the scan_out ports.
+#
+# A chain starts on its scan_in port, unless the caller has set ::scan_heads: then chain k
+# starts on the net in entry k ({net clock_net}), behind a lockup latch on clock_net where
+# that is not empty. The top uses this to run each chain through a lane first.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round(2.7 * $dbu)}]
@@ -20,16 +24,36 @@ set scan_outs [lsort -dictionary $scan_outs]
 if {[llength $scan_ins] == 0 || [llength $scan_ins] != [llength $scan_outs]} {
   error "scan: [llength $scan_ins] scan_in and [llength $scan_outs] scan_out ports"
 }
+if {[info exists ::scan_heads]} {
+  set heads $::scan_heads
+  if {[llength $heads] != [llength $scan_outs]} {
+    error "scan: [llength $heads] chain heads for [llength $scan_outs] scan_out ports"
+  }
+} else {
+  set heads {}
+  foreach port $scan_ins {
+    lappend heads [list [[$block findBTerm $port] getNet] ""]
+  }
+}
 
 # Flops by clock
+# A master clock also reaches the flops of its generated clocks, so generated clocks claim
+# their flops first and each flop joins one group.
 set groups {}
+set claimed [dict create]
+set clocks {}
 foreach clock [all_clocks] {
+  lappend clocks [list [expr {[$clock is_generated] ? 0 : 1}] $clock]
+}
+foreach entry [lsort -integer -index 0 $clocks] {
+  set clock [lindex $entry 1]
   set flops {}
   foreach cell [all_registers -clock $clock -edge_triggered -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [dict exists $claimed $inst]} {
       continue
     }
+    dict set claimed $inst 1
     lassign [$inst getLocation] x y
     set row [expr {($die_top - $y) / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
@@ -73,6 +97,11 @@ if {$total != $scan_count} {
   error "scan: $scan_count scan flops, $total of them on one clock"
 }
 
+# A synchronizer's first stage that would end the last chain starts the first one instead.
+while {[string match {*sync_q?0?*} [[lindex $flops end 0] getName]]} {
+  set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
+}
+
 # The QN net of a flop, made if the flop drives nothing.
 proc flop_output {block inst} {
   set iterm [$inst findITerm QN]
@@ -94,10 +123,42 @@ puts $order "# chain position cell clock"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
   set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  if {$chain > 0} {
+    set first $next_first
+  }
+  # No chain ends on a synchronizer's first stage, whose output must feed only its second.
+  while {$last > $first && [string match {*sync_q?0?*} [[lindex $flops $last 0] getName]]} {
+    incr last -1
+  }
+  set next_first [expr {$last + 1}]
 
-  set data_net [[$block findBTerm [lindex $scan_ins $chain]] getNet]
+  lassign [lindex $heads $chain] data_net head_clock
   set previous ""
   set position 0
+
+  # Lockup latch behind a chain that arrives from another tree. It stands beside the pin
+  # that drives the head net.
+  if {$head_clock ne ""} {
+    set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
+    set driver [lindex [$data_net getITerms] 0]
+    $latch setLocation {*}[[$driver getInst] getLocation]
+    foreach iterm [$data_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+          $latch setLocation $x $y
+        }
+      }
+    }
+    $latch setPlacementStatus PLACED
+    [$latch findITerm D] connect $data_net
+    [$latch findITerm CLK] connect $head_clock
+    set data_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+    [$latch findITerm Q] connect $data_net
+    puts $order "$chain $position [$latch getName] head"
+    incr position
+    incr lockups
+  }
   foreach entry [lrange $flops $first $last] {
     lassign $entry inst clock
     if {$previous ne ""} {
@@ -122,22 +183,64 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous $entry
   }
 
-  # The last QN replaces the RTL's tie on scan_out.
+  # The last QN takes over scan_out. What drove the port before, the RTL's tie or a port
+  # buffer that timing-driven placement added, is removed with its net once it drives
+  # nothing, back to the first net that still has a load.
   set port [$block findBTerm [lindex $scan_outs $chain]]
-  set tie_net [$port getNet]
+  set old_net [$port getNet]
   set last_net [flop_output $block [lindex $previous 0]]
   $port disconnect
   $port connect $last_net
-  foreach iterm [$tie_net getITerms] {
-    set tie [$iterm getInst]
-    if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
-      odb::dbInst_destroy $tie
+  set net $old_net
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
     }
-  }
-  if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
-    odb::dbNet_destroy $tie_net
+    if {$loads > 0} {
+      break
+    }
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(TIE|BUF)} $master]} {
+      error "scan: [$inst getName] ($master) drove [lindex $scan_outs $chain] and is left driving nothing"
+    }
+    set input_net NULL
+    if {[string match BUF* $master]} {
+      set input_net [[$inst findITerm A] getNet]
+    }
+    puts "Scan chain $chain: removed [$inst getName], which drove [lindex $scan_outs $chain]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input_net
   }
   puts "Scan chain $chain: [expr {$last - $first + 1}] flops"
 }
 close $order
 puts "Scan chains: $chain_count, $total flops, $lockups lockup latches"
+
+# The functional constraints take every lockup latch's path as false, because each drives
+# exactly one SI pin. Hold the stitch to that.
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [[$iterm getMTerm] getName]
+    }
+  }
+  if {$loads ne "SI" || [llength [[[$inst findITerm Q] getNet] getBTerms]] > 0} {
+    error "scan: [$inst getName] drives [llength $loads] pins ($loads), not one SI"
+  }
+}

@@ -2,4 +2,4 @@
 # until its mean arrival meets clk_core's. Both lane pins then lead their flops by one
 # insertion, which the top's trunk is balanced to.
 set target [mean_clock_arrival clk_core WC]
-pad_clock_root clk_half BUFx4_ASAP7_75t_L {mean_clock_arrival clk_half WC} $target
+pad_clock_root clk_half BUFx12f_ASAP7_75t_L {mean_clock_arrival clk_half WC} $target

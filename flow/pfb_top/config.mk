@@ -18,7 +18,7 @@ export FLOW_SDC = $(SDC_FILE)
 # HARD BLOCKS
 # The lane abstract comes from the lane's placed database once it exists.
 # Until then a planned outline and a budget view of its ports stand in.
-LANE_ABSTRACT_DIR ?= $(PFB_ROOT)/build/pfb_lane/abstract
+export LANE_ABSTRACT_DIR ?= $(PFB_ROOT)/build/pfb_lane/abstract
 ifneq ($(wildcard $(LANE_ABSTRACT_DIR)/pfb_lane.lef),)
 LANE_LEF    = $(LANE_ABSTRACT_DIR)/pfb_lane.lef
 LANE_SLOW   = $(LANE_ABSTRACT_DIR)/pfb_lane_WC.lib
@@ -43,6 +43,7 @@ MACRO_SLOW_LIBS    = $(SRAM_LIBS) $(LANE_SLOW)
 MACRO_TYPICAL_LIBS = $(SRAM_LIBS) $(LANE_TYP)
 MACRO_FAST_LIBS    = $(SRAM_LIBS) $(LANE_FAST)
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS  = $(PFB_ROOT)/build/pfb_lane/results/6_final.gds
 
 include $(PFB_ROOT)/flow/common/settings.mk
 
@@ -70,12 +71,17 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # PLACEMENT
-export PLACE_DENSITY       = 0.60
-export PRE_RESIZE_TCL      = $(PFB_TOP_FLOW)/pre_resize.tcl
+# The chains are stitched after global placement, by location, through the lanes.
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PFB_TOP_FLOW)/global_place.tcl
+export PRE_RESIZE_TCL        = $(PFB_TOP_FLOW)/pre_resize.tcl
+export SKIP_REPORT_METRICS   = 1
 
-# Timing-driven global placement stops with RSZ-2008 while it rebuffers the
-# scan_en input, which drives the lanes' unbuffered scan_en pins (5.8 pF
-# each in the lane's placed abstract). The resizer stage repairs the nets
-# after placement instead.
-export GPL_TIMING_DRIVEN   = 0
-export SKIP_REPORT_METRICS = 1
+# CLOCK TREE
+# Each clock root feeds separate trees for the top's flops, the lane pins and the SRAM tap
+# (clock_split.tcl). The tree builder gets those nets alone, and their roots are padded
+# after it, to the lanes' insertion from their views (clock_balance.tcl).
+export PRE_CTS_TCL       = $(PFB_TOP_FLOW)/clock_split.tcl
+export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets \
+  -clk_nets {clock_core_top clock_core_lane clock_core_sram clock_half_top clock_half_lane clock_adc}
+export CLOCK_BALANCE_TCL = $(PFB_TOP_FLOW)/clock_balance.tcl

@@ -13,7 +13,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LANE_ABSTRACT_LEF = build/pfb_lane/abstract/pfb_lane.lef
 TOP_LANE_PLAN     = $(TOP_BUILD)/lane_plan/pfb_lane.lef
 
-.PHONY: top-lane-plan top-synth top-floorplan top-place top-early
+.PHONY: top-lane-plan top-synth top-floorplan top-place top-final top-abstract top-early
 
 # PLANNED LANE ABSTRACT
 # Only while the lane has no abstract of its own: the lane's ports from its
@@ -63,6 +63,25 @@ top-place: top-floorplan
 	klayout -zz -rd def_file=$(TOP_RESULTS)/3_place.def -rd png=$(TOP_BUILD)/place.png \
 	  -rd lane_lef=$(abspath $(if $(wildcard $(LANE_ABSTRACT_LEF)),$(LANE_ABSTRACT_LEF),$(TOP_LANE_PLAN))) \
 	  -r flow/pfb_top/layout_picture.py
+
+# CLOCK TREE, ROUTING AND GDS
+# The trunk is balanced to the lane's insertion from its final views, so the top's tree
+# waits for them.
+top-final: top-place
+	test -f $(LANE_ABSTRACT_LEF:.lef=_WC_insertion.tcl)
+	$(TOP_ORFS) finish
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pfb_top/place_report.tcl) \
+	  RUN_LOG_NAME_STEM=6_final_report REPORT_ODB=6_final.odb
+	klayout -zz -rd def_file=$(TOP_RESULTS)/6_final.def -rd png=$(TOP_BUILD)/final.png \
+	  -rd lane_lef=$(abspath $(LANE_ABSTRACT_LEF)) -r flow/pfb_top/layout_picture.py
+
+# Hand-off views of the routed top, from the functional SDC, one corner a session.
+top-abstract: top-final
+	for corner in WC TC BC; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner ABSTRACT_ODB=6_final.odb ABSTRACT_DIR=$(abspath $(TOP_BUILD))/abstract \
+	    VIEW_SDC=$(abspath constraints/pfb_top_func.sdc) || exit 1; \
+	done
 
 # EARLY SIGN-OFF
 # The top is not placed in CI, so its constraints are judged on the

@@ -1,9 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage_odb [expr {[info exists ::env(REPORT_ODB)] ? $::env(REPORT_ODB) : "3_place.odb"}]
+set stage [file rootname $stage_odb]
+load_design $stage_odb $stage.sdc
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
-set report $::env(PFB_TOP_BUILD)/place_report.txt
+set report $::env(PFB_TOP_BUILD)/[expr {$stage eq "3_place" ? "place" : $stage}]_report.txt
 set out [open $report w]
 
 # CELLS AND AREA

@@ -1,0 +1,19 @@
+# SCAN CHAINS
+# Chain k enters on scan_in[k], runs through chain k % 2 of lane k / 2, and comes back into
+# the top at that lane's scan_out pin. A lockup latch on the lane's clk_core net takes it
+# there, because the lane's last flop sits on another branch of the tree, and the chain
+# then runs through a segment of top flops to scan_out[k].
+set block [ord::get_db_block]
+set ::scan_heads {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set lane [$block findInst u_lane[expr {$chain / 2}]]
+  set head_net [[$lane findITerm "scan_out\[[expr {$chain % 2}]\]"] getNet]
+  set lane_clock [[$lane findITerm clk_core] getNet]
+  lappend ::scan_heads [list $head_net $lane_clock]
+}
+source $::env(PFB_ROOT)/flow/common/scan_stitch.tcl
+unset ::scan_heads
+
+# The stitch edits nets behind the timer's back, and the latches join the supply nets.
+estimate_parasitics -placement
+global_connect

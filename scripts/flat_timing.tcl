@@ -1,0 +1,115 @@
+# Run as: sta -no_splash -exit scripts/flat_timing.tcl, with the FLAT_* variables of scripts/reports.mk.
+# The SDC helper refuses a second set of input delays with reference pins in one session, so
+# each corner and mode gets its own session.
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set report $::env(FLAT_REPORT)
+
+# LIBERTY AND NETLISTS
+if {![llength $::env(FLAT_LIBERTY)]} {
+    error "no Liberty files for corner $corner"
+}
+foreach library $::env(FLAT_LIBERTY) {
+    read_liberty $library
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+    read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+
+# The hardened block must link as a module from its own netlist. A Liberty cell of the same
+# name would hide every path inside it.
+set copies {}
+if {$::env(FLAT_BLOCK) ne ""} {
+    set copies [get_cells -filter "ref_name == $::env(FLAT_BLOCK)" *]
+    if {![llength $copies]} {
+        error "no instance of $::env(FLAT_BLOCK) in $::env(FLAT_TOP)"
+    }
+    foreach copy $copies {
+        if {![get_property $copy is_hierarchical]} {
+            error "[get_full_name $copy] links to a Liberty cell, not to the netlist of $::env(FLAT_BLOCK)"
+        }
+    }
+}
+
+# PARASITICS
+read_spef $::env(FLAT_SPEF)
+foreach copy $copies {
+    read_spef -path [get_full_name $copy] $::env(FLAT_BLOCK_SPEF)
+}
+
+# CONSTRAINTS
+# The SDC counts its port budgets from the built tree. Its set_load is timed wrongly until
+# the parasitics are read again, and only the top's own nets carry port loads.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(FLAT_SPEF)
+
+# The tree builder's dummy loads drive no net, so only drivers with a net count as
+# unannotated.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partly]} {
+    error "unparsed parasitic annotation report: $annotation"
+}
+set names 0
+set unannotated {}
+# Drivers stand one space in, and the unannotated loads of a partly annotated one two spaces.
+foreach line [split $annotation \n] {
+    if {![regexp {^ (\S.*)$} $line -> name]} {
+        continue
+    }
+    incr names
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        error "unannotated driver $name is no pin"
+    }
+    if {[$pin net] ne "NULL"} {
+        lappend unannotated $name
+    }
+}
+if {$names != $listed + $partly} {
+    error "the annotation report lists $names drivers, not [expr {$listed + $partly}]"
+}
+
+# CHECKS
+set out [open $report.txt w]
+set failures 0
+set inputs "$::env(FLAT_TOP), corner $corner, mode $mode: $::env(FLAT_NETLISTS), parasitics $::env(FLAT_SPEF)"
+if {[llength $copies]} {
+    append inputs " and $::env(FLAT_BLOCK_SPEF) on [llength $copies] copies of $::env(FLAT_BLOCK)"
+}
+puts $out "$inputs, constraints $::env(FLAT_SDC)"
+if {[llength $unannotated]} {
+    puts $out "FAIL flat parasitics $corner $mode: [llength $unannotated] loaded drivers without parasitics, such as [lrange $unannotated 0 2]"
+    incr failures
+}
+foreach check $::env(FLAT_CHECKS) {
+    set side [expr {$check eq "setup" ? "max" : "min"}]
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+    set violations [sta::endpoint_violation_count $side]
+    report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 1 > $report.$check.paths
+
+    # A slack of 1e30 means the timer found no path at all.
+    if {abs($worst) > 1e6} {
+        puts $out [format "FAIL flat %-5s %s %-5s no timed path" $check $corner $mode]
+        incr failures
+        continue
+    }
+    set result [expr {$worst >= 0 ? "PASS" : "FAIL"}]
+    if {$worst < 0} {
+        incr failures
+    }
+    puts $out [format "%s flat %-5s %s %-5s worst %7.1f ps  total %9.1f ps  %5d endpoints violated" \
+        $result $check $corner $mode $worst $total $violations]
+}
+close $out
+
+set in [open $report.txt]
+puts -nonewline [read $in]
+close $in
+exit [expr {$failures ? 1 : 0}]
