@@ -726,7 +726,7 @@ builds its own trees, and the top builds a trunk to the lane pins and its own le
      - at most 50 ps (limit 80 ps)
    * - lane
      - insertion from the lane pin to the flops
-     - about 200 ps, within 15 ps of the target at each corner
+     - within 15 ps of the target at each corner (below)
    * - top
      - trunk from the root to the lane pins
      - at most 330 ps
@@ -760,7 +760,30 @@ The lane's trees come from the stock tree builder, one for each clock pin. It gi
 padded with ``BUFx12f`` buffers until both clocks reach their flops together at WC. The lane's
 views carry, beside the Liberty file of each corner, the mean insertion behind each clock pin
 at that corner, and the top balances its trunk to those figures. The lane's insertion target
-at each corner is the figure of the routed lane that the top was balanced to. Every copy of
+at each corner is the figure of the routed lane that the top was balanced to (run L6):
+
+.. list-table:: Lane insertion targets
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 175.3 ps
+     - 140.4 ps
+     - 120.4 ps
+   * - ``clk_half``
+     - 196.7 ps
+     - 155.8 ps
+     - 132.5 ps
+
+The plan of about 200 ps could not stand as one figure, since the tree is 25 to 40% faster
+at TT and FF than at SS. ``clk_half`` reaches its flops about 20 ps after ``clk_core``, because
+the flow's balance counted the SDC's driving cell at the ``clk_core`` port. The top balances
+each clock to its own figure, and the lane's paths between the two clocks are timed with the
+65 ps window. Every copy of
 the lane is the same layout, so the lanes' means differ only by the trunk.
 
 At the top each root of the clock unit feeds its own trees, built separately by the tree

@@ -1,5 +1,7 @@
 include = ["signoff/pfb_lane.limits.toml", "flow/pfb_lane/port_budgets.toml"]
 design = "designs/pfb_lane.json"
+# clk_half is clk_core divided by two at the top, so the two keep a fixed phase.
+related_clocks = [["clk_core", "clk_half"]]
 
 [files]
 synth = "build/pfb_lane/results/1_2_yosys.v"

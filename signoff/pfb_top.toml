@@ -1,5 +1,7 @@
 include = ["signoff/pfb_top.limits.toml", "flow/pfb_top/port_budgets.toml"]
 design = "design.json"
+# clk_half is clk_core divided by two at the top, so the two keep a fixed phase.
+related_clocks = [["clk_core", "clk_half"]]
 
 [files]
 synth = "build/pfb_top/results/asap7/pfb_top/base/1_2_yosys.v"

@@ -46,3 +46,28 @@ if {$clock_tree_built} {
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(ABSTRACT_DIR)/${design}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
+
+# The obstruction of each occupied layer is the bounding box of its shapes, which moves with
+# the routing by a few tens of nanometres. The parent's database keeps the view that its
+# floorplan read, so every obstruction is widened to the whole block, which the parent must
+# not route over anyway, and the view stays the same from one routing to the next.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set whole [format "RECT  0 0 %.3f %.3f ;" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+set lef_file [open $::env(ABSTRACT_DIR)/$design.lef]
+set lines [split [read $lef_file] "\n"]
+close $lef_file
+set in_obs 0
+set lef_file [open $::env(ABSTRACT_DIR)/$design.lef w]
+foreach line $lines {
+  if {[string trim $line] eq "OBS"} {
+    set in_obs 1
+  } elseif {[string trim $line] eq "END"} {
+    set in_obs 0
+  }
+  if {$in_obs && [string match "*RECT*" $line]} {
+    regsub {RECT.*$} $line $whole line
+  }
+  puts $lef_file $line
+}
+close $lef_file
