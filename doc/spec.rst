@@ -823,7 +823,11 @@ the lane pins through the same kind of tree as ``clk_core`` plus the gate and it
 tree the roots are padded at WC in this order: the earlier of the two lane trees to the later
 one, the top's ``clk_core`` flip-flops to the lanes' mean arrival at their flip-flops (pin
 arrival plus the lane's insertion), the top's ``clk_half`` flip-flops likewise, and the SRAM tap
-to 25 ps ahead of the top's ``clk_core`` flip-flops, inside the 35 ps lead allowed below. Timing-driven
+to 25 ps ahead of the top's ``clk_core`` flip-flops, inside the 35 ps lead allowed below.
+With both corners loaded the generated ``clk_half`` takes the slow corner's latency up to the
+divider at the fast corner too, so hold repair there chased thousands of endpoints that do
+not fail at FF. The tree stage therefore repairs setup only, and hold is repaired afterwards
+in a session that loads FF alone. Timing-driven
 placement cloned the ``clk_adc`` mux onto part of its net, so the split first returns the
 loads of any clone of a root mux to the original and removes the clone. The other corners follow from the same
 trees, and the own clock report checks every budget at SS, TT and FF.

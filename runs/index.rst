@@ -3,10 +3,10 @@ Flow runs
 ==========
 
 One row per run that decided something. Slack figures are setup at the SS corner (WC
-libraries, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty, from the flow's
-own timer with ideal clocks and estimated wires unless a row says otherwise. Hold is not
-judged before the clock tree is built. Overflow and DRC counts need global and detailed
-routing, which no run has reached yet.
+libraries, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty. Up to placement
+they come from the flow's own timer with ideal clocks and estimated wires; for routed runs
+they come from the sign-off command where a row says so, else from the flow's final report
+with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,64 @@ routing, which no run has reached yet.
      - not routed
      - 6,927, 45,826
 
+   * - L4
+     - lane
+     - 768585d
+     - GDS
+     - -32.7 (flow)
+     - -184.9
+     - not run
+     - 0
+     - 0
+     - 6,432, 44,613
+
+   * - L5
+     - lane
+     - 768585d and changes, ``eq_data`` at 1,300 ps
+     - GDS
+     - -9.7 (flow)
+     - -22.9
+     - not run
+     - 0
+     - 0
+     - 6,442, 44,750
+
+   * - L6
+     - lane
+     - 0f566fe, views ed21b03
+     - sign-off, SIGNOFF PASS
+     - +12.6 (sign-off)
+     - 0
+     - +10.0 at FF
+     - 0
+     - 0
+     - 6,442, 44,748
+
+   * - T5
+     - top
+     - db5d534 and changes, early lane views
+     - placement, clock tree trial
+     - +10.1 (functional)
+     - see record
+     - not judged
+     - not routed
+     - not routed
+     - 6,381, 42,822
+
+   * - T6
+     - top
+     - 0f566fe, views of L6
+     - clock tree, stopped (RSZ-0060)
+     - see record
+     - see record
+     - not judged
+     - not routed
+     - not routed
+     - see record
+
 Run T3 (commit 87b50d4) was stopped in global placement once the configuration input buffer
 of commit 97cab12 was ready, since T4 carries both fixes.
 
-Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``, ``T4.rst``.
+Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``, ``T4.rst``, ``L4.rst``,
+``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``. The sign-off command's recorded figures are
+in ``signoff.csv``.

@@ -67,22 +67,30 @@ proc insert_root_buffer {net_name master_name} {
 }
 
 # Buffers behind the driver of net until measure, a command that gives an arrival in ps,
-# reaches target within half a buffer's delay. Returns the buffers added.
+# reaches target within half a buffer's delay. The first buffer gives the step, the rest
+# of the estimate goes in at once, and single buffers then finish the approach, because
+# every measurement updates the whole timing graph. Returns the buffers added.
 proc pad_clock_root {net_name master_name measure target} {
   set added 0
   set arrival [{*}$measure]
   set step 0.0
   while {$arrival < $target - $step / 2} {
-    if {$added >= 40} {
+    if {$added >= 60} {
       error "clock balance: $net_name still at $arrival ps after $added buffers, target $target ps"
     }
-    insert_root_buffer $net_name $master_name
-    incr added
+    set count 1
+    if {$added == 1 && $step > 0} {
+      set count [expr {max(1, int(($target - $arrival) / $step))}]
+    }
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      insert_root_buffer $net_name $master_name
+    }
     estimate_parasitics -placement
     set before $arrival
     set arrival [{*}$measure]
+    incr added $count
     # A strong first buffer can even speed the root up, by sharpening a slow edge.
-    set step [expr {max($step, $arrival - $before)}]
+    set step [expr {max($step, ($arrival - $before) / $count)}]
   }
   puts [format "Clock balance: %s %d buffers, arrival %.1f ps, target %.1f ps" \
     $net_name $added $arrival $target]

@@ -58,5 +58,5 @@ report_design_area
 
 # PICTURE
 # Cells and pins without the supply straps, which hide the placement at this scale.
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width [expr {[info exists ::env(REPORT_IMAGE_WIDTH)] ? $::env(REPORT_IMAGE_WIDTH) : 1600}] -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(REPORT_IMAGE)

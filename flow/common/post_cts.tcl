@@ -12,6 +12,12 @@ if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# A level whose generated clocks mix corners here repairs setup only, and hold in a session
+# of its own with the fast corner alone (POST_CTS_REPAIR = setup).
+if {[info exists ::env(POST_CTS_REPAIR)] && $::env(POST_CTS_REPAIR) eq "setup"} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose

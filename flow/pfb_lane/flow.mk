@@ -28,7 +28,7 @@ lane-gpl-check: lane-floorplan
 lane-final: lane-place
 	$(LANE_FLOW) finish
 	$(LANE_FLOW) run RUN_SCRIPT=flow/common/place_report.tcl RUN_LOG_NAME_STEM=6_final_report \
-	  REPORT_ODB=6_final.odb REPORT_IMAGE=$(LANE_BUILD)/final.png
+	  REPORT_ODB=6_final.odb REPORT_IMAGE=$(LANE_BUILD)/final.png REPORT_IMAGE_WIDTH=600
 
 # Views for the top: one LEF, and one Liberty file per corner, each written in a session
 # that has only that corner loaded. LANE_ABSTRACT_ODB=3_place.odb gives early views from

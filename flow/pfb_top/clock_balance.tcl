@@ -1,9 +1,9 @@
 # TRUNK BALANCE
-# Arrivals at WC, in ps. The lane pins of both clocks are brought together first, then the
-# top's own flops to the lanes' mean arrival at their flops (pin arrival plus the lane's
-# insertion from its views), and the SRAM tap to lead the top's flops by 25 ps, inside the
-# 35 ps that the domain skew allows.
-set corner WC
+# Arrivals at the stage's corner, in ps. The lane pins of both clocks are brought together
+# first, then the top's own flops to the lanes' mean arrival at their flops (pin arrival
+# plus the lane's insertion from its views), and the SRAM tap to lead the top's flops by
+# 25 ps, inside the 35 ps that the domain skew allows.
+set corner [lindex $::env(CORNERS) 0]
 set pad_cell BUFx12f_ASAP7_75t_L
 set sram_lead 25.0
 source $::env(LANE_ABSTRACT_DIR)/pfb_lane_${corner}_insertion.tcl

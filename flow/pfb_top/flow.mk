@@ -61,19 +61,26 @@ top-place: top-floorplan
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pfb_top/place_report.tcl) \
 	  RUN_LOG_NAME_STEM=3_place_report
 	klayout -zz -rd def_file=$(TOP_RESULTS)/3_place.def -rd png=$(TOP_BUILD)/place.png \
-	  -rd lane_lef=$(abspath $(if $(wildcard $(LANE_ABSTRACT_LEF)),$(LANE_ABSTRACT_LEF),$(TOP_LANE_PLAN))) \
-	  -r flow/pfb_top/layout_picture.py
+	  -rd block_lefs=$(abspath $(if $(wildcard $(LANE_ABSTRACT_LEF)),$(LANE_ABSTRACT_LEF),$(TOP_LANE_PLAN))) \
+	  -rd width=800 -rd height=1600 -r flow/common/layout_picture.py
 
 # CLOCK TREE, ROUTING AND GDS
 # The trunk is balanced to the lane's insertion from its final views, so the top's tree
-# waits for them.
+# waits for them. With both corners loaded the generated clk_half takes the slow corner's
+# latency up to the divider at the fast corner too, and hold repair there chased 6,343
+# endpoints that do not fail at FF (11,967 buffers, then RSZ-0060). So the tree stage
+# repairs setup only, hold is repaired in a session with FF alone, and global routing skips
+# its repair.
 top-final: top-place
 	test -f $(LANE_ABSTRACT_LEF:.lef=_WC_insertion.tcl)
-	$(TOP_ORFS) finish
+	$(TOP_ORFS) cts
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pfb_top/hold_repair.tcl) RUN_LOG_NAME_STEM=4_2_hold CORNERS=BC
+	$(TOP_ORFS) finish SKIP_INCREMENTAL_REPAIR=1
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pfb_top/place_report.tcl) \
 	  RUN_LOG_NAME_STEM=6_final_report REPORT_ODB=6_final.odb
 	klayout -zz -rd def_file=$(TOP_RESULTS)/6_final.def -rd png=$(TOP_BUILD)/final.png \
-	  -rd lane_lef=$(abspath $(LANE_ABSTRACT_LEF)) -r flow/pfb_top/layout_picture.py
+	  -rd block_lefs=$(abspath $(LANE_ABSTRACT_LEF)) -rd width=400 -rd height=1400 \
+	  -r flow/common/layout_picture.py
 
 # Hand-off views of the routed top, from the functional SDC, one corner a session.
 top-abstract: top-final

@@ -9,7 +9,9 @@ lefs = [os.path.join(platform, name) for name in (
     "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeregfile_128x64.lef",
     "fakeram7_256x32.lef")]
-lefs.append(lane_lef)
+for extra in globals().get("block_lefs", "").split(","):
+    if extra:
+        lefs.append(extra)
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
@@ -23,5 +25,5 @@ view.set_config("text-visible", "false")
 view.load_layout(def_file, options, True)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png, 800, 1600)
+view.save_image(png, int(width), int(height))
 print(f"layout picture written to {png}")
