@@ -77,8 +77,8 @@ Tests are runs of the top testbench (``tb/pfb_top_tb.sv``) and the lane testbenc
      - Early SRAM clock tap (35 ps, see R2-5), east output hold met inside the lane, lane
        flops matched to the top's boundary flops, chains stitched by clock branch, and a
        hold budget by cause in the specification (6.6% estimated at the top).
-     - to be covered by the routed sign-off runs (the hold-buffer report by cause at each
-       level, against 8%)
+     - hold-buffer report by cause (``make reports``): lane 4.46% in run L6 (scan 2.24%, lane
+       boundary 1.38%, domain crossing 0.79%); top open (run T7, README)
    * - DR-7
      - With one source latency for ``clk_half`` in the lane SDC, a lane whose ``clk_half``
        arrives 30 ps late is at about -18 ps of hold on core-to-half paths in flat timing,
@@ -88,8 +88,8 @@ Tests are runs of the top testbench (``tb/pfb_top_tb.sv``) and the lane testbenc
      - Early and late source latency of 65 ps either way on ``clk_half`` in the lane SDC,
        derived from the 30 ps offset and 5% of two 330 ps trunks, and a check of the
        delivered offset at every lane pin and corner.
-     - to be covered by the routed sign-off runs (lane sign-off with the window, the
-       ``clk_half`` offset check, flat timing)
+     - lane sign-off with the window passed (run L6); the offset check at the top reads 41 to
+       88 ps at SS (run T7, open); flat timing of the hierarchy not yet run
    * - DR-8
      - Lane skew of 80 ps plus 10 ps between lane pins leaves the top's flops 10 ps of the
        100 ps domain. A lane tree 70 ps faster than the top's balance point fails the domain
@@ -97,8 +97,9 @@ Tests are runs of the top testbench (``tb/pfb_top_tb.sv``) and the lane testbenc
      - medium
      - Lane skew at most 50 ps, lane insertion a target with 15 ps of tolerance at each
        corner, lane pins within 10 ps, top flops within 20 ps of the lanes' mean.
-     - to be covered by the routed sign-off runs (the skew and insertion check at every level
-       and corner, flat timing)
+     - own clock report: lane skew 30.6 ps and insertion within 15 ps of its target at SS,
+       TT and FF (run L6); top lane pins spread over 64 ps and domain skew 173 ps at SS (run
+       T7, open)
    * - DR-9
      - A free-running divider without reset starts unknown in a four-state simulation, so
        ``clk_half`` has no edge and ``eqK_valid`` stays unknown. Holding it in reset instead

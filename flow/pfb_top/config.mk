@@ -86,3 +86,6 @@ export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets \
   -clk_nets {clock_core_top clock_core_lane clock_core_sram clock_half_top clock_half_lane clock_adc}
 export CLOCK_BALANCE_TCL = $(PFB_TOP_FLOW)/clock_balance.tcl
 export POST_CTS_REPAIR   = setup
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(PFB_TOP_FLOW)/final_report.tcl
