@@ -83,11 +83,13 @@ set_output_delay {*}$core -min 0 $scan_outputs
 
 # Each lockup latch drives exactly one scan flop's SI, which scan_en = 0 deselects in this
 # mode, and the flow's stitch checks that. Where a chain changes clock the latch and that
-# flop are on unrelated clocks, so these paths are false here. The latches exist only after
-# the chains are stitched.
+# flop are on unrelated clocks, so these paths get one core period without clock latency as
+# their bound, and no hold check. The latches exist only after the chains are stitched.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
-  set_false_path -from $lockup_latches
+  set_max_delay 1000 -ignore_clock_latency -from $lockup_latches
+  # Deselected by scan_en in this mode, so no hold check applies.
+  set_false_path -hold -from $lockup_latches
 }
 
 # RESETS

@@ -559,8 +559,8 @@ chains after global placement.
 
 Each lockup latch drives exactly one SI pin, which the flow's stitch checks. In ``func``
 ``scan_en`` is 0, so these paths carry nothing, and where a chain changes clock they cross
-between unrelated clocks. The functional SDC therefore takes every path from a lockup latch
-as false. The segment's last flip-flop can stand anywhere on the spine or in the north arm,
+between unrelated clocks. The functional SDC therefore bounds every path from a lockup latch
+by one core period without clock latency and gives it no hold check. The segment's last flip-flop can stand anywhere on the spine or in the north arm,
 and nothing samples ``scan_out`` in ``func``, so it has 100 ps of output delay in that mode.
 
 Shift is timed at 10 ns with 200 ps of setup uncertainty and 10 ps of hold. ``scan_in`` and

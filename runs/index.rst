@@ -141,6 +141,17 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - not routed
      - see record
 
+   * - T7
+     - top
+     - d31deb5, views of L6
+     - sign-off, SIGNOFF FAIL
+     - -432 (sign-off)
+     - see record
+     - -804 at FF
+     - 0
+     - 0
+     - 7,312, 50,663
+
 Run T3 (commit 87b50d4) was stopped in global placement once the configuration input buffer
 of commit 97cab12 was ready, since T4 carries both fixes.
 
