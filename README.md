@@ -8,12 +8,12 @@ equalizer at 500 MHz. It is built in ASAP7 at 1.0 GHz as a top level (`pfb_top`,
 eight hardened lane partitions (`pfb_lane`), eight 128x64 skew-line SRAMs and one 256x32 profile
 SRAM.
 
-<img src="doc/images/pfb_top_place.png" width="150" alt="placed top level, run T6">
+<img src="doc/images/pfb_top_routed.png" width="120" alt="routed top level, run T7">
 <img src="doc/images/pfb_lane_routed.png" width="330" alt="routed lane, run L6">
 
-*Left, the top placed on its L (run T6, commit 0f566fe): the lane column on the east edge, lane
-0 north, the spine with the skew-line SRAMs west of it, the notch at the south-west. Right, one
-lane routed (run L6, commit 0f566fe), 126.6 x 85.6 um.*
+*Left, the top routed on its L (run T7, commit d31deb5): the lane column on the east edge,
+lane 0 north, the spine with the skew-line SRAMs west of it, the notch at the south-west.
+Right, one lane routed (run L6, commit 0f566fe), 126.6 x 85.6 um.*
 
 ## Status
 
