@@ -1,6 +1,6 @@
 # Run as: sta -no_splash -exit scripts/flat_timing.tcl, with the FLAT_* variables of scripts/reports.mk.
-# The SDC helper refuses a second set of input delays with reference pins in one session, so
-# each corner and mode gets its own session.
+# The sign-off SDC procedures (sdc.tcl) refuse a second set of input delays with reference
+# pins in one session, so each corner and mode gets its own session.
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set report $::env(FLAT_REPORT)

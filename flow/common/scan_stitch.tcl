@@ -228,8 +228,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $order
 puts "Scan chains: $chain_count, $total flops, $lockups lockup latches"
 
-# The functional constraints take every lockup latch's path as false, because each drives
-# exactly one SI pin. Hold the stitch to that.
+# The functional constraints bound every lockup latch's path by one core period and give it
+# no hold check, because each drives exactly one SI pin. Hold the stitch to that.
 foreach inst [$block getInsts] {
   if {![string match scan_lockup_* [$inst getName]]} {
     continue
