@@ -1,6 +1,10 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# A fresh checkout dates every file anew, so each file first gets back the date of its
+# content, and a stage runs again only when its inputs' content has changed.
+CONTENT_DATES := $(shell python3 scripts/content_dates.py)
+
 include flow/pfb_lane/flow.mk
 include flow/pfb_top/flow.mk
 

@@ -30,3 +30,7 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_samples_per_valid_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 10850

@@ -58,3 +58,7 @@ macro_mw.fakeram7_256x32 = 0.8
 [[goal]]
 figure = "bench_samples_per_valid_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 174200
