@@ -74,12 +74,12 @@ Top ports
      - in
      - 16
      - ``scan_clk``
-     - 6.0 ns input delay in shift, 550 ps on ``clk_core`` in ``func``. Bit k enters chain k
+     - 6.0 ns input delay in shift, 450 ps on ``clk_core`` in ``func``. Bit k enters chain k
    * - ``scan_out[15:0]``
      - out
      - 16
      - ``scan_clk``
-     - 6.0 ns output delay in shift, 550 ps on ``clk_core`` in ``func``. Bit k leaves chain k
+     - 6.0 ns output delay in shift, 100 ps on ``clk_core`` in ``func``. Bit k leaves chain k
 
 .. list-table:: Data and configuration
    :header-rows: 1
@@ -165,7 +165,7 @@ the RTL the chains are wired through the lanes only and the flow stitches the fl
 Lane ports
 ==========
 
-``pfb_lane`` has one parameter, ``TAPS`` (taps per branch, 4, legal 3 to 6), which the top does
+``pfb_lane`` has one parameter, ``TAPS`` (taps per branch, 3, legal 3 to 6), which the top does
 not override. Every lane port is registered on at least one side of the boundary. The budgets
 are derived in the specification's section "Lane port budgets". Resets are synchronous and
 active low.
@@ -268,13 +268,13 @@ active low.
      - out
      - 128
      - ``clk_half``
-     - out 1,400, 0 ps
+     - out 1,200, 0 ps
      - driven by the word register, holds while ``eq_valid`` is low
    * - ``eq_valid``
      - out
      - 1
      - ``clk_half``
-     - out 1,400, 0 ps
+     - out 1,200, 0 ps
      - driven by the word register
    * - ``eq_corr[15:0]``
      - in
@@ -592,7 +592,7 @@ Reset values
 
 A core reset returns every register to 0. That includes ``STATUS`` with its sticky bits,
 ``DISCARD_COUNT``, every ``SKEW_DELAY_k``, both coefficient banks, ``FRAC_DELAY`` and ``RATE`` of
-every lane. ``TAPS`` reads the parameter, 4. The profile SRAM keeps its content. An ADC reset
+every lane. ``TAPS`` reads the parameter, 3. The profile SRAM keeps its content. An ADC reset
 alone touches no register.
 
 Lane register bus

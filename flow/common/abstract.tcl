@@ -6,22 +6,11 @@ set stage [string index $::env(ABSTRACT_ODB) 0]
 file mkdir $::env(ABSTRACT_DIR)
 
 # CONSTRAINTS
-# write_timing_model counts a clock port's driving cell into every arc, so the views are
-# written from the flow's SDC (or VIEW_SDC) without its set_driving_cell lines.
-set source_sdc [open [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : $::env(FLOW_SDC)}]]
-set view_sdc_name $::env(ABSTRACT_DIR)/${design}_view.sdc
-set view_sdc [open $view_sdc_name w]
-foreach line [split [read $source_sdc] "\n"] {
-  if {![string match set_driving_cell* $line]} {
-    puts $view_sdc $line
-  }
-}
-close $source_sdc
-close $view_sdc
-
 global clock_tree_built
 set clock_tree_built [expr {$stage >= 4}]
-read_sdc $view_sdc_name
+source $::env(FLOW_COMMON)/clock_balance.tcl
+read_sdc_without_driving_cell [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : $::env(FLOW_SDC)}] \
+  $::env(ABSTRACT_DIR)/${design}_view.sdc
 source $::env(LAYER_PARASITICS_FILE)
 if {$stage >= 6 && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
   read_spef $::env(RESULTS_DIR)/6_final.spef

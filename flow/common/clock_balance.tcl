@@ -6,13 +6,36 @@ source /opt/signoff/sdc.tcl
 proc pin_clock_arrival {pin_name clock corner} {
   # The query brings the arrivals up to date after the last edit.
   sta::worst_slack_cmd max
-  set pin [get_pins $pin_name]
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL"} {
+    error "clock balance: no pin $pin_name"
+  }
   set vertex [lindex [$pin vertices] 0]
   set arrivals [::clock_arrival::at_vertex $vertex rise 1]
   if {![dict exists $arrivals $clock $corner]} {
     error "clock balance: no $clock arrival at $pin_name at $corner"
   }
   return [expr {[dict get $arrivals $clock $corner] * 1e12}]
+}
+
+# The SDC's driving cell at a clock port adds a delay that depends on the port's load, which
+# the parent's tree does not have. Insertion is counted from the port, without it.
+proc mean_insertion {clock corner} {
+  return [expr {[mean_clock_arrival $clock $corner] - [pin_clock_arrival $clock $clock $corner]}]
+}
+
+# Views to hand on are written from the SDC without its driving cells.
+proc read_sdc_without_driving_cell {sdc_name view_name} {
+  set source [open $sdc_name]
+  set view [open $view_name w]
+  foreach line [split [read $source] "\n"] {
+    if {![string match set_driving_cell* $line]} {
+      puts $view $line
+    }
+  }
+  close $source
+  close $view
+  read_sdc $view_name
 }
 
 proc mean_pin_arrival {pin_names clock corner} {
@@ -33,6 +56,7 @@ proc insert_root_buffer {net_name master_name} {
     incr count
   }
   set buffer [odb::dbInst_create $block $master ${net_name}_delay$count]
+  lappend ::clock_pad_buffers [$buffer getName]
   set load_net [odb::dbNet_create $block ${net_name}_delay${count}_y]
   $load_net setSigType CLOCK
 
@@ -94,5 +118,55 @@ proc pad_clock_root {net_name master_name measure target} {
   }
   puts [format "Clock balance: %s %d buffers, arrival %.1f ps, target %.1f ps" \
     $net_name $added $arrival $target]
+  return $added
+}
+
+# The same for many roots at once, in rounds: each round first measures every root, so that
+# the timing is updated once a round, then gives each root that is early by more than half
+# its step the buffers that its shortfall needs. The first round assumes first_step ps a
+# buffer and rounds down, after which each root's own step is known. Returns the buffers
+# added.
+proc pad_clock_roots {entries master_name first_step} {
+  set added 0
+  set count [dict create]
+  set step [dict create]
+  set before [dict create]
+  foreach entry $entries {
+    dict set count [lindex $entry 0] 0
+    dict set step [lindex $entry 0] $first_step
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    set arrivals [dict create]
+    foreach entry $entries {
+      lassign $entry net_name measure target
+      dict set arrivals $net_name [{*}$measure]
+    }
+    set inserted 0
+    foreach entry $entries {
+      lassign $entry net_name measure target
+      set arrival [dict get $arrivals $net_name]
+      if {[dict get $count $net_name] > 0} {
+        set gained [expr {$arrival - [dict get $before $net_name]}]
+        dict set step $net_name [expr {max(1.0, $gained / [dict get $count $net_name])}]
+      }
+      dict set before $net_name $arrival
+      set shortfall [expr {($target - $arrival) / [dict get $step $net_name]}]
+      set buffers [expr {int(floor($round == 0 ? $shortfall : $shortfall + 0.5))}]
+      dict set count $net_name [expr {max(0, $buffers)}]
+      for {set buffer 0} {$buffer < $buffers} {incr buffer} {
+        insert_root_buffer $net_name $master_name
+        incr inserted
+      }
+    }
+    if {$inserted == 0} {
+      break
+    }
+    incr added $inserted
+    estimate_parasitics -placement
+  }
+  foreach entry $entries {
+    lassign $entry net_name measure target
+    puts [format "Clock balance: %s arrival %.1f ps, target %.1f ps" $net_name [{*}$measure] $target]
+  }
   return $added
 }
