@@ -8,6 +8,12 @@
 # A chain starts on its scan_in port, unless the caller has set ::scan_heads: then chain k
 # starts on the net in entry k ({net clock_net}), behind a lockup latch on clock_net where
 # that is not empty. The top uses this to run each chain through a lane first.
+#
+# Where the caller has a proc scan_branch {inst}, which names the clock tree branch that a
+# flop will hang on, the flops are instead ranked by height and cut into one band per chain.
+# Each band is grouped by clock and branch, every group ends towards the chain's scan_out
+# port, and a lockup latch also stands where a chain changes branch. The top uses this so
+# that each chain runs beside its own lane and ends next to its port.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round(2.7 * $dbu)}]
@@ -74,17 +80,6 @@ proc flop_distance {a b} {
   lassign [$b getLocation] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
-set flops {}
-foreach group [lsort -integer -decreasing -index 0 [lsort -index 1 $groups]] {
-  set members [lindex $group 2]
-  if {[llength $flops]} {
-    set here [lindex $flops end 0]
-    if {[flop_distance $here [lindex $members end 0]] < [flop_distance $here [lindex $members 0 0]]} {
-      set members [lreverse $members]
-    }
-  }
-  lappend flops {*}$members
-}
 
 set scan_count 0
 foreach inst [$block getInsts] {
@@ -92,14 +87,102 @@ foreach inst [$block getInsts] {
     incr scan_count
   }
 }
-set total [llength $flops]
-if {$total != $scan_count} {
-  error "scan: $scan_count scan flops, $total of them on one clock"
+set claimed_count [dict size $claimed]
+if {$claimed_count != $scan_count} {
+  error "scan: $scan_count scan flops, $claimed_count of them on one clock"
+}
+set chain_count [llength $scan_ins]
+
+proc sync_first_stage {inst} {
+  return [string match {*sync_q?0?*} [$inst getName]]
 }
 
-# A synchronizer's first stage that would end the last chain starts the first one instead.
-while {[string match {*sync_q?0?*} [[lindex $flops end 0] getName]]} {
-  set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
+if {[llength [info procs scan_branch]] == 0} {
+  set flops {}
+  foreach group [lsort -integer -decreasing -index 0 [lsort -index 1 $groups]] {
+    set members [lindex $group 2]
+    if {[llength $flops]} {
+      set here [lindex $flops end 0]
+      if {[flop_distance $here [lindex $members end 0]] < [flop_distance $here [lindex $members 0 0]]} {
+        set members [lreverse $members]
+      }
+    }
+    lappend flops {*}$members
+  }
+  set total [llength $flops]
+
+  # A synchronizer's first stage that would end the last chain starts the first one instead.
+  while {[sync_first_stage [lindex $flops end 0]]} {
+    set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
+  }
+
+  # No chain ends on a synchronizer's first stage, whose output must feed only its second.
+  set chains {}
+  set first 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    while {$last > $first && [sync_first_stage [lindex $flops $last 0]]} {
+      incr last -1
+    }
+    lappend chains [lrange $flops $first $last]
+    set first [expr {$last + 1}]
+  }
+} else {
+  # Bands by height, one per chain, north first like the ports.
+  set ranked {}
+  foreach group $groups {
+    foreach entry [lindex $group 2] {
+      lassign $entry inst clock
+      lassign [$inst getLocation] x y
+      lappend ranked [list $y $x $inst $clock]
+    }
+  }
+  set ranked [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $ranked]]
+  set total [llength $ranked]
+  set chains {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set slice [lrange $ranked [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
+    lassign [[$block findBTerm [lindex $scan_outs $chain]] getFirstPinLocation] found port_x port_y
+
+    # Groups by clock and branch, the group nearest the port last.
+    set members [dict create]
+    foreach entry $slice {
+      lassign $entry y x inst clock
+      dict lappend members [list $clock [scan_branch $inst]] [list $inst $clock]
+    }
+    set keyed {}
+    dict for {key group} $members {
+      set sum 0
+      foreach entry $group {
+        lassign [[lindex $entry 0] getLocation] x y
+        set sum [expr {$sum + abs($x - $port_x) + abs($y - $port_y)}]
+      }
+      lappend keyed [list [expr {$sum / [llength $group]}] $group]
+    }
+    set ordered {}
+    foreach entry [lsort -real -decreasing -index 0 $keyed] {
+      # Rows run from the one farthest from the port to the nearest, and the last row ends
+      # at its west end, where the port is.
+      set rows [dict create]
+      foreach member [lindex $entry 1] {
+        lassign [[lindex $member 0] getLocation] x y
+        dict lappend rows [expr {abs($y - $port_y) / $band}] [list $x $member]
+      }
+      set row_keys [lsort -integer -decreasing [dict keys $rows]]
+      set direction [expr {[llength $row_keys] % 2 ? "-decreasing" : "-increasing"}]
+      foreach row $row_keys {
+        foreach item [lsort -integer $direction -index 0 [dict get $rows $row]] {
+          lappend ordered [lindex $item 1]
+        }
+        set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+      }
+    }
+    # No chain ends on a synchronizer's first stage, whose output must feed only its second.
+    if {[sync_first_stage [lindex $ordered end 0]]} {
+      set ordered [concat [lrange $ordered 0 end-2] [list [lindex $ordered end] [lindex $ordered end-1]]]
+    }
+    lappend chains $ordered
+  }
 }
 
 # The QN net of a flop, made if the flop drives nothing.
@@ -113,25 +196,32 @@ proc flop_output {block inst} {
   return $net
 }
 
+# A lockup latch at (x, y) on clock_net, from data_net. Returns its output net.
+proc add_lockup {block master name x y data_net clock_net} {
+  set latch [odb::dbInst_create $block $master $name]
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  [$latch findITerm D] connect $data_net
+  [$latch findITerm CLK] connect $clock_net
+  set net [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $net
+  return $net
+}
+
+proc flop_branch {inst} {
+  if {[llength [info procs scan_branch]] == 0} {
+    return ""
+  }
+  return [scan_branch $inst]
+}
+
 # Chains
 # The order goes to the reports for the shift simulation. Every scan flop inverts, since
 # SDFH has only QN, and a lockup latch does not.
-set chain_count [llength $scan_ins]
 set lockups 0
 set order [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $order "# chain position cell clock"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $total / $chain_count}]
-  set last [expr {($chain + 1) * $total / $chain_count - 1}]
-  if {$chain > 0} {
-    set first $next_first
-  }
-  # No chain ends on a synchronizer's first stage, whose output must feed only its second.
-  while {$last > $first && [string match {*sync_q?0?*} [[lindex $flops $last 0] getName]]} {
-    incr last -1
-  }
-  set next_first [expr {$last + 1}]
-
   lassign [lindex $heads $chain] data_net head_clock
   set previous ""
   set position 0
@@ -139,40 +229,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # Lockup latch behind a chain that arrives from another tree. It stands beside the pin
   # that drives the head net.
   if {$head_clock ne ""} {
-    set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
     set driver [lindex [$data_net getITerms] 0]
-    $latch setLocation {*}[[$driver getInst] getLocation]
+    lassign [[$driver getInst] getLocation] x y
     foreach iterm [$data_net getITerms] {
       if {[$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] found x y
+        lassign [$iterm getAvgXY] found pin_x pin_y
         if {$found} {
-          $latch setLocation $x $y
+          set x $pin_x
+          set y $pin_y
         }
       }
     }
-    $latch setPlacementStatus PLACED
-    [$latch findITerm D] connect $data_net
-    [$latch findITerm CLK] connect $head_clock
-    set data_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
-    [$latch findITerm Q] connect $data_net
-    puts $order "$chain $position [$latch getName] head"
+    set name scan_lockup_${chain}_$lockups
+    set data_net [add_lockup $block $lockup_master $name $x $y $data_net $head_clock]
+    puts $order "$chain $position $name head"
     incr position
     incr lockups
   }
-  foreach entry [lrange $flops $first $last] {
+  foreach entry [lindex $chains $chain] {
     lassign $entry inst clock
     if {$previous ne ""} {
       lassign $previous previous_inst previous_clock
       set data_net [flop_output $block $previous_inst]
-      if {$clock ne $previous_clock} {
-        set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
-        $latch setLocation {*}[$previous_inst getLocation]
-        $latch setPlacementStatus PLACED
-        [$latch findITerm D] connect $data_net
-        [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
-        set data_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
-        [$latch findITerm Q] connect $data_net
-        puts $order "$chain $position [$latch getName] $previous_clock"
+      if {$clock ne $previous_clock || [flop_branch $inst] ne [flop_branch $previous_inst]} {
+        set name scan_lockup_${chain}_$lockups
+        set data_net [add_lockup $block $lockup_master $name {*}[$previous_inst getLocation] \
+          $data_net [[$previous_inst findITerm CLK] getNet]]
+        puts $order "$chain $position $name $previous_clock"
         incr position
         incr lockups
       }
@@ -223,7 +306,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     odb::dbNet_destroy $net
     set net $input_net
   }
-  puts "Scan chain $chain: [expr {$last - $first + 1}] flops"
+  puts "Scan chain $chain: [llength [lindex $chains $chain]] flops"
 }
 close $order
 puts "Scan chains: $chain_count, $total flops, $lockups lockup latches"

@@ -1,68 +1,117 @@
+# TREE CHECK
+# The tree builder can clone a tap's root and then build only the original's tree, which left
+# the ingest's flops on one net in an earlier run. Every sink given to a tap must be reached
+# again through buffers and inverters alone.
+proc tree_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output ""
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        set output [$pin getNet]
+      }
+    }
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] && $output ne ""} {
+      incr count [tree_sinks $output]
+    } elseif {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set block [ord::get_db_block]
+dict for {name given} $::clock_tap_sinks {
+  set reached [tree_sinks [$block findNet $name]]
+  if {$reached != $given} {
+    error "tree check: $name reaches $reached of its $given sinks"
+  }
+}
+puts "Tree check: every tap reaches all of its sinks"
+
 # TRUNK BALANCE
-# Arrivals at the stage's corner, in ps. The lane pins of both clocks are brought together
-# first, then the top's own flops to the lanes' mean arrival at their flops (pin arrival
-# plus the lane's insertion from its views), and the SRAM tap to lead the top's flops by
-# 25 ps, inside the 35 ps that the domain skew allows.
+# Arrivals at the stage's corner, in ps. The two trunks are brought together at the lane
+# pins first. Each tap's flops then go to the lanes' mean flop arrival (pin arrival plus the
+# lane's insertion from its views), and each SRAM tap leads that by 25 ps, inside the 35 ps
+# that the domain skew allows. A tap's root is padded behind its buffer.
+# The trunk is held against the resizer, and released here while its roots are padded.
 set corner [lindex $::env(CORNERS) 0]
 set pad_cell BUFx12f_ASAP7_75t_L
+unset_dont_touch [get_cells $::trunk_insts]
+unset_dont_touch [get_nets $::trunk_nets]
+set ::clock_pad_buffers {}
 set sram_lead 25.0
 source $::env(LANE_ABSTRACT_DIR)/pfb_lane_${corner}_insertion.tcl
 
-set lane_core_pins {}
-set lane_half_pins {}
-set sram_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] eq "pfb_lane"} {
-    lappend lane_core_pins [$inst getName]/clk_core
-    lappend lane_half_pins [$inst getName]/clk_half
-  } elseif {[$master isBlock]} {
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getName] in {clk wclk rclk}} {
-        lappend sram_pins [$inst getName]/[$mterm getName]
-      }
-    }
-  }
+set lane_pins(core) {}
+set lane_pins(half) {}
+foreach lane {0 1 2 3 4 5 6 7} {
+  lappend lane_pins(core) u_lane$lane/clk_core
+  lappend lane_pins(half) u_lane$lane/clk_half
 }
-if {[llength $lane_core_pins] != 8 || [llength $sram_pins] != 17} {
-  error "trunk balance: [llength $lane_core_pins] lane pins and [llength $sram_pins] SRAM clock pins"
-}
-
-# Lane pins
-set core_pins [mean_pin_arrival $lane_core_pins clk_core $corner]
-set half_pins [mean_pin_arrival $lane_half_pins clk_half $corner]
+set core_pins [mean_pin_arrival $lane_pins(core) clk_core $corner]
+set half_pins [mean_pin_arrival $lane_pins(half) clk_half $corner]
 puts [format "Trunk balance: lane pins clk_core %.1f ps, clk_half %.1f ps" $core_pins $half_pins]
 if {$core_pins < $half_pins} {
-  pad_clock_root clock_core_lane $pad_cell [list mean_pin_arrival $lane_core_pins clk_core $corner] $half_pins
+  pad_clock_root clock_core_match $pad_cell [list mean_pin_arrival $lane_pins(core) clk_core $corner] $half_pins
 } else {
-  pad_clock_root clock_half_lane $pad_cell [list mean_pin_arrival $lane_half_pins clk_half $corner] $core_pins
+  pad_clock_root [[[[$block findInst u_clock_unit/u_half_mux/u_mux] findITerm Y] getNet] getName] $pad_cell \
+    [list mean_pin_arrival $lane_pins(half) clk_half $corner] $core_pins
 }
 
-# Top flops against the lanes' flops
-set lanes_core [expr {[mean_pin_arrival $lane_core_pins clk_core $corner] + $insertion(clk_core)}]
-set top_core [mean_clock_arrival clk_core $corner]
-puts [format "Trunk balance: lane flops clk_core %.1f ps, top flops %.1f ps" $lanes_core $top_core]
-if {$top_core < $lanes_core} {
-  pad_clock_root clock_core_top $pad_cell [list mean_clock_arrival clk_core $corner] $lanes_core
-} else {
-  set shift [expr {$top_core - $lanes_core}]
-  pad_clock_root clock_core_lane $pad_cell [list mean_pin_arrival $lane_core_pins clk_core $corner] \
-    [expr {[mean_pin_arrival $lane_core_pins clk_core $corner] + $shift}]
-  pad_clock_root clock_half_lane $pad_cell [list mean_pin_arrival $lane_half_pins clk_half $corner] \
-    [mean_pin_arrival $lane_core_pins clk_core $corner]
+proc tap_pins {net_name} {
+  set pins {}
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend pins {*}[tap_pins [[$pin getNet] getName]]
+        }
+      }
+    } else {
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
 }
 
-set lanes_half [expr {[mean_pin_arrival $lane_half_pins clk_half $corner] + $insertion(clk_half)}]
-set top_half [mean_clock_arrival clk_half $corner]
-puts [format "Trunk balance: lane flops clk_half %.1f ps, top flops %.1f ps" $lanes_half $top_half]
-if {$top_half < $lanes_half} {
-  pad_clock_root clock_half_top $pad_cell [list mean_clock_arrival clk_half $corner] $lanes_half
+# Each tap's mean is taken over at most 64 of its sinks, evenly spread through its tree,
+# which keeps the rounds short and the mean within a few ps.
+proc sample {pins size} {
+  set stride [expr {max(1, [llength $pins] / $size)}]
+  set taken {}
+  for {set index 0} {$index < [llength $pins]} {incr index $stride} {
+    lappend taken [lindex $pins $index]
+  }
+  return $taken
 }
 
-# SRAM tap
-set sram_target [expr {[mean_clock_arrival clk_core $corner] - $sram_lead}]
-pad_clock_root clock_core_sram $pad_cell [list mean_pin_arrival $sram_pins clk_core $corner] $sram_target
+foreach {clock clock_name} {core clk_core half clk_half} {
+  set target($clock) [expr {[mean_pin_arrival $lane_pins($clock) $clock_name $corner] + $insertion($clock_name)}]
+}
+set target(sram) [expr {$target(core) - $sram_lead}]
+set entries {}
+dict for {name given} $::clock_tap_sinks {
+  if {[regexp {^clock_(core|half)_(region|east|sram)_\d+_y$} $name -> clock kind]} {
+    set key [expr {$kind eq "sram" ? "sram" : $clock}]
+    lappend entries [list $name [list mean_pin_arrival [sample [tap_pins $name] 64] clk_$clock $corner] $target($key)]
+  }
+}
+pad_clock_roots $entries $pad_cell 25.0
 
-puts [format "Trunk balance at %s: lane pins clk_core %.1f ps, clk_half %.1f ps, top flops clk_core %.1f ps, clk_half %.1f ps, SRAM pins %.1f ps" \
-  $corner [mean_pin_arrival $lane_core_pins clk_core $corner] [mean_pin_arrival $lane_half_pins clk_half $corner] \
-  [mean_clock_arrival clk_core $corner] [mean_clock_arrival clk_half $corner] [mean_pin_arrival $sram_pins clk_core $corner]]
+# The pads are part of the trunk from here on.
+foreach name $::clock_pad_buffers {
+  lappend ::trunk_insts $name
+  lappend ::trunk_nets [[[[$block findInst $name] findITerm Y] getNet] getName]
+}
+set_dont_touch [get_cells $::trunk_insts]
+set_dont_touch [get_nets $::trunk_nets]

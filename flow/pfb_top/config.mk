@@ -54,10 +54,9 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
-# The die and core polygons of the L are computed by outline.py from the
-# lane outline and the synthesized area. Macros and pins are placed by
-# query in the footprint step, so no macro placer or pin placer runs.
--include $(PFB_TOP_BUILD)/floorplan/outline.mk
+# The L's outline is frozen (outline.mk). Macros and pins are placed by query in the
+# footprint step, so no macro placer or pin placer runs.
+include $(PFB_TOP_FLOW)/outline.mk
 
 export PRE_FLOORPLAN_TCL = $(PFB_TOP_FLOW)/pre_floorplan.tcl
 export FOOTPRINT_TCL     = $(PFB_TOP_FLOW)/footprint.tcl
@@ -78,12 +77,11 @@ export PRE_RESIZE_TCL        = $(PFB_TOP_FLOW)/pre_resize.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # CLOCK TREE
-# Each clock root feeds separate trees for the top's flops, the lane pins and the SRAM tap
-# (clock_split.tcl). The tree builder gets those nets alone, and their roots are padded
-# after it, to the lanes' insertion from their views (clock_balance.tcl).
-export PRE_CTS_TCL       = $(PFB_TOP_FLOW)/clock_split.tcl
-export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets \
-  -clk_nets {clock_core_top clock_core_lane clock_core_sram clock_half_top clock_half_lane clock_adc}
+# Matched trunks of clk_core and clk_half to the lane pins, with taps for the top's flops and
+# the SRAMs at each lane's last buffer (clock_trunk.tcl). The tree builder gets the taps'
+# nets alone, and the balance after it pads the trunks and taps to the lanes' insertion from
+# their views (clock_balance.tcl).
+export PRE_CTS_TCL       = $(PFB_TOP_FLOW)/clock_trunk.tcl
 export CLOCK_BALANCE_TCL = $(PFB_TOP_FLOW)/clock_balance.tcl
 export POST_CTS_REPAIR   = setup
 

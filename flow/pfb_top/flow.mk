@@ -41,19 +41,8 @@ top-synth: top-lane-plan
 	$(TOP_ORFS) synth
 
 # FLOORPLAN
-# The L is sized from the synthesized area on every run, so the floorplan
-# stage always runs again.
 top-floorplan: top-synth
-	mkdir -p $(TOP_BUILD)/floorplan
-	PFB_ROOT=$(CURDIR) PFB_SYNTH_ODB=$(TOP_RESULTS)/1_synth.odb PFB_AREA_JSON=$(TOP_BUILD)/floorplan/unit_areas.json \
-	  openroad -no_init -no_splash -exit flow/pfb_top/unit_areas.tcl
-	python3 flow/pfb_top/outline.py \
-	  --lane-lef $(if $(wildcard $(LANE_ABSTRACT_LEF)),$(LANE_ABSTRACT_LEF),$(TOP_LANE_PLAN)) \
-	  --skew-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
-	  --profile-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
-	  --areas $(TOP_BUILD)/floorplan/unit_areas.json \
-	  --mk $(TOP_BUILD)/floorplan/outline.mk --report $(TOP_BUILD)/floorplan/outline.txt
-	$(TOP_ORFS) do-floorplan
+	$(TOP_ORFS) floorplan
 
 # PLACEMENT
 top-place: top-floorplan
@@ -66,21 +55,31 @@ top-place: top-floorplan
 
 # CLOCK TREE, ROUTING AND GDS
 # The trunk is balanced to the lane's insertion from its final views, so the top's tree
-# waits for them. With both corners loaded the generated clk_half takes the slow corner's
-# latency up to the divider at the fast corner too, and hold repair there chased 6,343
-# endpoints that do not fail at FF (11,967 buffers, then RSZ-0060). So the tree stage
-# repairs setup only, hold is repaired in a session with FF alone, and global routing skips
-# its repair.
+# waits for them. With two corners loaded the generated clk_half takes the slow corner's
+# latency up to the divider at the fast corner too, so the tree stage repairs setup only.
+# Hold is then repaired in sessions of one corner each, the fast one alternating with the
+# slow one, which checks and repairs setup after each hold step. Global routing skips its
+# own repair.
+TOP_REPAIR = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/repair_session.tcl) REPAIR_ODB=4_cts.odb
+
 top-final: top-place
 	test -f $(LANE_ABSTRACT_LEF:.lef=_WC_insertion.tcl)
 	$(TOP_ORFS) cts
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pfb_top/hold_repair.tcl) RUN_LOG_NAME_STEM=4_2_hold CORNERS=BC
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/4_repaired.stamp
 	$(TOP_ORFS) finish SKIP_INCREMENTAL_REPAIR=1
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pfb_top/place_report.tcl) \
 	  RUN_LOG_NAME_STEM=6_final_report REPORT_ODB=6_final.odb
 	klayout -zz -rd def_file=$(TOP_RESULTS)/6_final.def -rd png=$(TOP_BUILD)/final.png \
 	  -rd block_lefs=$(abspath $(LANE_ABSTRACT_LEF)) -rd width=400 -rd height=1400 \
 	  -r flow/common/layout_picture.py
+
+# The sessions rewrite 4_cts.odb, and the stamp keeps a second call from repeating them.
+$(TOP_RESULTS)/4_repaired.stamp: $(TOP_RESULTS)/4_cts.odb
+	for round in 1 2; do \
+	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_2_hold_BC_$$round CORNERS=BC REPAIR_KIND=hold || exit 1; \
+	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_3_repair_WC_$$round CORNERS=WC REPAIR_KIND=both || exit 1; \
+	done
+	touch $@
 
 # Hand-off views of the routed top, from the functional SDC, one corner a session.
 top-abstract: top-final

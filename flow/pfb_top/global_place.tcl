@@ -2,7 +2,7 @@
 # Chain k enters on scan_in[k], runs through chain k % 2 of lane k / 2, and comes back into
 # the top at that lane's scan_out pin. A lockup latch on the lane's clk_core net takes it
 # there, because the lane's last flop sits on another branch of the tree, and the chain
-# then runs through a segment of top flops to scan_out[k].
+# then runs through a band of top flops to scan_out[k].
 set block [ord::get_db_block]
 set ::scan_heads {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -11,8 +11,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set lane_clock [[$lane findITerm clk_core] getNet]
   lappend ::scan_heads [list $head_net $lane_clock]
 }
+# Each chain's top segment runs beside its lane on one branch of the clock tree where it can,
+# with a lockup latch where it changes branch, and ends next to its scan_out port.
+source $::env(PFB_TOP_FLOW)/clock_regions.tcl
+proc scan_branch {inst} {
+  lassign [$inst getLocation] x y
+  return [clock_branch $x $y]
+}
 source $::env(PFB_ROOT)/flow/common/scan_stitch.tcl
 unset ::scan_heads
+rename scan_branch ""
 
 # The stitch edits nets behind the timer's back, and the latches join the supply nets.
 estimate_parasitics -placement

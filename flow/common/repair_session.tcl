@@ -1,0 +1,14 @@
+# REPAIR SESSION
+# One corner is loaded (CORNERS), because with two loaded a generated clock takes the slow
+# corner's latency up to its divider at the fast corner too, and hold repair there chases
+# misses that do not exist. Sessions at the fast and the slow corner alternate, so that each
+# hold step is followed by a setup check and repair at the slow corner.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(REPAIR_ODB) [file rootname $::env(REPAIR_ODB)].sdc
+if {[llength $::env(CORNERS)] != 1} {
+  error "repair session: CORNERS must name one corner, not $::env(CORNERS)"
+}
+source $::env(FLOW_COMMON)/repair.tcl
+repair_and_legalize $::env(REPAIR_KIND)
+orfs_write_db $::env(RESULTS_DIR)/$::env(REPAIR_ODB)
+orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(REPAIR_ODB)].sdc

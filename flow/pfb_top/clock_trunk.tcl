@@ -1,0 +1,341 @@
+# CLOCK STRUCTURE
+# clk_core and clk_half reach the eight lane pins through two matched buffer trees in the
+# channel between the spine and the lanes: the same cells and wire lengths on every branch,
+# from a root at the column's mid-height to one last buffer beside each lane pin. The clk_core
+# trunk starts behind a copy of the clk_half mux, so both clocks pass the same mux cell after
+# the core mux, and the balance pads the rest of the divider's clock gate delay.
+#
+# The last buffer of each branch stands at the lane pin. Every other sink hangs on a tap ahead
+# of it, at the branch's leaf, one tap per region of the spine beside a lane (the north arm
+# joins lane 0's branch):
+#
+#   net                          sinks                                  built by
+#   clock_core_region_K          top clk_core flops and latches         tree builder
+#   clock_half_region_K          top clk_half flops                     tree builder
+#   clock_core_sram_K            SRAM clock pins                        wire
+#   clock_adc                    ingest write side, behind the adc mux  tree builder
+#
+# The region taps start one buffer ahead of the lane pin, and their own trees stand in for
+# the lane's, so the balance after the tree builder only pads each tap's root to the lanes'
+# mean flop arrival. The region of a cell is set by its height (clock_regions.tcl), which the scan
+# stitch also uses to put a lockup latch where a chain changes branch.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set ::tap_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set tap_master $::tap_master
+source $::env(PFB_TOP_FLOW)/clock_regions.tcl
+
+proc um_to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc driver_net {cell_name pin} {
+  set inst [[ord::get_db_block] findInst $cell_name]
+  if {$inst eq "NULL"} {
+    error "clock trunk: no cell $cell_name"
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "clock trunk: $cell_name/$pin is not connected"
+  }
+  return $net
+}
+
+# A buffer at (x, y) um whose input is input_net and whose output drives a new net.
+proc add_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_y]
+  $net setSigType CLOCK
+  $buffer setLocation [um_to_dbu $x] [um_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+proc move_to {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# CLONES
+# Timing-driven placement can clone a root mux onto part of its net. A clone has the master
+# and input nets of its original, so its loads go back to the original and it is removed.
+proc merge_clones {cell_name} {
+  set block [ord::get_db_block]
+  set original [$block findInst $cell_name]
+  set inputs {}
+  foreach iterm [$original getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set root [[$original findITerm Y] getNet]
+  foreach inst [$block getInsts] {
+    if {$inst eq $original || [$inst getMaster] ne [$original getMaster]} {
+      continue
+    }
+    set same 1
+    foreach {pin net} $inputs {
+      if {[[$inst findITerm $pin] getNet] ne $net} {
+        set same 0
+      }
+    }
+    if {!$same} {
+      continue
+    }
+    set clone_net [[$inst findITerm Y] getNet]
+    foreach iterm [$clone_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        move_to $iterm $root
+      }
+    }
+    puts "Clock trunk: [$inst getName] was a clone of $cell_name"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $clone_net
+  }
+}
+
+set core_mux u_clock_unit/u_core_mux/u_mux
+set half_mux u_clock_unit/u_half_mux/u_mux
+set ::half_gate u_clock_unit/u_half_gate/u_cell
+set adc_mux u_clock_unit/u_adc_mux/u_mux
+foreach cell [list $core_mux $half_mux $adc_mux] {
+  merge_clones $cell
+}
+
+# LANES AND SRAMS
+set lanes {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "pfb_lane"} {
+    regexp {u_lane(\d+)$} [$inst getName] -> index
+    lappend lanes [list $index $inst]
+  } elseif {[$master isBlock]} {
+    lappend srams $inst
+  }
+}
+set lanes [lmap entry [lsort -integer -index 0 $lanes] {lindex $entry 1}]
+if {[llength $lanes] != 8 || [llength $srams] != 9} {
+  error "clock trunk: [llength $lanes] lanes and [llength $srams] SRAMs"
+}
+set ::lane_west [expr {double([[[lindex $lanes 0] getBBox] xMin]) / [$block getDbUnitsPerMicron]}]
+
+proc pin_y {inst pin} {
+  lassign [[$inst findITerm $pin] getAvgXY] found x y
+  if {!$found} {
+    error "clock trunk: [$inst getName]/$pin has no shape"
+  }
+  return [expr {double($y) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# CLOCK UNIT AT THE ENTRY
+# The placer draws the divider's gate and the clk_half mux towards the divider logic, away
+# from the core mux at the clock entry. They go back beside it, and the adc mux beside its
+# own port, so that no root net crosses the spine. Legalisation follows the tree.
+lassign [[$block findInst $core_mux] getLocation] entry_x entry_y
+set step [um_to_dbu 1.08]
+[$block findInst $::half_gate] setLocation [expr {$entry_x + $step}] $entry_y
+[$block findInst $half_mux] setLocation [expr {$entry_x + 2 * $step}] $entry_y
+[$block findInst u_clock_unit/u_half_mux/u_select_inv] setLocation [expr {$entry_x + 2 * $step}] [expr {$entry_y + [um_to_dbu 0.27]}]
+lassign [[$block findBTerm clk_adc] getFirstPinLocation] found adc_x adc_y
+set adc_y [expr {$adc_y - [um_to_dbu 1.0]}]
+[$block findInst $adc_mux] setLocation [expr {$adc_x + $step}] $adc_y
+[$block findInst u_clock_unit/u_adc_mux/u_select_inv] setLocation [expr {$adc_x + $step}] [expr {$adc_y - [um_to_dbu 0.27]}]
+
+# MATCHED MUX
+# A copy of the clk_half mux with the same inputs passes clk_core in func and scan_clk in
+# shift, as the core mux before it already does, so the function is unchanged.
+set core_root [driver_net $core_mux Y]
+set half_root [driver_net $half_mux Y]
+set match [odb::dbInst_create $block [[$block findInst $half_mux] getMaster] clock_core_match_mux]
+lassign [[$block findInst $half_mux] getLocation] half_x half_y
+$match setLocation [expr {$half_x + $step}] $half_y
+$match setPlacementStatus PLACED
+foreach pin {A2 B1 B2} {
+  [$match findITerm $pin] connect [driver_net $half_mux $pin]
+}
+[$match findITerm A1] connect $core_root
+set core_trunk_in [odb::dbNet_create $block clock_core_match]
+$core_trunk_in setSigType CLOCK
+[$match findITerm Y] connect $core_trunk_in
+
+# TRUNKS
+# A binary tree over the lanes in column order: each node's buffer stands at the mean height
+# of the lane pins below it, so every branch has the same length. The two clocks run side by
+# side, clk_half nearer the lanes.
+set trunk_x(core) [expr {$::lane_west - 4.0}]
+set trunk_x(half) [expr {$::lane_west - 2.5}]
+set ::trunk_insts {}
+
+proc build_branch {clock pin lane_list input_net x level} {
+  set heights [lmap lane $lane_list {pin_y $lane $pin}]
+  set y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+  regexp {(\d+)$} [[lindex $lane_list 0] getName] -> first
+  set name clock_${clock}_trunk_${level}_$first
+  set net [add_buffer $name $::trunk_master $x $y $input_net]
+  lappend ::trunk_insts $name
+  if {[llength $lane_list] == 1} {
+    set lane [lindex $lane_list 0]
+    set name clock_${clock}_pin_$first
+    set pin_net [add_buffer $name $::tap_master [expr {$::lane_west - 1.3}] $y $net]
+    lappend ::trunk_insts $name
+    move_to [$lane findITerm $pin] $pin_net
+    return [list $first $net]
+  }
+  set half [expr {[llength $lane_list] / 2}]
+  return [concat \
+    [build_branch $clock $pin [lrange $lane_list 0 [expr {$half - 1}]] $net $x [expr {$level + 1}]] \
+    [build_branch $clock $pin [lrange $lane_list $half end] $net $x [expr {$level + 1}]]]
+}
+
+set core_leaves [build_branch core clk_core $lanes $core_trunk_in $trunk_x(core) 0]
+set half_leaves [build_branch half clk_half $lanes $half_root $trunk_x(half) 0]
+
+# REGION TAPS
+set ::clock_tap_sinks [dict create]
+# Sinks by clock and branch (clock_regions.tcl). The divider's gate and the matched mux stay
+# on the core root, ahead of both trunks.
+proc tap_group {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master getName] eq "pfb_lane" || [$inst getName] eq "clock_core_match_mux"
+      || [$inst getName] eq $::half_gate || [string match clock_*_trunk_* [$inst getName]]} {
+    return ""
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {[$master isBlock]} {
+    return sram_[clock_region $y]
+  }
+  return [clock_branch $x $y]
+}
+
+# The mean location of some pins, in um.
+proc centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$sum_x / [llength $iterms] / $dbu}] [expr {$sum_y / [llength $iterms] / $dbu}]]
+}
+
+# The taps of one root, each a buffer at x and the height that y_of gives for its region, or
+# at the centre of its sinks where x is "centre".
+proc build_taps {clock root tap_master leaf_net_of x y_of} {
+  set groups [dict create]
+  foreach iterm [$root getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set group [tap_group $iterm]
+      if {$group ne ""} {
+        dict lappend groups $group $iterm
+      }
+    }
+  }
+  dict for {group iterms} $groups {
+    regexp {_(\d+)$} $group -> region
+    if {$x eq "centre"} {
+      lassign [centre $iterms] tap_x tap_y
+    } else {
+      set tap_x $x
+      set tap_y [{*}$y_of $region]
+    }
+    set net [add_buffer clock_${clock}_$group $tap_master $tap_x $tap_y [{*}$leaf_net_of $region]]
+    foreach iterm $iterms {
+      move_to $iterm $net
+    }
+    dict set ::clock_tap_sinks [$net getName] [llength $iterms]
+    puts "Clock trunk: clock_${clock}_$group takes [llength $iterms] sinks"
+  }
+}
+
+# The north arm's taps hang on lane 0's branch.
+proc leaf_lane {region} {
+  return [expr {$region == 8 ? 0 : $region}]
+}
+
+proc leaf_net {leaves region} {
+  return [dict get $leaves [leaf_lane $region]]
+}
+
+proc leaf_height {lanes pin region} {
+  return [pin_y [lindex $lanes [leaf_lane $region]] $pin]
+}
+
+build_taps core $core_root $tap_master [list leaf_net $core_leaves] $trunk_x(core) \
+  [list leaf_height $lanes clk_core]
+build_taps half $half_root $tap_master [list leaf_net $half_leaves] $trunk_x(half) \
+  [list leaf_height $lanes clk_half]
+
+# CLK_ADC
+# The adc root has taps of its own by region, each at the centre of its sinks, since the
+# ingest stands well inside the arm and the adc mux at its port.
+set adc_root [driver_net $adc_mux Y]
+proc same_for_every_region {value region} {
+  return $value
+}
+build_taps adc $adc_root $tap_master [list same_for_every_region $adc_root] centre {}
+
+# Each root now drives only what stands ahead of the taps.
+foreach {net expected} [list $core_root 2 $half_root 1] {
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$loads != $expected} {
+    error "clock trunk: [$net getName] drives $loads loads, not $expected"
+  }
+}
+
+# Every clock pin must now be on a trunk, a tap or the adc net. The tree builder gets the
+# taps' nets alone, and the post-tree check holds it to every sink given here.
+set ::clock_tree_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(core|half|adc)_(region|east)_\d+$} [$inst getName]]} {
+    lappend ::clock_tree_nets [[[$inst findITerm Y] getNet] getName]
+  }
+}
+set ::clock_tree_nets [lsort -unique $::clock_tree_nets]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "clock trunk: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock trunk: [$inst getName]/[[$iterm getMTerm] getName] has no driver"
+    }
+    set source [[$driver getInst] getName]
+    if {![string match clock_* $source] && $source ni [list $core_mux $half_mux $adc_mux $::half_gate]} {
+      error "clock trunk: [$inst getName]/[[$iterm getMTerm] getName] is driven by $source"
+    }
+  }
+}
+
+# The trunk is final: the resizer must neither size nor clone it, and the router gives its
+# nets double width and spacing.
+lappend ::trunk_insts clock_core_match_mux $core_mux $half_mux $::half_gate $adc_mux
+set_dont_touch [get_cells $::trunk_insts]
+create_ndr -name clock_trunk -spacing {M1:M9 *2} -width {M1:M9 *2}
+set ::trunk_nets {}
+foreach inst $::trunk_insts {
+  foreach iterm [[$block findInst $inst] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      assign_ndr -ndr clock_trunk -net [[$iterm getNet] getName]
+      lappend ::trunk_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set_dont_touch [get_nets $::trunk_nets]
+puts "Clock trunk: [llength $::trunk_insts] trunk cells, tree nets $::clock_tree_nets"
+
+# The tree builder's list is known only now, so the stage's CTS_ARGS are set here. Its clock
+# net repair would buffer the trunk, which is final, so it is left out.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $::clock_tree_nets]]
