@@ -135,10 +135,8 @@ Filter output pair i therefore belongs to word i + TAPS.
 The filter uses the active bank. A pair that carries the swap marker copies the shadow bank
 into the active bank and is itself filtered with the new coefficients, as is every later
 pair. Both banks are 0 after reset. TAPS is a parameter of ``pfb_lane``, 3 to 6 allowed, and is not
-overridden at the top. Throughput does not depend on it. The plan named 4; at the first
-synthesis the lane placed at 42,073 cells at TAPS 4 against the planned 26,000, and because
-the Farrow holds about 72% of the lane, TAPS moves the size least. We set TAPS to 3, the value
-nearest the plan, which placed at 40,068 cells (run L2).
+overridden at the top. Throughput does not depend on it. The requirements named 4, and TAPS
+is 3 for the reasons given under "Planned size".
 
 DFT
 ---
@@ -568,6 +566,72 @@ Shift is timed at 10 ns with 200 ps of setup uncertainty and 10 ps of hold. ``sc
 both levels. Flat hold is also checked at TT in both modes.
 
 
+Planned size
+============
+
+The requirements estimated 26,000 cells a lane and 19,000 of the top's own, about 227,000
+placed cells in all, with four taps per branch and three to six accepted. That estimate is
+the starting figure. The first syntheses came out far above it, so the plan now rests on
+their figures. No logic was added or removed to bring the size toward the estimate.
+
+At TAPS 4 the lane synthesized to 43,639 cells and placed at 42,073 (run L1). The Farrow's
+twelve Horner multipliers (19 to 21 by 16 bits) and its window terms hold about 72% of the
+lane's area, so the taps move the size little. TAPS 3, the value nearest the estimate, gave
+41,501 synthesized cells and 40,068 placed (run L2), and TAPS stays at 3. At the top the DFT
+alone synthesizes to 19,625 cells (run T7), more than the estimate gave the whole top.
+
+The plan is therefore about 41,500 synthesized cells a lane and about 41,000 of the top's
+own, some 370,000 in all.
+
+.. list-table:: Planned and measured size
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - lane
+     - top's own
+     - block, eight lanes and the top
+   * - requirements' estimate, cells
+     - 26,000
+     - 19,000
+     - 227,000 placed
+   * - plan, synthesized cells
+     - 41,500
+     - 41,000
+     - 373,000
+   * - synthesized cells
+     - 41,501 (run L6)
+     - 41,073 (run T7)
+     - 373,081
+   * - synthesized area with scan flops
+     - 6,019 um2 (runs L3, L6)
+     - 6,208 um2 (run T7)
+     -
+   * - routed cells
+     - 44,748 (run L6)
+     - 50,663 (run T7)
+     - 408,647
+   * - routed standard-cell area
+     - 6,441.8 um2 (run L6)
+     - 7,311.8 um2 (run T7)
+     -
+   * - locked ``cells`` setting
+     - 52,000
+     - 38,000
+     -
+   * - size check, cells counted of those allowed
+     - 38,705 of 78,000 (run L6)
+     - 38,624 of 57,000 (run T7)
+     -
+
+The sign-off command's size check counts the synthesized cells without buffers and tie cells
+and allows 1.5 times the locked ``cells`` setting, so both levels pass at the plan with room.
+The locked settings are twice the requirements' estimates, and ``signoff/pending`` keeps that
+on its list. The top synthesized to 42,084 cells at run T4 and to 41,073 at run T7. The area
+that the chip sees is set by the frozen outlines in "Floorplan", not by these counts. The hold
+budgets are derived from the routed areas in this table.
+
+
 Floorplan
 =========
 
@@ -581,16 +645,17 @@ pins on M6. Its core follows from the standard-cell area A, including the scan f
     H = W / 1.5
 
 W is then rounded up to 0.432 um (a common multiple of the 0.054 um site and the M3 and M5
-pitches) and H to the 0.27 um row. The flow computes the outline from the synthesized area
-with scan flops on every run. The plan estimated 26,000 cells at about 0.12 um2 each, which
-gave a core of 89.8 x 59.9 um; the synthesized lane is larger (run L3, TAPS 3).
+pitches) and H to the 0.27 um row. The outline was computed so from the synthesized area
+with scan flops (run L6) and frozen at RTL freeze as a die of 126.576 x 85.590 um
+(10,833.6 um2), which the floorplan script now sets as fixed figures. The requirements' estimate of 26,000 cells at about 0.12 um2
+each gave a core of 89.8 x 59.9 um. The synthesized lane is larger (run L3, TAPS 3).
 
 .. list-table:: Lane outline
    :header-rows: 1
    :widths: 50 25 25
 
    * - quantity
-     - plan estimate
+     - requirements' estimate
      - run L3
    * - standard-cell area A with scan flops
      - 3,120 um2
@@ -632,7 +697,9 @@ enter, down the spine to the lanes and out of the east edge.
   8.36 x 42.0 um) stands under the north edge at the arm's west end, pins facing east toward
   the configuration unit. The ingest sits at the inner corner of the L.
 
-The sizes follow from the lane outline, the channel c and the areas of the top's own units.
+The sizes followed from the lane outline, the channel c and the areas of the top's own units.
+They were frozen at RTL freeze (a bounding box of 223.344 x 779.760 um, 174,155 um2), and the
+flow sets them as fixed figures.
 With an edge margin m of half a channel at the north and south ends::
 
     column height   Hc = 8 H + 7 c + 2 m
@@ -674,8 +741,8 @@ SRAM's halo.
    * - notch
      - 33 x 526 um
 
-All figures in this table are estimates from the planned cell counts. The synthesized areas
-replace them. The top's utilization is kept near 50% because the spine also carries the
+All figures in this table are estimates from the requirements' cell counts. The synthesized
+areas replace them. The top's utilization is kept near 50% because the spine also carries the
 clock trunk, the hold buffers of the lane boundary and the 512-bit buses between the lanes
 and the DFT.
 
@@ -960,112 +1027,154 @@ all eight copies.
 Hold budget
 ===========
 
-Hold buffers must stay under 8% of the standard-cell area at each level. We plan them by
-cause before placement. One ``BUFx2`` (0.073 um2) gives 11 to 13 ps at FF by the kit's
-Liberty. The areas below come from the planned cell counts, and every figure in these tables
-is an estimate. The hold-buffer report by cause after routing replaces them.
+Hold buffers must stay under 8% of the standard-cell area at each level. The project's
+hold-buffer report measures this on the routed database at FF. It counts the buffers that hold
+repair inserted against the level's own standard cells, without taps, fill, decap or macros, so
+the lanes do not count at the top, and it assigns each buffer to a cause by the loads behind
+it.
+One ``BUFx2`` (0.073 um2) gives 11 to 13 ps at FF by the kit's Liberty.
 
-The top's own 19,000 cells give about 2,280 um2, so 8% is about 182 um2, or some 2,500
-buffers. Without the planned measures the top needed about 16%. The SRAMs' 682 live inputs
-(eight times two enables, 14 address bits and 64 data bits, and the profile SRAM's 42, with
-the write masks tied) needed
-60 ps each on a common tap, about five buffers a pin, the 1,032 east outputs needed 70 ps
-from the clock-to-output, and scan on about 5,000 top flops added some 1,400. We recompute
-this for the early tap of 35 ps, the east outputs met inside the lane and chains stitched by
-clock branch.
+The limit is a share of an area that includes the buffers themselves. With A0 the routed
+standard-cell area without hold buffers, the buffers H may take::
+
+    H < 0.08 * (A0 + H)      gives      H < 0.087 * A0
+
+We take A0 from the routed runs, since the plan in "Planned size" rests on them. The lane has
+6,154 um2 (run L6, 6,441.8 um2 less 287.4 um2 of hold buffers), so H stays under 535 um2. The
+top has 6,638 um2 (run T7, 7,311.8 um2 less 674.3 um2), so H stays under 577 um2. A hold
+buffer averages 0.073 um2 in the lane and 0.102 um2 at the top in these runs, and the counts
+below use those figures. Shares are of A0 plus the planned buffers.
+
+The first plan, on the estimate's 19,000 top cells, left the top only 182 um2 and needed about
+16% without its measures (design review, DR-6). Those measures stand: the SRAM clock tap
+leads the register tree by at most 35 ps, the east outputs are held inside the lane, and the
+chains are stitched by clock branch. The larger plan gives three times the room, but scan
+takes far more than that plan assumed, at both levels.
 
 .. list-table:: Top hold budget by cause
    :header-rows: 1
-   :widths: 16 46 12 12 14
+   :widths: 15 41 16 10 9 9
 
    * - cause
      - basis
+     - run T7
      - buffers
      - um2
      - share
-   * - macro pin
-     - 682 SRAM inputs, 15 ps each after the 35 ps lead, one or two buffers a pin
-     - 1,000
-     - 73
-     - 3.2%
-   * - lane boundary
-     - about 1,260 lane port bits launched or taken by top flops, up to 40 ps where a top
-       flop leads the lane's mean, most need none (``sk_*`` excluded, its read delay covers
-       hold, and the east outputs are met in the lane)
-     - 600
-     - 44
-     - 1.9%
    * - scan
-     - about 5,000 top flops in sixteen segments, neighbours on one leaf, lockup latches at
-       every change of tree
-     - 300
-     - 22
-     - 1.0%
+     - 7,902 top flops in sixteen segments, 18 lockup latches. The lane's 0.030 um2 a scan
+       flop (run L6) gives 240 um2
+     - 4,123, 420.8 um2, 5.75%
+     - 2,550
+     - 260
+     - 3.6%
+   * - macro pin
+     - 682 SRAM inputs (eight times two enables, 14 address bits and 64 data bits, and the
+       profile SRAM's 42, with the write masks tied), 15 ps each after the 35 ps tap lead,
+       one or two buffers a pin
+     - 337, 34.4 um2, 0.47%
+     - 1,000
+     - 102
+     - 1.4%
+   * - lane boundary
+     - about 1,260 lane port bits launched or taken by top flops that sit within 20 ps of the
+       lanes' mean arrival. ``sk_*`` needs none, because its read delay covers hold
+     - 799, 81.5 um2, 1.12%
+     - 800
+     - 82
+     - 1.1%
    * - domain crossing
      - about 30 bits between ``clk_core`` and ``clk_half`` in the clock unit and the
-       ``eqK_valid`` port gates, up to 50 ps after the clock-to-output, four or five buffers
-       each (``clk_adc`` crossings have no hold check)
+       ``eqK_valid`` port gates, four or five buffers each. ``clk_adc`` crossings have no hold
+       check
+     - 5, 0.5 um2, 0.01%
      - 150
-     - 11
-     - 0.5%
+     - 15
+     - 0.2%
+   * - other
+     - 164 inputs (``cfg_*``, ``half_sync``, ``eqK_corr``) at a minimum delay of 0 from the
+       mean arrival, and paths inside one domain, two or three buffers each
+     - 1,343, 137.0 um2, 1.87%
+     - 390
+     - 40
+     - 0.6%
    * - total
      -
-     - 2,050
-     - 150
-     - 6.6% of 8%
+     - 6,607, 674.3 um2, 9.22%
+     - 4,890
+     - 499
+     - 7.0% of 8%
 
-The lane's 26,000 cells give about 3,120 um2, so 8% is about 250 um2.
+Run T7 misses the budget in scan by 161 um2 and in other by 97 um2. It was routed with the
+top's clock trees far off their budgets. Of the ingest's 1,326 ``clk_adc`` flops, 1,318 hang
+on one unbuffered net, with 958 ps of skew at SS, and the top's ``clk_core`` flops spread from
+46 ps ahead of the lanes' mean arrival to 127 ps behind it, against 20 ps. The longest scan
+chain of hold buffers lies in the ingest. We expect most of the excess to go with these two
+faults, and the report by cause of the next routed top checks that. The macro-pin figure of
+T7 is low because its SRAM tap led by up to 121 ps, which the budget of 35 ps does not allow.
+
+The lane's budget is taken the same way from run L6.
 
 .. list-table:: Lane hold budget by cause
    :header-rows: 1
-   :widths: 16 46 12 12 14
+   :widths: 15 41 16 10 9 9
 
    * - cause
      - basis
+     - run L6
      - buffers
      - um2
      - share
    * - lane boundary
-     - 129 outputs ``eq_data`` and ``eq_valid``, held 140 ps past the clock (the 65 ps window
-       at both ends and 10 ps of uncertainty) less about 25 ps of clock-to-output, ten buffers
-       each
-     - 1,290
-     - 94
-     - 3.0%
-   * - lane boundary
-     - about 140 inputs at a minimum input delay of 0, up to 35 ps where a capturing flop is
-       late in the lane's tree
-     - 200
-     - 15
-     - 0.5%
+     - 129 outputs ``eq_data`` and ``eq_valid``, held about 140 ps past the clock (the 65 ps
+       ``clk_half`` window at both ends and 10 ps of uncertainty), eight to eleven buffers each
+       (runs L4, L5). About 140 inputs at a minimum delay of 0
+     - 1,223, 89.2 um2, 1.38%
+     - 1,300
+     - 95
+     - 1.5%
    * - domain crossing
      - about 160 bits between ``clk_core`` and ``clk_half`` (gearbox to word register,
-       ``eq_corr``, flags back to ``clk_core``), 65 ps window and 10 ps uncertainty less 25 ps,
-       four buffers each
-     - 640
-     - 47
-     - 1.5%
-   * - scan
-     - two chains by branch and location, one lockup latch at the change of tree
-     - 400
-     - 29
+       ``eq_corr``, flags back to ``clk_core``) in the 65 ps window
+     - 701, 51.1 um2, 0.79%
+     - 750
+     - 55
      - 0.9%
+   * - scan
+     - 4,736 flops in two chains ordered by location. Neighbours on one leaf have almost no
+       clock-to-SI delay to spare at FF
+     - 1,975, 144.0 um2, 2.24%
+     - 2,100
+     - 153
+     - 2.4%
    * - macro pin
      - none, the lane holds no macro
      - 0
      - 0
+     - 0
      - 0%
+   * - other
+     - paths inside one domain
+     - 43, 3.1 um2, 0.05%
+     - 100
+     - 7
+     - 0.1%
    * - total
      -
-     - 2,530
-     - 184
-     - 5.9% of 8%
+     - 3,942, 287.4 um2, 4.46%
+     - 4,250
+     - 310
+     - 4.8% of 8%
 
-The largest share in the lane is the hold on ``eq_data``, which the window makes about twice
-what the equalizer's 60 ps receiver hold needs. We keep it because the lane is then safe for
-any offset that the top can deliver, and the lane still keeps 2.1% of margin. Hold inside a
-block can read a few ps worse in flat timing than when the block is timed alone, and a lane
-that must be hardened again costs more than buffers at the top.
+The lane's budget sits close to what run L6 measured and keeps 3.2% of margin. Its largest
+share after scan is the hold on ``eq_data``, which the window makes about twice what the
+equalizer's 60 ps receiver hold needs. We keep it because the lane is then safe for any offset
+that the top can deliver. Hold inside a block can read a few ps worse in flat timing than when
+the block is timed alone, and a lane that must be hardened again costs more than buffers at
+the top.
+
+The report by cause after each routed run is compared with these tables. The limit is the 8%
+total, and a cause above its budget is a finding for the next run even while the total passes.
 
 
 Power and IR drop

@@ -8,6 +8,15 @@ load_design $::env(REPAIR_ODB) [file rootname $::env(REPAIR_ODB)].sdc
 if {[llength $::env(CORNERS)] != 1} {
   error "repair session: CORNERS must name one corner, not $::env(CORNERS)"
 }
+# A level may first adjust its clock trees at this corner (SESSION_BALANCE_TCL).
+if {[info exists ::env(SESSION_BALANCE_TCL)]} {
+  global clock_tree_built
+  set clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
+  source $::env(FLOW_COMMON)/clock_balance.tcl
+  source $::env(SESSION_BALANCE_TCL)
+}
 source $::env(FLOW_COMMON)/repair.tcl
 repair_and_legalize $::env(REPAIR_KIND)
 orfs_write_db $::env(RESULTS_DIR)/$::env(REPAIR_ODB)

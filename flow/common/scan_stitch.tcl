@@ -144,7 +144,9 @@ if {[llength [info procs scan_branch]] == 0} {
     set slice [lrange $ranked [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
     lassign [[$block findBTerm [lindex $scan_outs $chain]] getFirstPinLocation] found port_x port_y
 
-    # Groups by clock and branch, the group nearest the port last.
+    # Groups by clock and branch, the group nearest the port last. Where the caller names
+    # ::scan_last_clock, the clock that times the scan_out port in the functional mode, that
+    # clock's groups come last.
     set members [dict create]
     foreach entry $slice {
       lassign $entry y x inst clock
@@ -157,10 +159,11 @@ if {[llength [info procs scan_branch]] == 0} {
         lassign [[lindex $entry 0] getLocation] x y
         set sum [expr {$sum + abs($x - $port_x) + abs($y - $port_y)}]
       }
-      lappend keyed [list [expr {$sum / [llength $group]}] $group]
+      set last [expr {[info exists ::scan_last_clock] && [lindex $key 0] eq $::scan_last_clock}]
+      lappend keyed [list [expr {$sum / [llength $group]}] $group $last]
     }
     set ordered {}
-    foreach entry [lsort -real -decreasing -index 0 $keyed] {
+    foreach entry [lsort -integer -index 2 [lsort -real -decreasing -index 0 $keyed]] {
       # Rows run from the one farthest from the port to the nearest, and the last row ends
       # at its west end, where the port is.
       set rows [dict create]

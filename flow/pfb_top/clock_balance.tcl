@@ -33,11 +33,14 @@ dict for {name given} $::clock_tap_sinks {
 }
 puts "Tree check: every tap reaches all of its sinks"
 
-# TRUNK BALANCE
-# Arrivals at the stage's corner, in ps. The two trunks are brought together at the lane
-# pins first. Each tap's flops then go to the lanes' mean flop arrival (pin arrival plus the
-# lane's insertion from its views), and each SRAM tap leads that by 25 ps, inside the 35 ps
-# that the domain skew allows. A tap's root is padded behind its buffer.
+# TAP BALANCE
+# Arrivals at the stage's corner, in ps. Each tap's flops go to the lanes' mean flop arrival
+# (pin arrival plus the lane's insertion from its views), and each SRAM tap leads that by
+# 25 ps, inside the 35 ps that the domain skew allows. A tap's root is padded behind its
+# buffer. With two corners loaded, clk_half's latency up to the divider mixes them, but it
+# does so for the lane pins and the taps alike, so each tap still meets its own clock's lanes.
+# The offset between the two trunks is set later, in a session of the slow corner alone
+# (trunk_offset.tcl).
 # The trunk is held against the resizer, and released here while its roots are padded.
 set corner [lindex $::env(CORNERS) 0]
 set pad_cell BUFx12f_ASAP7_75t_L
@@ -53,16 +56,6 @@ foreach lane {0 1 2 3 4 5 6 7} {
   lappend lane_pins(core) u_lane$lane/clk_core
   lappend lane_pins(half) u_lane$lane/clk_half
 }
-set core_pins [mean_pin_arrival $lane_pins(core) clk_core $corner]
-set half_pins [mean_pin_arrival $lane_pins(half) clk_half $corner]
-puts [format "Trunk balance: lane pins clk_core %.1f ps, clk_half %.1f ps" $core_pins $half_pins]
-if {$core_pins < $half_pins} {
-  pad_clock_root clock_core_match $pad_cell [list mean_pin_arrival $lane_pins(core) clk_core $corner] $half_pins
-} else {
-  pad_clock_root [[[[$block findInst u_clock_unit/u_half_mux/u_mux] findITerm Y] getNet] getName] $pad_cell \
-    [list mean_pin_arrival $lane_pins(half) clk_half $corner] $core_pins
-}
-
 proc tap_pins {net_name} {
   set pins {}
   set net [[ord::get_db_block] findNet $net_name]

@@ -6,8 +6,8 @@
 # the core mux, and the balance pads the rest of the divider's clock gate delay.
 #
 # The last buffer of each branch stands at the lane pin. Every other sink hangs on a tap ahead
-# of it, at the branch's leaf, one tap per region of the spine beside a lane (the north arm
-# joins lane 0's branch):
+# of it, at the branch's leaf, one tap per region of the spine beside a lane, and the north
+# arm's taps on a branch of their own:
 #
 #   net                          sinks                                  built by
 #   clock_core_region_K          top clk_core flops and latches         tree builder
@@ -171,9 +171,12 @@ set trunk_x(core) [expr {$::lane_west - 4.0}]
 set trunk_x(half) [expr {$::lane_west - 2.5}]
 set ::trunk_insts {}
 
-proc build_branch {clock pin lane_list input_net x level} {
+proc build_branch {clock pin lane_list input_net x level {root {}}} {
   set heights [lmap lane $lane_list {pin_y $lane $pin}]
   set y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+  if {[llength $root]} {
+    lassign $root x y
+  }
   regexp {(\d+)$} [[lindex $lane_list 0] getName] -> first
   set name clock_${clock}_trunk_${level}_$first
   set net [add_buffer $name $::trunk_master $x $y $input_net]
@@ -192,8 +195,15 @@ proc build_branch {clock pin lane_list input_net x level} {
     [build_branch $clock $pin [lrange $lane_list $half end] $net $x [expr {$level + 1}]]]
 }
 
-set core_leaves [build_branch core clk_core $lanes $core_trunk_in $trunk_x(core) 0]
-set half_leaves [build_branch half clk_half $lanes $half_root $trunk_x(half) 0]
+# Each root buffer stands beside its mux, so that no mux drives the way to the channel.
+proc beside {cell_name} {
+  set block [ord::get_db_block]
+  lassign [[$block findInst $cell_name] getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu + 1.08}] [expr {double($y) / $dbu}]]
+}
+set core_leaves [build_branch core clk_core $lanes $core_trunk_in $trunk_x(core) 0 [beside clock_core_match_mux]]
+set half_leaves [build_branch half clk_half $lanes $half_root $trunk_x(half) 0 [beside $half_mux]]
 
 # REGION TAPS
 set ::clock_tap_sinks [dict create]
@@ -255,22 +265,40 @@ proc build_taps {clock root tap_master leaf_net_of x y_of} {
   }
 }
 
-# The north arm's taps hang on lane 0's branch.
-proc leaf_lane {region} {
-  return [expr {$region == 8 ? 0 : $region}]
+# The north arm's taps hang on a buffer beside the north half's first branch point, which
+# drives the same length of wire as that point does, so that every lane leaf keeps the same
+# load.
+proc north_net {clock} {
+  set block [ord::get_db_block]
+  set name clock_${clock}_north
+  if {[$block findInst $name] eq "NULL"} {
+    set branch [$block findInst clock_${clock}_trunk_1_0]
+    lassign [$branch getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    add_buffer $name $::trunk_master [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27}] \
+      [[$branch findITerm Y] getNet]
+    lappend ::trunk_insts $name
+  }
+  return [[[$block findInst $name] findITerm Y] getNet]
 }
 
-proc leaf_net {leaves region} {
-  return [dict get $leaves [leaf_lane $region]]
+proc leaf_net {clock leaves region} {
+  if {$region == 8} {
+    return [north_net $clock]
+  }
+  return [dict get $leaves $region]
 }
 
 proc leaf_height {lanes pin region} {
-  return [pin_y [lindex $lanes [leaf_lane $region]] $pin]
+  if {$region == 8} {
+    return [expr {double([lindex $::clock_region_floors 0]) / [[ord::get_db_block] getDbUnitsPerMicron] + 2.0}]
+  }
+  return [pin_y [lindex $lanes $region] $pin]
 }
 
-build_taps core $core_root $tap_master [list leaf_net $core_leaves] $trunk_x(core) \
+build_taps core $core_root $tap_master [list leaf_net core $core_leaves] $trunk_x(core) \
   [list leaf_height $lanes clk_core]
-build_taps half $half_root $tap_master [list leaf_net $half_leaves] $trunk_x(half) \
+build_taps half $half_root $tap_master [list leaf_net half $half_leaves] $trunk_x(half) \
   [list leaf_height $lanes clk_half]
 
 # CLK_ADC

@@ -74,10 +74,14 @@ top-final: top-place
 	  -r flow/common/layout_picture.py
 
 # The sessions rewrite 4_cts.odb, and the stamp keeps a second call from repeating them.
+# The first session, at the slow corner, also sets the offset between the two trunks, which
+# a session with both corners cannot judge.
 $(TOP_RESULTS)/4_repaired.stamp: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_REPAIR) RUN_LOG_NAME_STEM=4_2_repair_WC_0 CORNERS=WC REPAIR_KIND=both \
+	  SESSION_BALANCE_TCL=$(abspath flow/pfb_top/trunk_offset.tcl)
 	for round in 1 2; do \
-	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_2_hold_BC_$$round CORNERS=BC REPAIR_KIND=hold || exit 1; \
-	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_3_repair_WC_$$round CORNERS=WC REPAIR_KIND=both || exit 1; \
+	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_3_hold_BC_$$round CORNERS=BC REPAIR_KIND=hold || exit 1; \
+	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_4_repair_WC_$$round CORNERS=WC REPAIR_KIND=both || exit 1; \
 	done
 	touch $@
 

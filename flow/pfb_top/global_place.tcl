@@ -12,14 +12,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend ::scan_heads [list $head_net $lane_clock]
 }
 # Each chain's top segment runs beside its lane on one branch of the clock tree where it can,
-# with a lockup latch where it changes branch, and ends next to its scan_out port.
+# with a lockup latch where it changes branch, and ends on a clk_core flop next to its
+# scan_out port, so that the port's functional path is short and on the clock that times it.
 source $::env(PFB_TOP_FLOW)/clock_regions.tcl
+set ::scan_last_clock clk_core
 proc scan_branch {inst} {
   lassign [$inst getLocation] x y
   return [clock_branch $x $y]
 }
 source $::env(PFB_ROOT)/flow/common/scan_stitch.tcl
-unset ::scan_heads
+unset ::scan_heads ::scan_last_clock
 rename scan_branch ""
 
 # The stitch edits nets behind the timer's back, and the latches join the supply nets.

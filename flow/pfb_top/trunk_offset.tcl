@@ -1,0 +1,36 @@
+# TRUNK OFFSET
+# With the slow corner alone loaded, clk_half's latency up to the divider is that corner's
+# own, so the offset between the two trunks at the lane pins is set here: the earlier
+# trunk's root is padded until its mean lane-pin arrival meets the later one's. A pad shifts
+# its trunk's taps with it, so the taps stay balanced to their lanes.
+set corner $::env(CORNERS)
+set block [ord::get_db_block]
+set lane_pins(core) {}
+set lane_pins(half) {}
+foreach lane {0 1 2 3 4 5 6 7} {
+  lappend lane_pins(core) u_lane$lane/clk_core
+  lappend lane_pins(half) u_lane$lane/clk_half
+}
+set core_pins [mean_pin_arrival $lane_pins(core) clk_core $corner]
+set half_pins [mean_pin_arrival $lane_pins(half) clk_half $corner]
+puts [format "Trunk offset at %s: lane pins clk_core %.1f ps, clk_half %.1f ps" $corner $core_pins $half_pins]
+
+# The root buffers and the nets ahead of them are held against the resizer, and released
+# while a pad goes in.
+set roots {clock_core_match_mux clock_core_trunk_0_0 u_clock_unit/u_half_mux/u_mux clock_half_trunk_0_0}
+set root_nets [list clock_core_match [[[[$block findInst u_clock_unit/u_half_mux/u_mux] findITerm Y] getNet] getName]]
+unset_dont_touch [get_cells $roots]
+unset_dont_touch [get_nets $root_nets]
+set ::clock_pad_buffers {}
+if {$core_pins < $half_pins} {
+  pad_clock_root clock_core_match BUFx12f_ASAP7_75t_L [list mean_pin_arrival $lane_pins(core) clk_core $corner] $half_pins
+} else {
+  pad_clock_root [lindex $root_nets 1] BUFx12f_ASAP7_75t_L [list mean_pin_arrival $lane_pins(half) clk_half $corner] $core_pins
+}
+foreach name $::clock_pad_buffers {
+  lappend roots $name
+  lappend root_nets [[[[$block findInst $name] findITerm Y] getNet] getName]
+}
+set_dont_touch [get_cells $roots]
+set_dont_touch [get_nets $root_nets]
+estimate_parasitics -placement
