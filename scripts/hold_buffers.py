@@ -9,7 +9,9 @@ from pathlib import Path
 
 from report_session import arguments, fail, open_design, parasitics_note, tcl, write_report
 
-CAUSES = ("scan", "macro pin", "lane boundary", "domain crossing", "other", "no timed path")
+# Causes of the hold budget first, then the further reasons
+BUDGET_CAUSES = ("scan", "macro pin", "lane boundary", "domain crossing")
+NAMED_REASONS = ("scan, upstream", "macro pin, upstream", "top-level port", "reset distribution")
 PHYSICAL = ("CORE_WELLTAP", "CORE_SPACER")
 
 # STA QUERIES
@@ -83,6 +85,8 @@ tech, design = open_design(args)
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 tcl(design, QUERIES)
+clocks = tcl(design, "join [lmap clock [all_clocks] {get_name $clock}]").split()
+CAUSES = (*BUDGET_CAUSES, *NAMED_REASONS, *(f"one clock, {clock}" for clock in clocks), "unclassified")
 
 # HOLD BUFFERS
 # repair_timing -hold names its buffers hold<N>. The resizer's other buffers (rebuffer,
@@ -202,13 +206,16 @@ def is_port(term):
     return term is not None and not hasattr(term, "getInst")
 
 
+def scan_input(instance, pin):
+    return pin == "SI" or (pin == "D" and instance.startswith("scan_lockup_"))
+
+
 # Each load gets the first cause that fits, in the order of CAUSES. A buffer that serves
 # loads of several causes takes the first of theirs, and a chain the first of all its loads.
 def load_cause(chain, load):
     path = paths[pin_name(load)]
     if not is_port(load):
-        pin = load.getMTerm().getName()
-        if pin == "SI" or (pin == "D" and load.getInst().getName().startswith("scan_lockup_")):
+        if scan_input(load.getInst().getName(), load.getMTerm().getName()):
             return "scan"
         if load.getInst().getName() in srams:
             return "macro pin"
@@ -218,10 +225,26 @@ def load_cause(chain, load):
     elif is_port(chain["driver"]) or is_port(load) or path["start_port"] == "1" or path["end_port"] == "1":
         return "lane boundary"
     if path["end"] == "-":
-        return "no timed path"
+        return "unclassified"
     if path["start_clock"] != path["end_clock"]:
         return "domain crossing"
-    return "other"
+
+    # Further reasons. Reset registers are known only by name.
+    if path["end_port"] == "0" and scan_input(path["end_instance"], path["end"].rsplit("/", 1)[-1]):
+        return "scan, upstream"
+    if path["end_instance"] in srams:
+        return "macro pin, upstream"
+    if path["start_port"] == "1" or path["end_port"] == "1":
+        return "top-level port"
+    if "reset" in path["start_instance"]:
+        return "reset distribution"
+    if path["start_clock"] in clocks:
+        return f"one clock, {path['start_clock']}"
+    return "unclassified"
+
+
+def driver_name(chain):
+    return pin_name(chain["driver"]) if chain["driver"] else "undriven"
 
 
 def first(causes):
@@ -229,6 +252,7 @@ def first(causes):
 
 
 summary = {name: {"chains": 0, "buffers": 0, "area": 0.0, "example": None} for name in CAUSES}
+unclassified = []
 for chain in chains:
     causes = {id(load): load_cause(chain, load) for load in chain["loads"]}
     chain_cause = first(causes.values())
@@ -236,11 +260,14 @@ for chain in chains:
     entry["chains"] += 1
     if entry["example"] is None or len(chain["buffers"]) > entry["example"][0]:
         loads = ", ".join(pin_name(load) for load in chain["loads"][:2])
-        entry["example"] = (len(chain["buffers"]), f"{pin_name(chain['driver']) if chain['driver'] else 'undriven'} -> {loads}")
-    for buffer in chain["buffers"]:
-        entry = summary[first(causes[id(load)] for load in chain["served"][buffer.getName()])]
+        entry["example"] = (len(chain["buffers"]), f"{driver_name(chain)} -> {loads}")
+    buffer_causes = [first(causes[id(load)] for load in chain["served"][buffer.getName()]) for buffer in chain["buffers"]]
+    for buffer, buffer_cause in zip(chain["buffers"], buffer_causes):
+        entry = summary[buffer_cause]
         entry["buffers"] += 1
         entry["area"] += area(buffer.getMaster())
+    if "unclassified" in buffer_causes:
+        unclassified.append((chain, causes))
 
 
 # REPORT
@@ -250,14 +277,17 @@ lines = [f"{args.level} hold buffers, {args.database}",
          f"Constraints {args.sdc} at corner {args.corner}, {parasitics_note(args)}, for the launch and capture clocks.",
          f"Standard-cell area {cell_area:,.1f} um2 (no taps, fill, decap or macros).",
          f"Hold buffers are the {len(holds):,} buffers named hold<N>. A chain counts under the first cause",
-         "of any of its loads, a buffer under the first cause of the loads behind it.",
+         "of any of its loads, a buffer under the first cause of the loads behind it. The first four",
+         "causes are those of the specification's hold budget. Below them, an upstream load is logic in",
+         "front of the scan input or SRAM pin where its worst hold path ends, and one clock is a path",
+         "between two registers of the level on the same clock.",
          "",
-         f"{'cause':<16} {'chains':>7} {'buffers':>8} {'area um2':>9} {'share':>7}"]
+         f"{'cause':<24} {'chains':>7} {'buffers':>8} {'area um2':>9} {'share':>7}"]
 for name in CAUSES:
     entry = summary[name]
-    lines.append(f"{name:<16} {entry['chains']:>7,} {entry['buffers']:>8,} {entry['area']:>9.1f} "
+    lines.append(f"{name:<24} {entry['chains']:>7,} {entry['buffers']:>8,} {entry['area']:>9.1f} "
                  f"{100 * entry['area'] / cell_area if cell_area else 0.0:>6.2f}%")
-lines.append(f"{'total':<16} {len(chains):>7,} {len(holds):>8,} {hold_area:>9.1f} {share:>6.2f}%")
+lines.append(f"{'total':<24} {len(chains):>7,} {len(holds):>8,} {hold_area:>9.1f} {share:>6.2f}%")
 lines.append("")
 lines.append("Longest chain by cause:")
 for name in CAUSES:
@@ -267,11 +297,28 @@ for name in CAUSES:
 lines.append("Other buffers by name, not counted: " + (", ".join(f"{name} {count}" for name, count in other_names.most_common()) or "none"))
 lines.append("")
 
+# UNCLASSIFIED CHAINS
+if unclassified:
+    lines.append("Chains with buffers that fit no cause, each load with its cause or worst hold path:")
+    for chain, causes in unclassified:
+        lines.append(f"  {driver_name(chain)}, {len(chain['buffers'])} buffers: "
+                     + " ".join(buffer.getName() for buffer in chain["buffers"]))
+        for load in chain["loads"]:
+            path = paths[pin_name(load)]
+            if causes[id(load)] != "unclassified":
+                lines.append(f"    {pin_name(load)}: {causes[id(load)]}")
+            elif path["end"] == "-":
+                lines.append(f"    {pin_name(load)}: no timed path")
+            else:
+                start = "port" if path["start_port"] == "1" else path["start_instance"]
+                lines.append(f"    {pin_name(load)}: from {start} ({path['start_clock']}) to {path['end']} ({path['end_clock']})")
+    lines.append("")
+
 failures = []
 if cell_area <= 0:
     failures.append("no standard cells")
-if summary["no timed path"]["chains"]:
-    failures.append(f"{summary['no timed path']['chains']} chains on no timed path")
+if summary["unclassified"]["buffers"]:
+    failures.append(f"{summary['unclassified']['buffers']} buffers fit no cause (chains listed above)")
 ok = cell_area > 0 and share < limit
 if not ok:
     failures.append("share")

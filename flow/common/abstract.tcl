@@ -40,9 +40,27 @@ write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
 # the routing by a few tens of nanometres. The parent's database keeps the view that its
 # floorplan read, so every obstruction is widened to the whole block, which the parent must
 # not route over anyway, and the view stays the same from one routing to the next.
-set die [[ord::get_db_block] getDieArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set whole [format "RECT  0 0 %.3f %.3f ;" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+# A rectilinear die (the top's L) is cut into horizontal slabs, one rectangle each.
+set outline $::env(DIE_AREA)
+if {[llength $outline] == 4} {
+  lassign $outline x0 y0 x1 y1
+  set outline [list $x0 $y0 $x1 $y0 $x1 $y1 $x0 $y1]
+}
+set heights [lsort -real -unique [lmap {x y} $outline {set y}]]
+set whole {}
+foreach bottom [lrange $heights 0 end-1] top [lrange $heights 1 end] {
+  set middle [expr {($bottom + $top) / 2.0}]
+  set crossings {}
+  foreach {xa ya} $outline {xb yb} [concat [lrange $outline 2 end] [lrange $outline 0 1]] {
+    if {$xa == $xb && $middle > min($ya, $yb) && $middle < max($ya, $yb)} {
+      lappend crossings $xa
+    }
+  }
+  foreach {left right} [lsort -real $crossings] {
+    lappend whole [format "RECT  %.3f %.3f %.3f %.3f ;" $left $bottom $right $top]
+  }
+}
+
 set lef_file [open $::env(ABSTRACT_DIR)/$design.lef]
 set lines [split [read $lef_file] "\n"]
 close $lef_file
@@ -55,8 +73,14 @@ foreach line $lines {
     set in_obs 0
   }
   if {$in_obs && [string match "*RECT*" $line]} {
-    regsub {RECT.*$} $line $whole line
+    continue
   }
   puts $lef_file $line
+  if {$in_obs && [string match "*LAYER*" $line]} {
+    regexp {^(\s*)} $line -> indent
+    foreach rect $whole {
+      puts $lef_file "$indent  $rect"
+    }
+  }
 }
 close $lef_file

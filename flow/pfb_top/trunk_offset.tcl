@@ -1,8 +1,10 @@
 # TRUNK OFFSET
 # With the slow corner alone loaded, clk_half's latency up to the divider is that corner's
-# own, so the offset between the two trunks at the lane pins is set here: the earlier
-# trunk's root is padded until its mean lane-pin arrival meets the later one's. A pad shifts
-# its trunk's taps with it, so the taps stay balanced to their lanes.
+# own, so the offset between the two trunks at the lane pins is set here. clk_half passes
+# the divider's clock gate, so it comes about 30 ps after clk_core at SS, and clk_core's
+# root is padded to 12 ps before it. That keeps clk_core's trunk inside its 330 ps and the
+# offset inside 30 ps at every corner, since the offset shrinks with the delays at TT and
+# FF. A pad shifts its trunk's taps with it, so the taps stay balanced to their lanes.
 set corner $::env(CORNERS)
 set block [ord::get_db_block]
 set lane_pins(core) {}
@@ -22,9 +24,11 @@ set root_nets [list clock_core_match [[[[$block findInst u_clock_unit/u_half_mux
 unset_dont_touch [get_cells $roots]
 unset_dont_touch [get_nets $root_nets]
 set ::clock_pad_buffers {}
-if {$core_pins < $half_pins} {
-  pad_clock_root clock_core_match BUFx12f_ASAP7_75t_L [list mean_pin_arrival $lane_pins(core) clk_core $corner] $half_pins
-} else {
+set lead 12.0
+if {$core_pins < $half_pins - $lead} {
+  pad_clock_root clock_core_match BUFx12f_ASAP7_75t_L [list mean_pin_arrival $lane_pins(core) clk_core $corner] \
+    [expr {$half_pins - $lead}]
+} elseif {$half_pins < $core_pins} {
   pad_clock_root [lindex $root_nets 1] BUFx12f_ASAP7_75t_L [list mean_pin_arrival $lane_pins(half) clk_half $corner] $core_pins
 }
 foreach name $::clock_pad_buffers {
