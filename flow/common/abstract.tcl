@@ -40,8 +40,14 @@ write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
 # the routing by a few tens of nanometres. The parent's database keeps the view that its
 # floorplan read, so every obstruction is widened to the whole block, which the parent must
 # not route over anyway, and the view stays the same from one routing to the next.
-# A rectilinear die (the top's L) is cut into horizontal slabs, one rectangle each.
-set outline $::env(DIE_AREA)
+# A rectilinear die (the top's L, from DIE_AREA) is cut into horizontal slabs, one rectangle
+# each. A level without DIE_AREA in its settings has a rectangular die.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set outline [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+if {[info exists ::env(DIE_AREA)]} {
+  set outline $::env(DIE_AREA)
+}
 if {[llength $outline] == 4} {
   lassign $outline x0 y0 x1 y1
   set outline [list $x0 $y0 $x1 $y0 $x1 $y1 $x0 $y1]

@@ -13,7 +13,7 @@
 #   clock_core_region_K          top clk_core flops and latches         tree builder
 #   clock_half_region_K          top clk_half flops                     tree builder
 #   clock_core_sram_K            SRAM clock pins                        wire
-#   clock_adc                    ingest write side, behind the adc mux  tree builder
+#   clock_adc_region_K           ingest write side, behind the adc mux  tree builder
 #
 # The region taps start one buffer ahead of the lane pin, and their own trees stand in for
 # the lane's, so the balance after the tree builder only pads each tap's root to the lanes'
@@ -302,16 +302,23 @@ build_taps half $half_root $tap_master [list leaf_net half $half_leaves] $trunk_
   [list leaf_height $lanes clk_half]
 
 # CLK_ADC
-# The adc root has taps of its own by region, each at the centre of its sinks, since the
-# ingest stands well inside the arm and the adc mux at its port.
+# A root buffer beside the adc mux drives one tap a region, each at the centre of its sinks,
+# since the ingest stands well inside the arm and the adc mux at its port.
 set adc_root [driver_net $adc_mux Y]
+set adc_taps [add_buffer clock_adc_root $::trunk_master {*}[beside $adc_mux] $adc_root]
+lappend ::trunk_insts clock_adc_root
+foreach iterm [$adc_root getITerms] {
+  if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "clock_adc_root"} {
+    move_to $iterm $adc_taps
+  }
+}
 proc same_for_every_region {value region} {
   return $value
 }
-build_taps adc $adc_root $tap_master [list same_for_every_region $adc_root] centre {}
+build_taps adc $adc_taps $tap_master [list same_for_every_region $adc_taps] centre {}
 
 # Each root now drives only what stands ahead of the taps.
-foreach {net expected} [list $core_root 2 $half_root 1] {
+foreach {net expected} [list $core_root 2 $half_root 1 $adc_root 1] {
   set loads [expr {[llength [$net getITerms]] - 1}]
   if {$loads != $expected} {
     error "clock trunk: [$net getName] drives $loads loads, not $expected"
