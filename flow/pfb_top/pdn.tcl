@@ -20,9 +20,10 @@ set core_x [[$block getCoreArea] xMin]
 
 # M5 AND M6 STRAPS
 # A rail reaches M5 through a via stack of about 20 ohm, which sets the drop
-# under a strong cell. The straps therefore stand at half the lane's pitch,
-# and the first pair sits on the notch's east face, where the clk_adc root
-# buffers stand at the row ends beside their pin.
+# under a strong cell. The M5 straps therefore stand at half the lane's
+# pitch, and M6 follows to take up the SRAMs' current from the M5 straps
+# over them. The first M5 pair stands on the notch's east face, where the
+# clk_adc root buffers sit at the row ends beside their pin.
 set notch_y [ord::microns_to_dbu $::env(PFB_NOTCH_Y)]
 set face_x [[$block getDieArea] xMax]
 foreach row [$block getRows] {
@@ -36,6 +37,9 @@ set m5_offset [expr {($face_x + [ord::microns_to_dbu 0.2] - $core_x) % $m5_pitch
 
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 \
   -offset [ord::dbu_to_microns $m5_offset]
+
+# At the lane's offset of 0.513 the last VSS strap overhangs the core's north
+# edge and loses its vias to M5.
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.783
 
 # M7 STRAPS
@@ -49,7 +53,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength [lsort -unique $lane_centres]] != 1} {
-  error "pdn.tcl: the lanes do not share one column: $lane_centres"
+  error "pdn.tcl: expected one column of pfb_lane instances, found centres at {$lane_centres}"
 }
 set m7_pitch [ord::microns_to_dbu 10.8]
 set m7_half_pair [ord::microns_to_dbu [expr {(0.544 + 0.128) / 2}]]
