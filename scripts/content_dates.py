@@ -18,7 +18,11 @@ import sys
 
 def main():
     record_path = sys.argv[1] if len(sys.argv) > 1 else "build/content_dates.json"
-    files = subprocess.run(["git", "ls-files", "-z"], check=True, capture_output=True).stdout
+    listing = subprocess.run(["git", "ls-files", "-z"], capture_output=True)
+    if listing.returncode != 0:
+        print("content dates: not a git checkout, so every file keeps its date")
+        return
+    files = listing.stdout
     names = [name for name in files.decode().split("\0") if name and os.path.isfile(name)]
     try:
         with open(record_path) as handle:

@@ -33,18 +33,20 @@ if {$::env(FLAT_BLOCK) ne ""} {
 }
 
 # PARASITICS
+# Each net that crosses a lane boundary has one parasitic network, which the lane's SPEF
+# extends. Every SPEF is read once and before the SDC, whose port budgets time the design.
+# Reading the top again would rebuild those networks from the top's side alone, and a lane
+# read after a timing update leaves the top's drivers timed on the shorter network.
 read_spef $::env(FLAT_SPEF)
 foreach copy $copies {
     read_spef -path [get_full_name $copy] $::env(FLAT_BLOCK_SPEF)
 }
 
 # CONSTRAINTS
-# The SDC counts its port budgets from the built tree. Its set_load is timed wrongly until
-# the parasitics are read again, and only the top's own nets carry port loads.
+# The SDC counts its port budgets from the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(FLAT_SPEF)
 
 # The tree builder's dummy loads drive no net, so only drivers with a net count as
 # unannotated.
@@ -86,6 +88,8 @@ puts $out "$inputs, constraints $::env(FLAT_SDC)"
 if {[llength $unannotated]} {
     puts $out "FAIL flat parasitics $corner $mode: [llength $unannotated] loaded drivers without parasitics, such as [lrange $unannotated 0 2]"
     incr failures
+} else {
+    puts $out "PASS flat parasitics $corner $mode: every loaded driver annotated, $names drivers without a net"
 }
 foreach check $::env(FLAT_CHECKS) {
     set side [expr {$check eq "setup" ? "max" : "min"}]
@@ -104,8 +108,13 @@ foreach check $::env(FLAT_CHECKS) {
     if {$worst < 0} {
         incr failures
     }
-    puts $out [format "%s flat %-5s %s %-5s worst %7.1f ps  total %9.1f ps  %5d endpoints violated" \
+    # The specification requires flat hold at TT in both modes. The rest is reported with it.
+    set line [format "%s flat %-5s %s %-5s worst %7.1f ps  total %9.1f ps  %5d endpoints violated" \
         $result $check $corner $mode $worst $total $violations]
+    if {$check eq "hold" && $corner eq "TT"} {
+        append line "  (required by the specification)"
+    }
+    puts $out $line
 }
 close $out
 

@@ -8,16 +8,26 @@ REPORT_TARGETS  = scripts/report_targets.toml
 REPORTS         = build/reports
 REPORT_PYTHON   = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -python -exit -no_splash
 
-LANE_REPORT_DB = $(LANE_RESULTS)/$(REPORT_STAGE).odb
-TOP_REPORT_DB  = $(TOP_RESULTS)/$(REPORT_STAGE).odb
+# Each level's database and parasitics can be pointed elsewhere on the command line.
+LANE_REPORT_DB   = $(LANE_RESULTS)/$(REPORT_STAGE).odb
+LANE_REPORT_SPEF = $(LANE_RESULTS)/6_final.spef
+TOP_REPORT_DB    = $(TOP_RESULTS)/$(REPORT_STAGE).odb
+TOP_REPORT_SPEF  = $(TOP_RESULTS)/6_final.spef
 
-report_parasitics = $(if $(filter 6_final,$(REPORT_STAGE)),--spef $(1)/6_final.spef,--estimate flow/common/parasitics.tcl)
+report_db         = $(if $(filter pfb_lane,$(1)),$(LANE_REPORT_DB),$(TOP_REPORT_DB))
+report_spef       = $(if $(filter pfb_lane,$(1)),$(LANE_REPORT_SPEF),$(TOP_REPORT_SPEF))
+report_parasitics = $(if $(filter 6_final,$(REPORT_STAGE)),--spef $(call report_spef,$(1)),--estimate flow/common/parasitics.tcl)
 
 # $(call report_libs,CONFIG,CORNER) lists the Liberty files that a level's flow reads at one
 # corner (SS, TT or FF), macros' views included.
 orfs_corner = $(if $(filter SS,$(1)),WC,$(if $(filter TT,$(1)),TC,BC))
 report_libs = $(filter-out %_LIB_FILES:,$(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(1) WORK_HOME=$(CURDIR)/$(REPORTS)/orfs print-$(call orfs_corner,$(2))_LIB_FILES))
+
+# $(call level_inputs,LEVEL,CORNER) gives a level's database, functional SDC, Liberty and
+# parasitics at one corner.
+level_inputs = --level $(1) --corner $(2) --database $(call report_db,$(1)) --sdc constraints/$(1)_func.sdc \
+  --liberty "$(call report_libs,flow/$(1)/config.mk,$(2))" $(call report_parasitics,$(1))
 
 .PHONY: reports reports-lane reports-top cell-mix-lane cell-mix-top cell-mix-bad \
   clock-report-lane clock-report-top clock-report-bad hold-buffers-lane hold-buffers-top \
@@ -31,132 +41,111 @@ reports:
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	exit $$status
 
-reports-lane:
+reports-lane reports-top: reports-%:
 	status=0; \
-	$(MAKE) --no-print-directory cell-mix-lane || status=1; \
-	$(MAKE) --no-print-directory clock-report-lane || status=1; \
-	$(MAKE) --no-print-directory hold-buffers-lane || status=1; \
-	exit $$status
-
-reports-top:
-	status=0; \
-	$(MAKE) --no-print-directory cell-mix-top || status=1; \
-	$(MAKE) --no-print-directory clock-report-top || status=1; \
-	$(MAKE) --no-print-directory hold-buffers-top || status=1; \
+	$(MAKE) --no-print-directory cell-mix-$* || status=1; \
+	$(MAKE) --no-print-directory clock-report-$* || status=1; \
+	$(MAKE) --no-print-directory hold-buffers-$* || status=1; \
 	exit $$status
 
 # CELL MIX
-cell-mix-lane:
-	$(REPORT_PYTHON) scripts/cell_mix.py pfb_lane $(LANE_REPORT_DB) $(REPORT_TARGETS) $(REPORTS)/pfb_lane/cell_mix.txt
+# $(call cell_mix,LEVEL,TARGETS,REPORT)
+cell_mix = $(REPORT_PYTHON) scripts/cell_mix.py $(1) $(call report_db,$(1)) $(2) $(3)
 
-cell-mix-top:
-	$(REPORT_PYTHON) scripts/cell_mix.py pfb_top $(TOP_REPORT_DB) $(REPORT_TARGETS) $(REPORTS)/pfb_top/cell_mix.txt
+cell-mix-lane cell-mix-top: cell-mix-%:
+	$(call cell_mix,pfb_$*,$(REPORT_TARGETS),$(REPORTS)/pfb_$*/cell_mix.txt)
 
 # The bad runs must fail on the figure itself, not for want of an input, so each looks for
 # its FAIL line as well.
+# $(call bad_limit,KEY,VALUE,FILE) writes the targets with one limit changed to bad/FILE.
+bad_limit = mkdir -p $(REPORTS)/bad && sed 's/^$(1) = .*/$(1) = $(2)/' $(REPORT_TARGETS) > $(REPORTS)/bad/$(3)
+
 # An SLVT limit of 1% must fail on the lane.
 cell-mix-bad:
-	mkdir -p $(REPORTS)/bad
+	$(call bad_limit,slvt_pct,1.0,slvt_targets.toml)
 	rm -f $(REPORTS)/bad/cell_mix.txt
-	sed 's/^slvt_pct = .*/slvt_pct = 1.0/' $(REPORT_TARGETS) > $(REPORTS)/bad/slvt_targets.toml
-	! $(REPORT_PYTHON) scripts/cell_mix.py pfb_lane $(LANE_REPORT_DB) $(REPORTS)/bad/slvt_targets.toml \
-	  $(REPORTS)/bad/cell_mix.txt
+	! $(call cell_mix,pfb_lane,$(REPORTS)/bad/slvt_targets.toml,$(REPORTS)/bad/cell_mix.txt)
 	grep -q '^FAIL SLVT share' $(REPORTS)/bad/cell_mix.txt
 
 # CLOCK TREES
 # One session a corner. The top reads the lane's own insertion from the lane's report at
 # the same corner.
-clock-report-lane:
-	status=0; \
-	$(foreach corner,$(REPORT_CORNERS),$(REPORT_PYTHON) scripts/clock_report.py --level pfb_lane --corner $(corner) \
-	  --database $(LANE_REPORT_DB) --sdc constraints/pfb_lane_func.sdc \
-	  --liberty "$(call report_libs,flow/pfb_lane/config.mk,$(corner))" $(call report_parasitics,$(LANE_RESULTS)) \
-	  --targets $(REPORT_TARGETS) --report $(REPORTS)/pfb_lane/clock_$(corner).txt || status=1;) \
-	exit $$status
+# $(call clock_report,LEVEL,CORNER,TARGETS,REPORT)
+clock_report = $(REPORT_PYTHON) scripts/clock_report.py $(call level_inputs,$(1),$(2)) \
+  $(if $(filter pfb_top,$(1)),--lane-report $(REPORTS)/pfb_lane/clock_$(2).txt) --targets $(3) --report $(4)
 
-clock-report-top:
+clock-report-lane clock-report-top: clock-report-%:
 	status=0; \
-	$(foreach corner,$(REPORT_CORNERS),$(REPORT_PYTHON) scripts/clock_report.py --level pfb_top --corner $(corner) \
-	  --database $(TOP_REPORT_DB) --sdc constraints/pfb_top_func.sdc \
-	  --liberty "$(call report_libs,flow/pfb_top/config.mk,$(corner))" $(call report_parasitics,$(TOP_RESULTS)) \
-	  --lane-report $(REPORTS)/pfb_lane/clock_$(corner).txt \
-	  --targets $(REPORT_TARGETS) --report $(REPORTS)/pfb_top/clock_$(corner).txt || status=1;) \
+	$(foreach corner,$(REPORT_CORNERS),$(call clock_report,pfb_$*,$(corner),$(REPORT_TARGETS),$(REPORTS)/pfb_$*/clock_$(corner).txt) \
+	  || status=1;) \
 	exit $$status
 
 # A lane skew budget of 1 ps must fail at SS.
 clock-report-bad:
-	mkdir -p $(REPORTS)/bad
+	$(call bad_limit,skew_ps,1.0,skew_targets.toml)
 	rm -f $(REPORTS)/bad/clock_SS.txt
-	sed 's/^skew_ps = .*/skew_ps = 1.0/' $(REPORT_TARGETS) > $(REPORTS)/bad/skew_targets.toml
-	! $(REPORT_PYTHON) scripts/clock_report.py --level pfb_lane --corner SS \
-	  --database $(LANE_REPORT_DB) --sdc constraints/pfb_lane_func.sdc \
-	  --liberty "$(call report_libs,flow/pfb_lane/config.mk,SS)" $(call report_parasitics,$(LANE_RESULTS)) \
-	  --targets $(REPORTS)/bad/skew_targets.toml --report $(REPORTS)/bad/clock_SS.txt
+	! $(call clock_report,pfb_lane,SS,$(REPORTS)/bad/skew_targets.toml,$(REPORTS)/bad/clock_SS.txt)
 	grep -q '^clk_core .* skew .* FAIL' $(REPORTS)/bad/clock_SS.txt
 
 # HOLD BUFFERS
 # The launch and capture clocks do not depend on the corner, so the fast one serves.
-hold-buffers-lane:
-	$(REPORT_PYTHON) scripts/hold_buffers.py --level pfb_lane --corner FF \
-	  --database $(LANE_REPORT_DB) --sdc constraints/pfb_lane_func.sdc \
-	  --liberty "$(call report_libs,flow/pfb_lane/config.mk,FF)" $(call report_parasitics,$(LANE_RESULTS)) \
-	  --targets $(REPORT_TARGETS) --report $(REPORTS)/pfb_lane/hold_buffers.txt
+# $(call hold_buffers,LEVEL,TARGETS,REPORT)
+hold_buffers = $(REPORT_PYTHON) scripts/hold_buffers.py $(call level_inputs,$(1),FF) --targets $(2) --report $(3)
 
-hold-buffers-top:
-	$(REPORT_PYTHON) scripts/hold_buffers.py --level pfb_top --corner FF \
-	  --database $(TOP_REPORT_DB) --sdc constraints/pfb_top_func.sdc \
-	  --liberty "$(call report_libs,flow/pfb_top/config.mk,FF)" $(call report_parasitics,$(TOP_RESULTS)) \
-	  --targets $(REPORT_TARGETS) --report $(REPORTS)/pfb_top/hold_buffers.txt
+hold-buffers-lane hold-buffers-top: hold-buffers-%:
+	$(call hold_buffers,pfb_$*,$(REPORT_TARGETS),$(REPORTS)/pfb_$*/hold_buffers.txt)
 
 # A hold-buffer limit of 0% must fail on the lane.
 hold-buffers-bad:
-	mkdir -p $(REPORTS)/bad
+	$(call bad_limit,hold_buffer_pct,0.0,hold_targets.toml)
 	rm -f $(REPORTS)/bad/hold_buffers.txt
-	sed 's/^hold_buffer_pct = .*/hold_buffer_pct = 0.0/' $(REPORT_TARGETS) > $(REPORTS)/bad/hold_targets.toml
-	! $(REPORT_PYTHON) scripts/hold_buffers.py --level pfb_lane --corner FF \
-	  --database $(LANE_REPORT_DB) --sdc constraints/pfb_lane_func.sdc \
-	  --liberty "$(call report_libs,flow/pfb_lane/config.mk,FF)" $(call report_parasitics,$(LANE_RESULTS)) \
-	  --targets $(REPORTS)/bad/hold_targets.toml --report $(REPORTS)/bad/hold_buffers.txt
+	! $(call hold_buffers,pfb_lane,$(REPORTS)/bad/hold_targets.toml,$(REPORTS)/bad/hold_buffers.txt)
 	grep -q '^FAIL hold buffers' $(REPORTS)/bad/hold_buffers.txt
 
 # FLAT TIMING
-# Setup at SS, hold at every corner, in both modes, one sta session for each corner and mode.
+# Setup and hold at every corner, in both modes, one sta session for each corner and mode.
 # The netlists and parasitics are the flow's final ones. The lane links as a module, so its
-# own views are left out of the top's Liberty list.
+# own views are left out of the Liberty list.
 FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
 FLAT_LANE_SPEF    ?= $(LANE_RESULTS)/6_final.spef
 FLAT_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF     ?= $(TOP_RESULTS)/6_final.spef
-FLAT_STA           = sta -threads 4 -no_splash -exit scripts/flat_timing.tcl
 
-flat_checks = $(if $(filter SS,$(1)),setup hold,hold)
-flat_top_libs = $(foreach lib,$(call report_libs,flow/pfb_top/config.mk,$(1)),$(if $(findstring pfb_lane,$(notdir $(lib))),,$(lib)))
+# A top session holds about 5 GB, so two run side by side on two threads each.
+FLAT_JOBS = 2
+FLAT_STA  = sta -threads 2 -no_splash -exit scripts/flat_timing.tcl
+
+flat_libs = $(foreach lib,$(call report_libs,flow/$(1)/config.mk,$(2)),$(if $(findstring pfb_lane,$(notdir $(lib))),,$(lib)))
+flat_pfb_lane = FLAT_NETLISTS="$(FLAT_LANE_NETLIST)" FLAT_SPEF=$(FLAT_LANE_SPEF) FLAT_BLOCK= FLAT_BLOCK_SPEF=
+flat_pfb_top  = FLAT_NETLISTS="$(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST)" FLAT_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_BLOCK=pfb_lane FLAT_BLOCK_SPEF=$(FLAT_LANE_SPEF)
+
+# $(call flat_timing,LEVEL,CORNER,MODE,CHECKS,SDC,REPORT)
+flat_timing = FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_CHECKS="$(4)" FLAT_LIBERTY="$(call flat_libs,$(1),$(2))" \
+  FLAT_TOP=$(1) $(flat_$(1)) FLAT_SDC=$(5) FLAT_REPORT=$(6) $(FLAT_STA)
+
+# flat-session/LEVEL/CORNER/MODE
+flat_sessions = $(foreach corner,$(REPORT_CORNERS),$(foreach mode,func shift,flat-session/$(1)/$(corner)/$(mode)))
+flat-session/%: level = $(word 1,$(subst /, ,$*))
+flat-session/%: corner = $(word 2,$(subst /, ,$*))
+flat-session/%: mode = $(word 3,$(subst /, ,$*))
+
+flat-session/%:
+	$(call flat_timing,$(level),$(corner),$(mode),setup hold,constraints/$(level)_$(mode).sdc,$(REPORTS)/$(level)/flat_$(corner)_$(mode))
+
+# $(call flat_level,LEVEL) runs the sessions and gathers their reports in flat_timing.txt.
+flat_level = mkdir -p $(REPORTS)/$(1); \
+  status=0; \
+  $(MAKE) --no-print-directory -k -j$(FLAT_JOBS) --output-sync=target $(call flat_sessions,$(1)) || status=1; \
+  cat $(foreach corner,$(REPORT_CORNERS),$(foreach mode,func shift,$(REPORTS)/$(1)/flat_$(corner)_$(mode).txt)) \
+    > $(REPORTS)/$(1)/flat_timing.txt || status=1; \
+  exit $$status
 
 flat-timing-lane:
-	mkdir -p $(REPORTS)/pfb_lane
-	status=0; \
-	$(foreach corner,$(REPORT_CORNERS),$(foreach mode,func shift, \
-	  FLAT_CORNER=$(corner) FLAT_MODE=$(mode) FLAT_CHECKS="$(call flat_checks,$(corner))" \
-	  FLAT_LIBERTY="$(call report_libs,flow/pfb_lane/config.mk,$(corner))" \
-	  FLAT_NETLISTS="$(FLAT_LANE_NETLIST)" FLAT_TOP=pfb_lane FLAT_SPEF=$(FLAT_LANE_SPEF) \
-	  FLAT_BLOCK= FLAT_BLOCK_SPEF= FLAT_SDC=constraints/pfb_lane_$(mode).sdc \
-	  FLAT_REPORT=$(REPORTS)/pfb_lane/flat_$(corner)_$(mode) $(FLAT_STA) || status=1;)) \
-	cat $(foreach corner,$(REPORT_CORNERS),$(foreach mode,func shift,$(REPORTS)/pfb_lane/flat_$(corner)_$(mode).txt)) \
-	  > $(REPORTS)/pfb_lane/flat_timing.txt || status=1; \
-	exit $$status
+	+$(call flat_level,pfb_lane)
 
 flat-timing:
-	mkdir -p $(REPORTS)/pfb_top
-	status=0; \
-	$(foreach corner,$(REPORT_CORNERS),$(foreach mode,func shift, \
-	  FLAT_CORNER=$(corner) FLAT_MODE=$(mode) FLAT_CHECKS="$(call flat_checks,$(corner))" \
-	  FLAT_LIBERTY="$(call flat_top_libs,$(corner))" \
-	  FLAT_NETLISTS="$(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST)" FLAT_TOP=pfb_top FLAT_SPEF=$(FLAT_TOP_SPEF) \
-	  FLAT_BLOCK=pfb_lane FLAT_BLOCK_SPEF=$(FLAT_LANE_SPEF) FLAT_SDC=constraints/pfb_top_$(mode).sdc \
-	  FLAT_REPORT=$(REPORTS)/pfb_top/flat_$(corner)_$(mode) $(FLAT_STA) || status=1;)) \
-	cat $(foreach corner,$(REPORT_CORNERS),$(foreach mode,func shift,$(REPORTS)/pfb_top/flat_$(corner)_$(mode).txt)) \
-	  > $(REPORTS)/pfb_top/flat_timing.txt || status=1; \
-	exit $$status
+	+$(call flat_level,pfb_top)
 
 # The lane's functional SDC with a 100 ps core clock must fail setup at SS.
 flat-timing-bad:
@@ -165,9 +154,5 @@ flat-timing-bad:
 	sed 's/^create_clock -name clk_core -period 1000 /create_clock -name clk_core -period 100 /' \
 	  constraints/pfb_lane_func.sdc > $(REPORTS)/bad/pfb_lane_func_fast.sdc
 	grep -q 'clk_core -period 100 ' $(REPORTS)/bad/pfb_lane_func_fast.sdc
-	! FLAT_CORNER=SS FLAT_MODE=func FLAT_CHECKS=setup \
-	  FLAT_LIBERTY="$(call report_libs,flow/pfb_lane/config.mk,SS)" \
-	  FLAT_NETLISTS="$(FLAT_LANE_NETLIST)" FLAT_TOP=pfb_lane FLAT_SPEF=$(FLAT_LANE_SPEF) \
-	  FLAT_BLOCK= FLAT_BLOCK_SPEF= FLAT_SDC=$(REPORTS)/bad/pfb_lane_func_fast.sdc \
-	  FLAT_REPORT=$(REPORTS)/bad/flat_SS_func $(FLAT_STA)
+	! $(call flat_timing,pfb_lane,SS,func,setup,$(REPORTS)/bad/pfb_lane_func_fast.sdc,$(REPORTS)/bad/flat_SS_func)
 	grep -q '^FAIL flat setup SS func' $(REPORTS)/bad/flat_SS_func.txt

@@ -71,7 +71,7 @@ top-final: top-place
 	  RUN_LOG_NAME_STEM=6_final_report REPORT_ODB=6_final.odb
 	klayout -zz -rd def_file=$(TOP_RESULTS)/6_final.def -rd png=$(TOP_BUILD)/final.png \
 	  -rd block_lefs=$(abspath $(LANE_ABSTRACT_LEF)) -rd width=400 -rd height=1400 \
-	  -r flow/common/layout_picture.py
+	  -rd outlines=1 -rd overlay=$(TOP_BUILD)/6_final_trunk.txt -r flow/common/layout_picture.py
 
 # The sessions rewrite 4_cts.odb, and the stamp keeps a second call from repeating them.
 # The first session, at the slow corner, also sets the offset between the two trunks, which

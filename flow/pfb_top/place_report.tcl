@@ -71,5 +71,32 @@ report_checks -path_delay max -scenes WC -group_path_count 3 -fields {slew cap f
   -format full_clock_expanded >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-write_def $::env(RESULTS_DIR)/3_place.def
+write_def $::env(RESULTS_DIR)/$stage.def
+
+# CLOCK TRUNK
+# The trunk's buffers as lines from each driver to its loads, for the layout picture.
+set trunk [open $::env(PFB_TOP_BUILD)/${stage}_trunk.txt w]
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_(core|half|adc)_(trunk|pin|north|match|root)} [$inst getName]] &&
+      ![regexp {^u_clock_unit/u_(core|half|adc)_mux/u_mux$} [$inst getName]]} {
+    continue
+  }
+  set clock [expr {[string match *half* [$inst getName]] ? "clk_half" : [string match *adc* [$inst getName]] ? "clk_adc" : "clk_core"}]
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm} {
+        set box [$load getBBox]
+        set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set load_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        puts $trunk [format "%s %.3f %.3f %.3f %.3f" $clock [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+          [ord::dbu_to_microns $load_x] [ord::dbu_to_microns $load_y]]
+      }
+    }
+  }
+}
+close $trunk
 puts "place report written to $report"
