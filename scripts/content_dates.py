@@ -42,9 +42,11 @@ def main():
             record[name] = {"sha256": digest, "mtime_ns": os.stat(name).st_mtime_ns}
             changed += 1
     os.makedirs(os.path.dirname(record_path) or ".", exist_ok=True)
-    with open(record_path + ".tmp", "w") as handle:
+    # Parallel make runs may write the record at once, so each writes its own temporary file.
+    temporary = f"{record_path}.{os.getpid()}"
+    with open(temporary, "w") as handle:
         json.dump(record, handle, indent=0, sort_keys=True)
-    os.replace(record_path + ".tmp", record_path)
+    os.replace(temporary, record_path)
     print(f"content dates: {restored} files given their content's date, {changed} new or changed")
 
 
