@@ -152,9 +152,32 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - 0
      - 7,312, 50,663
 
+   * - L7
+     - lane
+     - 3c76cd6, placement of L6
+     - views; identical to L6
+     - +12.6 (as L6)
+     - 0
+     - as L6
+     - 0
+     - 0
+     - as L6
+
+   * - T8
+     - top
+     - 8ecd6b5 to c4c2da8, views of L6
+     - clock tree trial, not routed
+     - see record
+     - see record
+     - not judged
+     - not routed
+     - not routed
+     - see record
+
 Run T3 (commit 87b50d4) was stopped in global placement once the configuration input buffer
 of commit 97cab12 was ready, since T4 carries both fixes.
 
 Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``, ``T4.rst``, ``L4.rst``,
-``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``. The sign-off command's recorded figures are
+``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, and
+``ir_grid.rst`` for the top's power grid. The sign-off command's recorded figures are
 in ``signoff.csv``.

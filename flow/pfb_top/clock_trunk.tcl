@@ -355,10 +355,11 @@ foreach inst [$block getInsts] {
 }
 
 # The trunk is final: the resizer must neither size nor clone it, and the router gives its
-# nets double width and spacing.
+# nets double spacing. Double width as well left the router with Rect Only violations on M4
+# and M5 that it did not clear (run T9).
 lappend ::trunk_insts clock_core_match_mux $core_mux $half_mux $::half_gate $adc_mux
 set_dont_touch [get_cells $::trunk_insts]
-create_ndr -name clock_trunk -spacing {M1:M9 *2} -width {M1:M9 *2}
+create_ndr -name clock_trunk -spacing {M1:M9 *2}
 set ::trunk_nets {}
 foreach inst $::trunk_insts {
   foreach iterm [[$block findInst $inst] getITerms] {

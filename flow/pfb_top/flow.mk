@@ -3,6 +3,9 @@ TOP_CONFIG   = flow/pfb_top/config.mk
 TOP_BUILD    = build/pfb_top
 TOP_RESULTS  = $(TOP_BUILD)/results/asap7/pfb_top/base
 TOP_THREADS ?= 4
+# Detailed routing is most of the run, so it gets more threads. Both counts are fixed, since
+# a run repeats exactly only at the same count.
+TOP_ROUTE_THREADS ?= 12
 
 include flow/common/orfs.mk
 
@@ -66,7 +69,7 @@ top-final: top-place
 	test -f $(LANE_ABSTRACT_LEF:.lef=_WC_insertion.tcl)
 	$(TOP_ORFS) cts
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/4_repaired.stamp
-	$(TOP_ORFS) finish SKIP_INCREMENTAL_REPAIR=1
+	$(TOP_ORFS) finish SKIP_INCREMENTAL_REPAIR=1 NUM_CORES=$(TOP_ROUTE_THREADS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pfb_top/place_report.tcl) \
 	  RUN_LOG_NAME_STEM=6_final_report REPORT_ODB=6_final.odb
 	klayout -zz -rd def_file=$(TOP_RESULTS)/6_final.def -rd png=$(TOP_BUILD)/final.png \
