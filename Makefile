@@ -12,6 +12,7 @@ include flow/pfb_top/flow.mk
   signoff handoff own-checks own-checks-bad
 
 -include scripts/*.mk
+-include formal/*.mk
 
 help:
 	@echo "make check          landing checks (what CI runs)"

@@ -61,7 +61,7 @@ os.makedirs(args.out, exist_ok=True)
 image = os.path.join(args.out, "xcheck.vvp")
 if os.path.exists(image):
     os.remove(image)
-command = ["iverilog", "-g2012", "-o", image, "-s", BENCH_TOP, BENCH] + sources
+command = ["iverilog", "-g2012", "-I", os.path.dirname(BENCH), "-o", image, "-s", BENCH_TOP, BENCH] + sources
 for model in cell_models:
     command += ["-l", model]
 start = time.time()
