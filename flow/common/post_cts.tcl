@@ -5,6 +5,7 @@ estimate_parasitics -placement
 if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
   source $::env(FLOW_COMMON)/clock_balance.tcl
   source $::env(CLOCK_BALANCE_TCL)
+  global_connect
 }
 
 # A level whose generated clocks would mix corners here repairs setup only, and hold in

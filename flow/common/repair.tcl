@@ -5,6 +5,17 @@ proc repair_and_legalize {kind} {
   set clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   estimate_parasitics -placement
+  # A session that repairs both also repairs slew and capacitance. scan_mode is lifted from
+  # its case analysis for that, since the resizer leaves a constant net alone, and a mux
+  # moved after placement can leave it long (run T9: 446 ps at the adc mux).
+  if {$kind eq "both"} {
+    if {[llength [get_ports -quiet scan_mode]]} {
+      unset_case_analysis [get_ports scan_mode]
+    }
+    repair_design_helper
+    read_sdc $::env(FLOW_SDC)
+    estimate_parasitics -placement
+  }
   switch $kind {
     setup {repair_timing_helper -setup}
     hold {repair_timing_helper -hold}
@@ -13,4 +24,5 @@ proc repair_and_legalize {kind} {
   }
   detailed_placement
   check_placement -verbose
+  global_connect
 }

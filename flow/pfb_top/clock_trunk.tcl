@@ -372,6 +372,9 @@ foreach inst $::trunk_insts {
 set_dont_touch [get_nets $::trunk_nets]
 puts "Clock trunk: [llength $::trunk_insts] trunk cells, tree nets $::clock_tree_nets"
 
+# The new buffers join the supply nets.
+global_connect
+
 # The tree builder's list is known only now, so the stage's CTS_ARGS are set here. Its clock
 # net repair would buffer the trunk, which is final, so it is left out.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $::clock_tree_nets]]

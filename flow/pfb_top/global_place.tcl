@@ -23,6 +23,7 @@ proc scan_branch {inst} {
 source $::env(PFB_ROOT)/flow/common/scan_stitch.tcl
 unset ::scan_heads ::scan_last_clock
 rename scan_branch ""
+source $::env(PFB_TOP_FLOW)/port_buffers.tcl
 
 # The stitch edits nets behind the timer's back, and the latches join the supply nets.
 estimate_parasitics -placement
