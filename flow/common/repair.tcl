@@ -5,10 +5,11 @@ proc repair_and_legalize {kind} {
   set clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   estimate_parasitics -placement
-  # A session that repairs both also repairs slew and capacitance. scan_mode is lifted from
-  # its case analysis for that, since the resizer leaves a constant net alone, and a mux
-  # moved after placement can leave it long (run T9: 446 ps at the adc mux).
-  if {$kind eq "both"} {
+  # A level with REPAIR_DESIGN_AFTER_CTS also repairs slew and capacitance where it repairs
+  # both. scan_mode is lifted from its case analysis for that, since the resizer leaves a
+  # constant net alone, and a mux moved after placement can leave it long (run T9: 446 ps at
+  # the adc mux).
+  if {$kind eq "both" && [info exists ::env(REPAIR_DESIGN_AFTER_CTS)]} {
     if {[llength [get_ports -quiet scan_mode]]} {
       unset_case_analysis [get_ports scan_mode]
     }

@@ -84,6 +84,7 @@ export SKIP_REPORT_METRICS   = 1
 export PRE_CTS_TCL       = $(PFB_TOP_FLOW)/clock_trunk.tcl
 export CLOCK_BALANCE_TCL = $(PFB_TOP_FLOW)/clock_balance.tcl
 export POST_CTS_REPAIR   = setup
+export REPAIR_DESIGN_AFTER_CTS = 1
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(PFB_TOP_FLOW)/final_report.tcl
