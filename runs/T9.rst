@@ -90,3 +90,6 @@ run was stopped there. ``flow/pfb_top/trunk_spacing.tcl`` gave the 53 trunk nets
 globally routed database double spacing alone, and detailed routing ran again from it;
 ``clock_trunk.tcl`` now writes that rule at the tree stage, so a fresh run does not need the
 step.
+
+Detailed routing, second attempt, 12 threads, about 38 minutes: 12,958 violations after the
+first pass, then 1,487, 687, 9, 1, 1 and 0. No antenna violation.

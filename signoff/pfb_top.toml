@@ -69,9 +69,3 @@ scheme = "qualified"
 from = ["u_ingest.store"]
 to = ["u_ingest.out_data", "u_ingest.out_valid"]
 reason = "FIFO words, read on clk_core two cycles after the synchronized write pointer shows them"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ingest.store"]
-to = ["scan_out"]
-reason = "the last flop of two top scan segments drives scan_out, which nothing samples while scan_en is 0; in shift mode every tree runs on scan_clk"

@@ -180,9 +180,23 @@ if {[llength [info procs scan_branch]] == 0} {
         set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
       }
     }
-    # No chain ends on a synchronizer's first stage, whose output must feed only its second.
-    if {[sync_first_stage [lindex $ordered end 0]]} {
-      set ordered [concat [lrange $ordered 0 end-2] [list [lindex $ordered end] [lindex $ordered end-1]]]
+    # No chain ends on a synchronizer's first stage, whose output must feed only its second,
+    # and none leaves one for a lockup latch at a change of clock or branch. Such a stage
+    # trades places with the flop before it.
+    for {set index 1} {$index < [llength $ordered]} {incr index} {
+      lassign [lindex $ordered $index] inst clock
+      if {![sync_first_stage $inst]} {
+        continue
+      }
+      set last [expr {$index == [llength $ordered] - 1}]
+      if {!$last} {
+        lassign [lindex $ordered [expr {$index + 1}]] next_inst next_clock
+        set last [expr {$clock ne $next_clock || [scan_branch $inst] ne [scan_branch $next_inst]}]
+      }
+      if {$last} {
+        set before [lindex $ordered [expr {$index - 1}]]
+        set ordered [lreplace $ordered [expr {$index - 1}] $index [lindex $ordered $index] $before]
+      }
     }
     lappend chains $ordered
   }
