@@ -78,12 +78,17 @@ top-final: top-place
 
 # The sessions rewrite 4_cts.odb, and the stamp keeps a second call from repeating them.
 # The first session, at the slow corner, also sets the offset between the two trunks, which
-# a session with both corners cannot judge.
+# a session with both corners cannot judge. In shift mode scan_clk drives every tree, so the
+# ingest's paths from clk_adc flops to clk_core flops get a hold check there that the
+# functional constraints do not make (run T9: -77 ps at SS), and a session of the shift
+# constraints repairs them.
 $(TOP_RESULTS)/4_repaired.stamp: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_REPAIR) RUN_LOG_NAME_STEM=4_2_repair_WC_0 CORNERS=WC REPAIR_KIND=both \
 	  SESSION_BALANCE_TCL=$(abspath flow/pfb_top/trunk_offset.tcl)
 	for round in 1 2; do \
 	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_3_hold_BC_$$round CORNERS=BC REPAIR_KIND=hold || exit 1; \
+	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_3_hold_BC_shift_$$round CORNERS=BC REPAIR_KIND=hold \
+	    FLOW_SDC=$(abspath constraints/pfb_top_shift.sdc) || exit 1; \
 	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_4_repair_WC_$$round CORNERS=WC REPAIR_KIND=both || exit 1; \
 	done
 	touch $@
