@@ -106,5 +106,6 @@ foreach name $::clock_pad_buffers {
   lappend ::trunk_insts $name
   lappend ::trunk_nets [[[[$block findInst $name] findITerm Y] getNet] getName]
 }
+global_connect
 set_dont_touch [get_cells $::trunk_insts]
 set_dont_touch [get_nets $::trunk_nets]

@@ -355,9 +355,10 @@ foreach inst [$block getInsts] {
 }
 
 # The trunk is final: the resizer must neither size nor clone it, and the router gives its
-# nets double spacing. Double width as well left the router with Rect Only violations on M4
+# nets double spacing. global_connect skips a cell that is held, so the supply goes on first. Double width as well left the router with Rect Only violations on M4
 # and M5 that it did not clear (run T9).
 lappend ::trunk_insts clock_core_match_mux $core_mux $half_mux $::half_gate $adc_mux
+global_connect
 set_dont_touch [get_cells $::trunk_insts]
 create_ndr -name clock_trunk -spacing {M1:M9 *2}
 set ::trunk_nets {}
@@ -371,9 +372,6 @@ foreach inst $::trunk_insts {
 }
 set_dont_touch [get_nets $::trunk_nets]
 puts "Clock trunk: [llength $::trunk_insts] trunk cells, tree nets $::clock_tree_nets"
-
-# The new buffers join the supply nets.
-global_connect
 
 # The tree builder's list is known only now, so the stage's CTS_ARGS are set here. Its clock
 # net repair would buffer the trunk, which is final, so it is left out.

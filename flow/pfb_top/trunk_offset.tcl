@@ -35,6 +35,7 @@ foreach name $::clock_pad_buffers {
   lappend roots $name
   lappend root_nets [[[[$block findInst $name] findITerm Y] getNet] getName]
 }
+global_connect
 set_dont_touch [get_cells $roots]
 set_dont_touch [get_nets $root_nets]
 estimate_parasitics -placement
