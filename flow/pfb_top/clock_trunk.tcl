@@ -355,8 +355,9 @@ foreach inst [$block getInsts] {
 }
 
 # The trunk is final: the resizer must neither size nor clone it, and the router gives its
-# nets double spacing. global_connect skips a cell that is held, so the supply goes on first. Double width as well left the router with Rect Only violations on M4
-# and M5 that it did not clear (run T9).
+# nets double spacing. Double width as well left the router with Rect Only violations on M4
+# and M5 that it did not clear (run T9). global_connect skips a held cell, so the trunk
+# joins the supply nets first.
 lappend ::trunk_insts clock_core_match_mux $core_mux $half_mux $::half_gate $adc_mux
 global_connect
 set_dont_touch [get_cells $::trunk_insts]
