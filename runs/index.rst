@@ -174,6 +174,17 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - not routed
      - see record
 
+   * - T9
+     - top
+     - c4c2da8 to aa0400f, views of L6
+     - sign-off, SIGNOFF FAIL
+     - met (sign-off)
+     - 0
+     - -77 in shift at SS
+     - 0
+     - 0 (router)
+     - 7,085, 47,637
+
 Run T3 (commit 87b50d4) was stopped in global placement once the configuration input buffer
 of commit 97cab12 was ready, since T4 carries both fixes.
 
