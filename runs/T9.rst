@@ -93,3 +93,80 @@ step.
 
 Detailed routing, second attempt, 12 threads, about 38 minutes: 12,958 violations after the
 first pass, then 1,487, 687, 9, 1, 1 and 0. No antenna violation.
+
+Routed database: 47,637 cells, 7,085.4 um2, SLVT 17.2% of cells (own cell mix). The flow's
+final report with the SPEF reads setup -9.5 ps at SS on its own constraints.
+
+Sign-off (``signoff run signoff/pfb_top.toml --record``)::
+
+    SIGNOFF FAIL pfb_top (not signed off): 22 passed; failed: crossings, grid, clocks, levels; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... cell_area_um2=7085.4 wire_length_um=5.8064e+05 power_mw=101.5 period_ns=1 setup_slack_ns=0 hold_slack_ns=-0.07704
+
+DRC (on 359 of the die's 1,794 windows, as the command samples them), LVS, routing, equiv,
+rtl, gatesim, mutants, coverage, power and the outline goals pass. ``clocks`` fails only on
+the pending row of run T7, which nothing fails under any more, and ``levels`` because run L7
+rewrote the lane's GDS (same layout, new header) after the lane's own sign-off run; the lane's
+sign-off was run again on it.
+
+- **Setup is met** at every corner in both modes, against -432 ps in run T7.
+- **Hold in shift**, -77 / -64 / -63 ps at SS / TT / FF on 135 to 185 endpoints, all from
+  the ingest's FIFO words (``u_ingest/store``, on clk_adc) to their read registers
+  (``u_ingest/out_data``, on clk_core). In ``func`` these cross between unrelated clocks and
+  have no hold check, so the flow's constraints never asked for them; in shift every tree runs
+  on scan_clk, and the clk_adc taps reach their flops about 270 ps before the clk_core taps at
+  SS. The repair sessions now include one with the shift constraints (commit 66938aa).
+- **Hold in func at FF**, -9.8 ps on 14 endpoints from the DFT into ``u_skew3``: the repair
+  met them at the tree stage with estimated wires.
+- **Grid and IR drop.** ``global_connect`` skips a cell that is held (``ODB-0383``), so the 249
+  trunk, tap and pad cells, held against the resizer before the supply was connected, kept
+  their 490 supply pins off the nets, and the IR check could not count their current. The
+  scripts now connect them first (commit c669792). On a copy of run T9's database with those cells connected and nothing else changed, the sign-off command's grid check passes and its IR check reads 0.40% on VDD and 0.38% on VSS.
+- **Slew**, 127 pins over 320 ps at SS: data nets after routing, which no stage repaired after
+  the tree, and ``scan_mode`` at the adc mux (446 ps), which moved to its port after placement.
+  The slow-corner sessions now repair slew with ``scan_mode`` lifted from its case analysis.
+- **Port buffers** on the 16 ``scan_out`` and on ``scan_clk``: the stitch had replaced the
+  ports' drivers. ``flow/pfb_top/port_buffers.tcl`` now adds them after the stitch.
+- **Crossings**: the stitch put a lockup latch behind the ADC reset synchronizer's first
+  stage, and the configuration still listed a crossing from the ingest to ``scan_out``; both
+  are fixed (commit 631aebe).
+- **Clocks** pass; the pending row of run T7 was removed.
+
+Own checks on the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run T7
+     - run T9
+   * - hold buffers (share of cell area, under 8%)
+     - 6,607, 9.22% (scan 5.75%)
+     - 3,018, 4.35% (scan 3.33%, top-level ports 0.43%, SRAM inputs 0.49%)
+   * - clk_core trunk to the lane pins at SS
+     - 449 to 513 ps
+     - 301 to 312 ps
+   * - lane pins spread, clk_core / clk_half, SS
+     - 64 / 33 ps
+     - 10.9 / 27.8 ps
+   * - clk_half minus clk_core at the lane pins
+     - 41 to 88 ps at SS
+     - -0.3 to 6.3 ps, SS to FF
+   * - domain skew clk_core / clk_half, SS
+     - 173 / 186 ps
+     - 67 / 80 ps
+   * - insertion max clk_core / clk_half / clk_adc, SS
+     - 776 / 838 / 1,107 ps
+     - 535 / 584 / 236 ps
+   * - latest top flop after the lanes' mean, clk_core / clk_half, SS
+     - 127 / 90 ps
+     - 53 / 67 ps
+   * - SRAM lead, SS
+     - up to 121 ps
+     - 19.5 to 30.5 ps
+   * - flat hold at TT, func / shift
+     - -739.8 / -768.7 ps
+     - +2.8 / -64.5 ps
+
+On the extracted wires the clk_half lane pins spread further than at the tree stage (27.8
+against 10.3 ps), lane 3's the latest: the balance at the tree stage does not see the routing
+of the trunk, and a trim of each lane pin on the routed database is the next step.
