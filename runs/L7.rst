@@ -14,6 +14,8 @@ The balance after the tree gave the same four pads as in run L6::
 and the routed database, its SPEF body and the three timing views came out identical to run
 L6's, byte for byte (``cmp``; only the SPEF's date line and the GDS header differ). The
 lane's sign-off of run L6 therefore stands for run L7, and the top keeps using those views.
+The GDS was merged again, with a new header, so ``signoff run signoff/pfb_lane.toml --record``
+ran again on run L7: SIGNOFF PASS, 27 passed.
 
 Diagnosis corrected. The driving cell is not the cause. At the tree stage the two trees'
 insertions are estimated from the placement: clk_core 209.1 ps and clk_half 205.4 ps at WC.

@@ -106,7 +106,8 @@ DRC (on 359 of the die's 1,794 windows, as the command samples them), LVS, routi
 rtl, gatesim, mutants, coverage, power and the outline goals pass. ``clocks`` fails only on
 the pending row of run T7, which nothing fails under any more, and ``levels`` because run L7
 rewrote the lane's GDS (same layout, new header) after the lane's own sign-off run; the lane's
-sign-off was run again on it.
+sign-off was run again on it (SIGNOFF PASS, 27 passed), after which ``--only levels`` passes
+at the top.
 
 - **Setup is met** at every corner in both modes, against -432 ps in run T7.
 - **Hold in shift**, -77 / -64 / -63 ps at SS / TT / FF on 135 to 185 endpoints, all from

@@ -22,7 +22,8 @@ commit 0f566fe), 126.6 x 85.6 um.*
 
 The **lane is signed off**: `signoff run signoff/pfb_lane.toml` gave SIGNOFF PASS on run L6
 (commit 0f566fe, views as of ed21b03). Run L7 (commit 3c76cd6) rebuilt the lane from its
-placement and came out identical to L6, byte for byte, so that sign-off stands. The **top is
+placement and came out identical to L6, byte for byte, and its own sign-off run on the
+rewritten GDS gave SIGNOFF PASS again (27 passed). The **top is
 not signed off**: run T9 (commits c4c2da8 to aa0400f) is routed to GDS with the new clock
 structure and was judged by the sign-off command and the own checks, with
 the misses listed below and in `signoff/pending`. Records are in `runs/`, and the sign-off
