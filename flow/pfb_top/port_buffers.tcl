@@ -20,12 +20,10 @@ foreach bterm [$block getBTerms] {
       $iterm disconnect
       $iterm connect $new_net
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $new_net
   } else {
     $bterm disconnect
     $bterm connect $new_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $new_net
   }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
 }
