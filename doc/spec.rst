@@ -430,19 +430,22 @@ ADC reset alone deterministic:
   reset synchronized to ``clk_adc``. While it is high no word is written. The write pointer is
   cleared only when the hold has lasted 4 ``clk_adc`` cycles and ``rd_idle``, synchronized to
   ``clk_adc``, is 1, so the read side is already holding when the Gray pointer jumps. The hold
-  is released only when both resets are low and the synchronized ``rd_idle`` is 1.
+  is released only when both resets are low and the synchronized ``rd_idle`` is 1, and no
+  earlier than two ``clk_adc`` edges after the clear (``cleared_age``), so that the read side
+  sees the new write pointer settled before it leaves its own hold.
 - Read side (``clk_core``). Its hold ``rd_hold`` is the internal core reset, or ``wr_hold``
   synchronized to ``clk_core`` and seen high in 4 consecutive cycles. Under a core reset the read
   pointer clears at once and ``rd_idle`` is 1. Under a hold from the write side alone the read
   side first delivers every word already written, then clears its pointer and sets ``rd_idle``.
   ``rd_idle`` clears when ``rd_hold`` ends.
 
-The read side must report idle within 16 ``clk_core`` cycles of ``wr_hold`` rising, which its
-drain allows because the FIFO holds only a few words in normal operation. With the two
-synchronizer edges back to ``clk_adc`` that is about 18.3 ns. The ADC reset itself holds the
-write side from A4 after the pin falls to A20 after it rises, at least 18 ``clk_adc`` cycles
-(20.6 ns) for any pulse of two ``clk_adc`` cycles or more, so the ADC reset alone decides the
-release.
+The read side must report idle within 16 ``clk_core`` cycles of ``wr_hold`` rising. With the two
+synchronizer edges back to ``clk_adc`` and the two edges that the hold waits after the clear,
+that is about 20.6 ns. The ADC reset itself holds the write side from A4 after the pin falls to
+A20 after it rises, at least 18 ``clk_adc`` cycles (20.6 ns) for any pulse of two ``clk_adc``
+cycles or more, so the bound leaves no margin. In normal operation the FIFO holds only a few
+words, and the synchronized ``rd_idle`` reaches the write side about ten ``clk_adc`` cycles after
+the hold rises, so the ADC reset alone decides the release.
 
 The last stage of the core reset stands in ten copies of one register, all fed by the same
 stage and so of the same depth: one beside each lane (its ``rst_n``, its skew line and its
@@ -1057,29 +1060,30 @@ takes far more than that plan assumed, at both levels.
 
    * - cause
      - basis
-     - run T7
+     - run T9
      - buffers
      - um2
      - share
    * - scan
      - 7,902 top flops in sixteen segments, 18 lockup latches. The lane's 0.030 um2 a scan
        flop (run L6) gives 240 um2
-     - 4,123, 420.8 um2, 5.75%
+     - 2,314, 236.2 um2, 3.33%
      - 2,550
      - 260
      - 3.6%
    * - macro pin
      - 682 SRAM inputs (eight times two enables, 14 address bits and 64 data bits, and the
        profile SRAM's 42, with the write masks tied), 15 ps each after the 35 ps tap lead,
-       one or two buffers a pin
-     - 337, 34.4 um2, 0.47%
+       one or two buffers a pin. The report counts a buffer on the logic ahead of the pin
+       as upstream
+     - 337 upstream, 34.4 um2, 0.49%
      - 1,000
      - 102
      - 1.4%
    * - lane boundary
      - about 1,260 lane port bits launched or taken by top flops that sit within 20 ps of the
        lanes' mean arrival. ``sk_*`` needs none, because its read delay covers hold
-     - 799, 81.5 um2, 1.12%
+     - 3, 0.3 um2, 0.00%
      - 800
      - 82
      - 1.1%
@@ -1087,31 +1091,37 @@ takes far more than that plan assumed, at both levels.
      - about 30 bits between ``clk_core`` and ``clk_half`` in the clock unit and the
        ``eqK_valid`` port gates, four or five buffers each. ``clk_adc`` crossings have no hold
        check
-     - 5, 0.5 um2, 0.01%
+     - 1, 0.1 um2, 0.00%
      - 150
      - 15
      - 0.2%
-   * - other
+   * - top-level port
      - 164 inputs (``cfg_*``, ``half_sync``, ``eqK_corr``) at a minimum delay of 0 from the
-       mean arrival, and paths inside one domain, two or three buffers each
-     - 1,343, 137.0 um2, 1.87%
-     - 390
-     - 40
-     - 0.6%
+       mean arrival, two buffers each
+     - 300, 30.6 um2, 0.43%
+     - 330
+     - 34
+     - 0.5%
+   * - one clock
+     - paths between two top registers on the same clock, one buffer each
+     - 63, 6.4 um2, 0.09%
+     - 60
+     - 6
+     - 0.1%
    * - total
      -
-     - 6,607, 674.3 um2, 9.22%
+     - 3,018, 308.0 um2, 4.35%
      - 4,890
      - 499
      - 7.0% of 8%
 
-Run T7 misses the budget in scan by 161 um2 and in other by 97 um2. It was routed with the
-top's clock trees far off their budgets. Of the ingest's 1,326 ``clk_adc`` flops, 1,318 hang
-on one unbuffered net, with 958 ps of skew at SS, and the top's ``clk_core`` flops spread from
-46 ps ahead of the lanes' mean arrival to 127 ps behind it, against 20 ps. The longest scan
-chain of hold buffers lies in the ingest. We expect most of the excess to go with these two
-faults, and the report by cause of the next routed top checks that. The macro-pin figure of
-T7 is low because its SRAM tap led by up to 121 ps, which the budget of 35 ps does not allow.
+Run T9 meets the budget with 2.6 points to spare. Run T7 had taken 9.22% (6,607 buffers),
+with the top's clock trees far off their budgets: 1,318 of the ingest's ``clk_adc`` flops hung
+on one unbuffered net, and the top's ``clk_core`` flops spread from 46 ps ahead of the lanes'
+mean arrival to 127 ps behind it. With the trees of run T9 the lane boundary and the domain
+crossings need almost nothing, and scan stays under its share because the chains are stitched
+by clock branch. The macro pins take less than planned because the SRAM tap leads by 19.5 to
+30.5 ps, inside its 35 ps.
 
 The lane's budget is taken the same way from run L6.
 
@@ -1153,8 +1163,8 @@ The lane's budget is taken the same way from run L6.
      - 0
      - 0
      - 0%
-   * - other
-     - paths inside one domain
+   * - one clock
+     - paths between two lane registers on the same clock
      - 43, 3.1 um2, 0.05%
      - 100
      - 7
