@@ -82,9 +82,10 @@ set_output_delay {*}$core -max 100 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 
 # Each lockup latch drives exactly one scan flop's SI, which scan_en = 0 deselects in this
-# mode, and the flow's stitch checks that. Where a chain changes clock the latch and that
-# flop are on unrelated clocks, so these paths get one core period without clock latency as
-# their bound, and no hold check. The latches exist only after the chains are stitched.
+# mode, and the flow's stitch checks that. The latch and that flop can be on different clocks
+# or tree branches, so these paths get one core period without clock latency as their bound,
+# and no hold check. The latches exist only after the chains are stitched. make
+# exception-proof proves this structure on the routed netlists.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
   set_max_delay 1000 -ignore_clock_latency -from $lockup_latches
@@ -102,6 +103,7 @@ set reset_inputs [get_ports {rst_core_n rst_adc_n}]
 # The bound replaces the clock relation and keeps the wire to the first stage short.
 set_max_delay 500 -from $reset_inputs
 # The synchronizer resolves a release near the clock edge, so hold has no meaning.
+# make exception-proof shows on the routed netlists that each pin reaches only its first stage.
 set_false_path -hold -from $reset_inputs
 
 # CLOCK-DOMAIN CROSSINGS

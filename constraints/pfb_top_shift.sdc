@@ -57,4 +57,5 @@ set_input_delay -clock scan_clk 0 $reset_inputs
 # The bound replaces the clock relation and keeps the wire to the first stage short.
 set_max_delay 500 -from $reset_inputs
 # The synchronizer resolves a release near the clock edge, so hold has no meaning.
+# make exception-proof shows on the routed netlists that each pin reaches only its first stage.
 set_false_path -hold -from $reset_inputs
