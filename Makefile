@@ -73,13 +73,14 @@ own-checks:
 	status=0; \
 	$(MAKE) reports || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) exception-proof || status=1; \
 	$(MAKE) scan-shift-lane || status=1; \
 	$(MAKE) scan-shift-top || status=1; \
 	exit $$status
 
 own-checks-bad:
 	status=0; \
-	for target in cell-mix-bad clock-report-bad hold-buffers-bad flat-timing-bad xcheck-bad \
+	for target in cell-mix-bad clock-report-bad hold-buffers-bad flat-timing-bad xcheck-bad exception-proof-bad \
 	  scan-shift-lane-bad floorplan-check-bad; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
@@ -87,18 +88,4 @@ own-checks-bad:
 
 # HAND-OFF VIEWS
 # For each level: GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode.
-HANDOFF = build/handoff
-handoff:
-	$(MAKE) lane-abstract
-	$(MAKE) top-abstract
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/pfb_lane $(HANDOFF)/pfb_top
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef \
-	  $(LANE_BUILD)/abstract/pfb_lane.lef $(LANE_BUILD)/abstract/pfb_lane_*.lib \
-	  constraints/pfb_lane_*.sdc $(HANDOFF)/pfb_lane/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-	  $(TOP_BUILD)/abstract/pfb_top.lef $(TOP_BUILD)/abstract/pfb_top_*.lib \
-	  constraints/pfb_top_*.sdc $(HANDOFF)/pfb_top/
-	cd $(HANDOFF) && for level in pfb_lane pfb_top; do \
-	  mv $$level/6_final.gds $$level/$$level.gds; mv $$level/6_final.v $$level/$$level.v; \
-	  mv $$level/6_final.spef $$level/$$level.spef; done
-	ls -l $(HANDOFF)/*
+handoff: handoff-views
