@@ -13,7 +13,20 @@ proc repair_and_legalize {kind} {
     if {[llength [get_ports -quiet scan_mode]]} {
       unset_case_analysis [get_ports scan_mode]
     }
+    # A held clock cell can be the load of a data net (the clock gate's enable, a clock mux's
+    # select), and the resizer stops where it would buffer ahead of one (RSZ-3006 on eq_phase,
+    # run T10). The held cells are released for this repair, which leaves clock nets alone.
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+      }
+    }
     repair_design_helper
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
     read_sdc $::env(FLOW_SDC)
     estimate_parasitics -placement
   }

@@ -4,15 +4,13 @@
 # misses that do not exist. Sessions at the fast and the slow corner alternate, so that each
 # hold step is followed by a setup check and repair at the slow corner.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(REPAIR_ODB) [file rootname $::env(REPAIR_ODB)].sdc
+source $::env(FLOW_COMMON)/load_mode.tcl
+load_mode_design $::env(REPAIR_ODB) $::env(FLOW_SDC)
 if {[llength $::env(CORNERS)] != 1} {
   error "repair session: CORNERS must name one corner, not $::env(CORNERS)"
 }
 # A level may first adjust its clock trees at this corner (SESSION_BALANCE_TCL).
 if {[info exists ::env(SESSION_BALANCE_TCL)]} {
-  global clock_tree_built
-  set clock_tree_built 1
-  read_sdc $::env(FLOW_SDC)
   estimate_parasitics -placement
   source $::env(FLOW_COMMON)/clock_balance.tcl
   source $::env(SESSION_BALANCE_TCL)
