@@ -26,6 +26,7 @@ LOCKUP_LATCH = re.compile(r"^DLLx\d+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx|HB\dx)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^INVx\w*_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICGx\w*_ASAP7_75t_")
+LATCH_DELAY = 0.001  # ns
 
 CLOCK_GATE_MODEL = """module {name} (input CLK, input ENA, input SE, output GCLK);
   logic enable_latch;
@@ -220,6 +221,8 @@ for path, prefix, chain_map in segments:
 # and falls. An element's output changes at one of these three points, and a flop adds a
 # cycle only when its input changed at or after its own edge. A lockup latch passes at the
 # falling edge what changed at the rising one, so a rising-edge flop after it adds a cycle.
+# A falling-edge flop behind a lockup latch is a fault, because it takes its bit on the
+# edge that opens the latch. The latch then holds nothing, and hold rests on its clock-to-Q.
 DRIVE, RISE, FALL = 0, 1, 2
 expected = {}
 chained = set()
@@ -247,6 +250,9 @@ for chain in range(chain_count):
             delay += 1 if phase >= edge else 0
             phase = edge
             inversions += 1
+            if edge == FALL and previous is not None and previous[0] == "cell" \
+                    and LOCKUP_LATCH.match(cells[previous[1]]["type"]):
+                mismatches.append(f"{where}: falling-edge {name} behind lockup latch {previous[1]}")
             enable, _ = source_of(pin_bit(name, "SE"))
             if enable is None or enable[:2] != ("port", args.scan_enable):
                 mismatches.append(f"{where}: {name}/SE comes from {describe(enable)}")
@@ -287,8 +293,37 @@ cell_models = os.path.join(out, "cells.v")
 run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {' '.join(liberty)}; write_verilog -noattr {cell_models}"],
     os.path.join(out, "models.log"))
 with open(cell_models) as handle:
-    modelled = set(re.findall(r"^module (\S+?)\(", handle.read(), re.M))
+    library = handle.read()
+modelled = set(re.findall(r"^module (\S+?)\(", library, re.M))
 used = {cell["type"] for cell in cells.values()} - physical_types
+
+# A flop model updates through a non-blocking assignment, after every clock edge of the
+# time step, but a latch model is combinational. A flop that samples on the edge which
+# opens the latch ahead of it would take the bit that the latch lets through on that edge,
+# where silicon keeps the old bit for the latch's clock-to-Q. Every latch therefore drives
+# its output 1 ps late, far below any clock-to-Q of the kit, and the clock trees keep no
+# delay.
+undelayed = set()
+
+
+def delay_outputs(match):
+    body = match.group(0)
+    if "always @*" not in body:
+        return body
+    outputs = "|".join(re.findall(r"^\s*output (\w+);", body, re.M))
+    body, count = re.subn(rf"^(\s*)assign ({outputs}) = (\w+);$", rf"\1assign #{LATCH_DELAY} \2 = \3;",
+                          body, flags=re.M) if outputs else (body, 0)
+    if count == 0:
+        undelayed.add(match.group(1))
+    return body
+
+
+library = re.sub(r"^module (\S+?)\(.*?^endmodule", delay_outputs, library, flags=re.M | re.S)
+if undelayed & used:
+    cannot_run(f"no output to delay in the model of {' '.join(sorted(undelayed & used))}")
+with open(cell_models, "w") as handle:
+    handle.write("`timescale 1ns/1ps\n" + library)
+
 gate_models = os.path.join(out, "clock_gates.sv")
 with open(gate_models, "w") as handle:
     for name in sorted(used):
