@@ -11,11 +11,3 @@ proc load_mode_design {odb sdc} {
   source $::env(LAYER_PARASITICS_FILE)
 }
 
-# Parasitics of the routed wires. The timer reads them from a SPEF, as the flow's final
-# report does, since the extraction alone does not annotate it.
-proc extract_routed_parasitics {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
-}

@@ -69,8 +69,6 @@ top-final: top-place
 	test -f $(LANE_ABSTRACT_LEF:.lef=_WC_insertion.tcl)
 	$(TOP_ORFS) cts
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/4_repaired.stamp
-	$(TOP_ORFS) route SKIP_INCREMENTAL_REPAIR=1 NUM_CORES=$(TOP_ROUTE_THREADS)
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_eco.stamp
 	$(TOP_ORFS) finish SKIP_INCREMENTAL_REPAIR=1 NUM_CORES=$(TOP_ROUTE_THREADS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pfb_top/place_report.tcl) \
 	  RUN_LOG_NAME_STEM=6_final_report REPORT_ODB=6_final.odb
@@ -93,24 +91,6 @@ $(TOP_RESULTS)/4_repaired.stamp: $(TOP_RESULTS)/4_cts.odb
 	    FLOW_SDC=$(abspath constraints/pfb_top_shift.sdc) || exit 1; \
 	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_4_repair_WC_$$round CORNERS=WC REPAIR_KIND=both || exit 1; \
 	done
-	touch $@
-
-# ECO on the routed database. A session at the slow corner sizes the last buffer at each lane
-# pin so that the pins of each trunk arrive together on the extracted wires, moving the lanes'
-# mean by at most TOP_TRIM_SHIFT ps, since the top's flops are balanced to it. Two sessions at
-# the fast corner then apply the sizes and repair what hold misses remain, in func and in
-# shift, each with an incremental route of what it changed.
-TOP_TRIM_SHIFT ?= 6
-TOP_ECO = $(TOP_ORFS) run ECO_TRIMS=$(abspath $(TOP_RESULTS))/5_4_eco_trims.txt
-
-$(TOP_RESULTS)/5_eco.stamp: $(TOP_RESULTS)/5_3_fillcell.odb
-	$(TOP_ECO) RUN_SCRIPT=$(abspath flow/pfb_top/eco_trim.tcl) RUN_LOG_NAME_STEM=5_4_eco_trim \
-	  CORNERS=WC ECO_ODB=5_3_fillcell.odb ECO_TRIM_SHIFT=$(TOP_TRIM_SHIFT)
-	$(TOP_ECO) RUN_SCRIPT=$(abspath flow/pfb_top/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_func \
-	  CORNERS=BC ECO_ODB=5_3_fillcell.odb ECO_OUTPUT=5_5_eco_func.odb NUM_CORES=$(TOP_ROUTE_THREADS)
-	$(TOP_ECO) RUN_SCRIPT=$(abspath flow/pfb_top/eco_route.tcl) RUN_LOG_NAME_STEM=5_6_eco_shift \
-	  CORNERS=BC ECO_ODB=5_5_eco_func.odb ECO_OUTPUT=5_route.odb NUM_CORES=$(TOP_ROUTE_THREADS) \
-	  FLOW_SDC=$(abspath constraints/pfb_top_shift.sdc) ECO_TRIMS=/dev/null
 	touch $@
 
 # Hand-off views of the routed top, from the functional SDC, one corner a session.
