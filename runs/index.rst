@@ -185,10 +185,21 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - 0 (router)
      - 7,085, 47,637
 
+   * - T10
+     - top
+     - 281d370 and the repair change of f40f5f0, views of L6
+     - routed, ECO trial; not signed off
+     - see record
+     - see record
+     - shift not repaired (see record)
+     - 0
+     - 0 (router)
+     - see record
+
 Run T3 (commit 87b50d4) was stopped in global placement once the configuration input buffer
 of commit 97cab12 was ready, since T4 carries both fixes.
 
 Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``, ``T4.rst``, ``L4.rst``,
-``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, and
+``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, and
 ``ir_grid.rst`` for the top's power grid. The sign-off command's recorded figures are
 in ``signoff.csv``.
