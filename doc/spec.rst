@@ -552,9 +552,34 @@ top's flip-flops and leaves at ``scan_out[k]``. The top's flip-flops are grouped
 ordered in serpentine bands from north to south, and the joined list is cut into sixteen
 segments of equal length (about 494 flip-flops), so the first segments lie in the north arm
 and not beside their lanes. Neighbours in a chain are on one clock and near each other, so
-that they share a leaf of the tree. A chain that changes clock passes a lockup latch
-(``DLLx1``, open while the clock is low) on the clock of the flip-flop before it. No chain ends
-on the first stage of a synchronizer. In the lane RTL ``scan_in`` is unread and ``scan_out`` is
+that they share a leaf of the tree. A chain that changes clock or tree branch passes a lockup
+latch on the clock of the flip-flop before it, which depends on the edges of the two
+flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - launch edge
+     - capture edge
+     - lockup latch
+   * - rising
+     - rising
+     - ``DLLx1``, open while the clock is low
+   * - falling
+     - falling
+     - ``DHLx1``, open while the clock is high
+   * - rising
+     - falling
+     - ``DHLx1`` where the clock changes, none where only the branch changes
+   * - falling
+     - rising
+     - ``DLLx1`` where the clock changes, none where only the branch changes
+
+Between opposite edges the capture comes half a period after the launch, so the latch only
+keeps the path on a lockup latch for the functional constraints below. A latch that opens on
+the capture edge holds nothing (run T9: ``scan_lockup_0_2`` ahead of a falling-edge flop, -8.8 ps
+of shift hold at FF). No chain ends on the first stage of a synchronizer, and no lockup latch
+stands behind one. In the lane RTL ``scan_in`` is unread and ``scan_out`` is
 tied low, the top RTL wires each top chain through its lane only, and the flow stitches the
 chains after global placement.
 

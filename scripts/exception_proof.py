@@ -14,7 +14,7 @@ LIBERTY = "platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*"
 MACRO_LIBERTY = "platforms/asap7/lib/NLDM/{name}.lib"
 
 LOCKUP_NAME = re.compile(r"^scan_lockup_")
-LOCKUP_LATCH = re.compile(r"^DLLx\d+_ASAP7_75t_")
+LOCKUP_LATCH = re.compile(r"^D[HL]Lx\d+_ASAP7_75t_")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 SCAN_ENABLE = "scan_en"
 RESET_PORTS = ("rst_core_n", "rst_adc_n")
@@ -612,7 +612,7 @@ def prove_lockups(design, case_value):
         load_text = source_text = flop_clock = ""
         inversions = buffers = ""
         if not LOCKUP_LATCH.match(cell_type) or not (design.library.get(cell_type) or {}).get("latch"):
-            problems.append(f"{cell_type} is not a DLL latch")
+            problems.append(f"{cell_type} is not a DLL or DHL latch")
         else:
             output = design.net((), latch, design.single_pin(cell_type, "output"))
             loads, passed = design.loads((), output, {"buffer"}) if output and not is_constant(output) else ([], [])

@@ -18,11 +18,11 @@ GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 FLAVOURS = ("RVT", "LVT", "SLVT")
 
 # Kit cells by name. Chains hold scan flops, which have only QN, and lockup latches, which
-# are open while their clock is low. Only buffers and inverters may stand between two
-# elements.
+# are open while their clock is low (DLL) or high (DHL). Only buffers and inverters may
+# stand between two elements.
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 RISING_SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_")
-LOCKUP_LATCH = re.compile(r"^DLLx\d+_ASAP7_75t_")
+LOCKUP_LATCH = re.compile(r"^D([HL])Lx\d+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx|HB\dx)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^INVx\w*_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICGx\w*_ASAP7_75t_")
@@ -219,11 +219,24 @@ for path, prefix, chain_map in segments:
 # is then the scan_in stream inverted once per flop and per inverter on the way, and
 # delayed as follows. In each cycle the bench drives scan_in, then the shift clock rises
 # and falls. An element's output changes at one of these three points, and a flop adds a
-# cycle only when its input changed at or after its own edge. A lockup latch passes at the
+# cycle only when its input changed at or after its own edge. A DLL latch passes at the
 # falling edge what changed at the rising one, so a rising-edge flop after it adds a cycle.
-# A falling-edge flop behind a lockup latch is a fault, because it takes its bit on the
-# edge that opens the latch. The latch then holds nothing, and hold rests on its clock-to-Q.
+# A DHL latch passes at the next rising edge what changed at the falling one, so it adds a
+# cycle itself, and a falling-edge flop after it adds none. A flop that captures on the
+# edge that opens the latch ahead of it (a falling-edge flop behind a DLL, a rising-edge
+# flop behind a DHL) is a fault. The latch then holds nothing, and hold rests on its
+# clock-to-Q.
 DRIVE, RISE, FALL = 0, 1, 2
+EDGE_NAMES = {RISE: "rising", FALL: "falling"}
+
+
+def latch_opening(cell_type):
+    latch = LOCKUP_LATCH.match(cell_type)
+    if not latch:
+        return None
+    return RISE if latch.group(1) == "H" else FALL
+
+
 expected = {}
 chained = set()
 for chain in range(chain_count):
@@ -250,15 +263,19 @@ for chain in range(chain_count):
             delay += 1 if phase >= edge else 0
             phase = edge
             inversions += 1
-            if edge == FALL and previous is not None and previous[0] == "cell" \
-                    and LOCKUP_LATCH.match(cells[previous[1]]["type"]):
-                mismatches.append(f"{where}: falling-edge {name} behind lockup latch {previous[1]}")
+            if previous is not None and previous[0] == "cell" and latch_opening(cells[previous[1]]["type"]) == edge:
+                mismatches.append(f"{where}: {EDGE_NAMES[edge]}-edge {name} behind lockup latch {previous[1]}, "
+                                  f"which opens on that edge")
             enable, _ = source_of(pin_bit(name, "SE"))
             if enable is None or enable[:2] != ("port", args.scan_enable):
                 mismatches.append(f"{where}: {name}/SE comes from {describe(enable)}")
-        elif LOCKUP_LATCH.match(cell_type):
+        elif latch_opening(cell_type) == FALL:
             data_pin, output_pin = "D", "Q"
             phase = DRIVE if phase == DRIVE else FALL
+        elif latch_opening(cell_type) == RISE:
+            data_pin, output_pin = "D", "Q"
+            delay += 1 if phase == FALL else 0
+            phase = RISE
         else:
             mismatches.append(f"{where}: {name} is a {cell_type}, neither a scan flop nor a lockup latch")
             previous = None

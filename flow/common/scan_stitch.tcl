@@ -1,13 +1,14 @@
 # SCAN CHAINS
 # The scan flops are grouped by clock, the largest group first, and ordered inside each
 # group in serpentine bands of 2.7 um from north to south. The joined list is cut into one
-# chain per scan_out port, of equal length. Where a chain changes clock, a lockup latch
-# (DLLx1, open while its clock is low) on the clock net of the flop before it holds the
-# data for half a period. Chains end on the scan_out ports.
+# chain per scan_out port, of equal length. Where a chain changes clock, a lockup latch on
+# the clock net of the flop before it holds the data for half a period, unless the two
+# flops work on opposite edges (see lockup_master). Chains end on the scan_out ports.
 #
 # A chain starts on its scan_in port, unless the caller has set ::scan_heads: then chain k
-# starts on the net in entry k ({net clock_net}), behind a lockup latch on clock_net where
-# that is not empty. The top uses this to run each chain through a lane first.
+# starts on the net in entry k ({net clock_net}), launched on a rising edge of clock_net,
+# behind a lockup latch on clock_net where that is not empty. The top uses this to run each
+# chain through a lane first, whose flops are all SDFH.
 #
 # Where the caller has a proc scan_branch {inst}, which names the clock tree branch that a
 # flop will hang on, the flops are instead ranked by height and cut into one band per chain.
@@ -18,7 +19,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round(2.7 * $dbu)}]
 set die_top [[$block getDieArea] yMax]
-set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
 
 set scan_ins {}
 set scan_outs {}
@@ -93,8 +93,10 @@ if {$claimed_count != $scan_count} {
 }
 set chain_count [llength $scan_ins]
 
+# Every sync_q bit of a two-stage synchronizer is a first stage. The database keeps the
+# brackets of a bit escaped (sync_q\[0\]).
 proc sync_first_stage {inst} {
-  return [string match {*sync_q?0?*} [$inst getName]]
+  return [regexp {(^|/)sync_q\\?\[\d+\\?\]} [$inst getName]]
 }
 
 if {[llength [info procs scan_branch]] == 0} {
@@ -181,8 +183,8 @@ if {[llength [info procs scan_branch]] == 0} {
       }
     }
     # No chain ends on a synchronizer's first stage, whose output must feed only its second,
-    # and none leaves one for a lockup latch at a change of clock or branch. Such a stage
-    # trades places with the flop before it.
+    # and none leaves one for a lockup latch at a change of clock or branch. The flop before
+    # such a stage, or before a run of them, moves behind it.
     for {set index 1} {$index < [llength $ordered]} {incr index} {
       lassign [lindex $ordered $index] inst clock
       if {![sync_first_stage $inst]} {
@@ -194,8 +196,11 @@ if {[llength [info procs scan_branch]] == 0} {
         set last [expr {$clock ne $next_clock || [scan_branch $inst] ne [scan_branch $next_inst]}]
       }
       if {$last} {
-        set before [lindex $ordered [expr {$index - 1}]]
-        set ordered [lreplace $ordered [expr {$index - 1}] $index [lindex $ordered $index] $before]
+        set before [expr {$index - 1}]
+        while {$before > 0 && [sync_first_stage [lindex $ordered $before 0]]} {
+          incr before -1
+        }
+        set ordered [linsert [lreplace $ordered $before $before] $index [lindex $ordered $before]]
       }
     }
     lappend chains $ordered
@@ -213,8 +218,34 @@ proc flop_output {block inst} {
   return $net
 }
 
+# The edge on which a scan flop launches and captures. SDFL flops work on the falling one.
+proc flop_edge {inst} {
+  return [expr {[string match SDFL* [[$inst getMaster] getName]] ? "fall" : "rise"}]
+}
+
+# The lockup latch between a flop launching on one edge and a flop capturing on another, or
+# none. Between opposite edges the capture comes half a period after the launch, which is
+# hold margin enough, and a latch open on the capture edge would hold nothing. Where such a
+# hop also changes clock, a latch that opens on the launch edge still stands, so that the
+# path starts on a lockup latch, which the functional constraints bound by one period and
+# free from hold. Between two falling-edge flops the latch must be open while the clock is
+# high.
+proc lockup_master {launch capture {crossing 0}} {
+  if {$launch ne $capture} {
+    if {!$crossing} {
+      return ""
+    }
+    return [expr {$launch eq "rise" ? "DHLx1_ASAP7_75t_L" : "DLLx1_ASAP7_75t_L"}]
+  }
+  return [expr {$launch eq "rise" ? "DLLx1_ASAP7_75t_L" : "DHLx1_ASAP7_75t_L"}]
+}
+
 # A lockup latch at (x, y) on clock_net, from data_net. Returns its output net.
-proc add_lockup {block master name x y data_net clock_net} {
+proc add_lockup {block master_name name x y data_net clock_net} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "scan: no master $master_name for $name"
+  }
   set latch [odb::dbInst_create $block $master $name]
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
@@ -234,8 +265,10 @@ proc flop_branch {inst} {
 
 # Chains
 # The order goes to the reports for the shift simulation. Every scan flop inverts, since
-# SDFH has only QN, and a lockup latch does not.
+# SDFH and SDFL have only QN, and a lockup latch does not.
 set lockups 0
+set lockup_types [dict create]
+set unlatched 0
 set order [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $order "# chain position cell clock"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -245,7 +278,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # Lockup latch behind a chain that arrives from another tree. It stands beside the pin
   # that drives the head net.
+  set master ""
   if {$head_clock ne ""} {
+    set master [lockup_master rise [flop_edge [lindex $chains $chain 0 0]] 1]
+    incr unlatched [expr {$master eq ""}]
+  }
+  if {$master ne ""} {
     set driver [lindex [$data_net getITerms] 0]
     lassign [[$driver getInst] getLocation] x y
     foreach iterm [$data_net getITerms] {
@@ -258,23 +296,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     }
     set name scan_lockup_${chain}_$lockups
-    set data_net [add_lockup $block $lockup_master $name $x $y $data_net $head_clock]
+    set data_net [add_lockup $block $master $name $x $y $data_net $head_clock]
     puts $order "$chain $position $name head"
     incr position
     incr lockups
+    dict incr lockup_types $master
   }
   foreach entry [lindex $chains $chain] {
     lassign $entry inst clock
     if {$previous ne ""} {
       lassign $previous previous_inst previous_clock
       set data_net [flop_output $block $previous_inst]
+      set master ""
       if {$clock ne $previous_clock || [flop_branch $inst] ne [flop_branch $previous_inst]} {
+        set master [lockup_master [flop_edge $previous_inst] [flop_edge $inst] [expr {$clock ne $previous_clock}]]
+        incr unlatched [expr {$master eq ""}]
+      }
+      if {$master ne ""} {
         set name scan_lockup_${chain}_$lockups
-        set data_net [add_lockup $block $lockup_master $name {*}[$previous_inst getLocation] \
+        set data_net [add_lockup $block $master $name {*}[$previous_inst getLocation] \
           $data_net [[$previous_inst findITerm CLK] getNet]]
         puts $order "$chain $position $name $previous_clock"
         incr position
         incr lockups
+        dict incr lockup_types $master
       }
     }
     [$inst findITerm SI] connect $data_net
@@ -326,7 +371,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "Scan chain $chain: [llength [lindex $chains $chain]] flops"
 }
 close $order
-puts "Scan chains: $chain_count, $total flops, $lockups lockup latches"
+puts "Scan chains: $chain_count, $total flops, $lockups lockup latches ($lockup_types)"
+puts "Scan chains: $unlatched changes of clock or branch between opposite edges, without a lockup latch"
 
 # The functional constraints bound every lockup latch's path by one core period and give it
 # no hold check, because each drives exactly one SI pin. Hold the stitch to that.
