@@ -174,12 +174,13 @@ set ::trunk_insts {}
 proc build_branch {clock pin lane_list input_net x level {root {}}} {
   set heights [lmap lane $lane_list {pin_y $lane $pin}]
   set y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+  set node_x $x
   if {[llength $root]} {
-    lassign $root x y
+    lassign $root node_x y
   }
   regexp {(\d+)$} [[lindex $lane_list 0] getName] -> first
   set name clock_${clock}_trunk_${level}_$first
-  set net [add_buffer $name $::trunk_master $x $y $input_net]
+  set net [add_buffer $name $::trunk_master $node_x $y $input_net]
   lappend ::trunk_insts $name
   if {[llength $lane_list] == 1} {
     set lane [lindex $lane_list 0]
