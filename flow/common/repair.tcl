@@ -6,12 +6,14 @@ proc repair_and_legalize {kind} {
   read_sdc $::env(FLOW_SDC)
   estimate_parasitics -placement
   # A level with REPAIR_DESIGN_AFTER_CTS also repairs slew and capacitance where it repairs
-  # both. scan_mode is lifted from its case analysis for that, since the resizer leaves a
-  # constant net alone, and a mux moved after placement can leave it long (run T9: 446 ps at
-  # the adc mux).
+  # both. scan_mode and scan_clk are lifted from their case analysis for that, since the
+  # resizer leaves a constant net alone, and both run from one port buffer to the clock muxes
+  # across the die (run T9: 446 ps on scan_mode, run T11: 499 ps on scan_clk at the adc mux).
   if {$kind eq "both" && [info exists ::env(REPAIR_DESIGN_AFTER_CTS)]} {
-    if {[llength [get_ports -quiet scan_mode]]} {
-      unset_case_analysis [get_ports scan_mode]
+    foreach port {scan_mode scan_clk} {
+      if {[llength [get_ports -quiet $port]]} {
+        unset_case_analysis [get_ports $port]
+      }
     }
     # A held clock cell can be the load of a data net (the clock gate's enable, a clock mux's
     # select), and the resizer stops where it would buffer ahead of one (RSZ-3006 on eq_phase,

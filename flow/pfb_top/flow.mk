@@ -63,7 +63,10 @@ top-place: top-floorplan
 # Hold is then repaired in sessions of one corner each, the fast one alternating with the
 # slow one, which checks and repairs setup after each hold step. Global routing skips its
 # own repair.
-TOP_REPAIR = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/repair_session.tcl) REPAIR_ODB=4_cts.odb
+# Routing took 27.9 ps of setup from port paths and pushed 41 data pins over the 320 ps slew
+# limit at SS (run T11), so the sessions repair with margins for it.
+TOP_REPAIR = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/repair_session.tcl) REPAIR_ODB=4_cts.odb \
+  SETUP_SLACK_MARGIN=30 SLEW_MARGIN=20
 
 top-final: top-place
 	test -f $(LANE_ABSTRACT_LEF:.lef=_WC_insertion.tcl)
@@ -80,8 +83,10 @@ top-final: top-place
 # The first session, at the slow corner, also sets the offset between the two trunks, which
 # a session with both corners cannot judge. In shift mode scan_clk drives every tree, so the
 # ingest's paths from clk_adc flops to clk_core flops get a hold check there that the
-# functional constraints do not make (run T9: -77 ps at SS), and a session of the shift
-# constraints repairs them.
+# functional constraints do not make (run T9: -77 ps at SS), and sessions of the shift
+# constraints repair them. The scan clock reaches the clk_adc and clk_core trees through
+# different muxes, so their skew is largest at SS, where run T11 still missed by 34 ps after
+# the fast-corner session alone.
 $(TOP_RESULTS)/4_repaired.stamp: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_REPAIR) RUN_LOG_NAME_STEM=4_2_repair_WC_0 CORNERS=WC REPAIR_KIND=both \
 	  SESSION_BALANCE_TCL=$(abspath flow/pfb_top/trunk_offset.tcl)
@@ -89,7 +94,9 @@ $(TOP_RESULTS)/4_repaired.stamp: $(TOP_RESULTS)/4_cts.odb
 	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_3_hold_BC_$$round CORNERS=BC REPAIR_KIND=hold || exit 1; \
 	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_3_hold_BC_shift_$$round CORNERS=BC REPAIR_KIND=hold \
 	    FLOW_SDC=$(abspath constraints/pfb_top_shift.sdc) || exit 1; \
-	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_4_repair_WC_$$round CORNERS=WC REPAIR_KIND=both || exit 1; \
+	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_4_hold_WC_shift_$$round CORNERS=WC REPAIR_KIND=hold \
+	    FLOW_SDC=$(abspath constraints/pfb_top_shift.sdc) || exit 1; \
+	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_5_repair_WC_$$round CORNERS=WC REPAIR_KIND=both || exit 1; \
 	done
 	touch $@
 
