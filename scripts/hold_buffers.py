@@ -11,6 +11,7 @@ from report_session import arguments, fail, open_design, parasitics_note, tcl, w
 
 # Causes of the hold budget first, then the further reasons
 BUDGET_CAUSES = ("scan", "macro pin", "lane boundary", "domain crossing")
+SYNC_FIRST_STAGE = re.compile(r"(^|/)sync_q\\?\[\d+\\?\]")
 NAMED_REASONS = ("scan, upstream", "macro pin, upstream", "top-level port", "reset distribution")
 PHYSICAL = ("CORE_WELLTAP", "CORE_SPACER")
 
@@ -225,6 +226,10 @@ def load_cause(chain, load):
     elif is_port(chain["driver"]) or is_port(load) or path["start_port"] == "1" or path["end_port"] == "1":
         return "lane boundary"
     if path["end"] == "-":
+        # A synchronizer's first stage has no hold check in func, but shift mode times the
+        # crossing on the one scan clock, and its repair buffers it.
+        if not is_port(load) and SYNC_FIRST_STAGE.search(load.getInst().getName()):
+            return "domain crossing"
         return "unclassified"
     if path["start_clock"] != path["end_clock"]:
         return "domain crossing"
