@@ -115,9 +115,12 @@ Open (`signoff/pending`; the top is not signed off):
     stitch's name pattern missed the database's escaped brackets (fixed in 28021cc).
 - Own clock targets on run T11: clk_half lane pins within 29.6 ps (10 allowed), top flops
   -29.5 to +64.0 ps against the lanes' mean (20 allowed), and the profile SRAM's lead 59.8 ps
-  at SS (35 allowed). The cause of the clk_half spread, the same on T9, T10 and T11, is that
-  the trunk's branches stood at the clock entry west of the SRAM column, so every leaf net
-  crossed it. Commit c1acb8e puts the branches in the channel; run T12 tries it.
+  at SS (35 allowed). On T9 to T11 the trunk's branches stood at the clock entry west of
+  the SRAM column, so every leaf net crossed it, and each clk_half leaf also crossed its lane
+  to an east-strip tap. Run T12 (commit c1acb8e) put the branches in the channel beside the
+  lanes: the clk_half pins came within 12.9 ps, but a 150 um clk_core branch route made its
+  pins spread 32.1 ps and its trunk reach 350 ps (`runs/T12.rst`). An own buffer for each
+  east tap and a protected route for the clk_core branches are the next steps.
 - An ECO on the routed top is not possible in this flow: the detailed router routed every
   net again on top of the kept wires (run T10), so the stage was taken out.
 - Scan shift on run T11: chain 0 fails (see above); the stitch's fix acts at placement and
