@@ -165,8 +165,11 @@ $core_trunk_in setSigType CLOCK
 
 # TRUNKS
 # A binary tree over the lanes in column order: each node's buffer stands at the mean height
-# of the lane pins below it, so every branch has the same length. The two clocks run side by
-# side, clk_half nearer the lanes.
+# of the lane pins below it, so every branch has the same length. The branch points stand in
+# one column with the root, at the clock entry west of the SRAM column, and each leaf reaches
+# across to the buffer at its lane pin. In the channel beside the lanes the clk_core branch
+# routes were pushed aside by the channel's signal wires (run T12: one of 150 um against 96 to
+# 108 um, lane pins 32 ps apart). The taps stand in the channel.
 set trunk_x(core) [expr {$::lane_west - 4.0}]
 set trunk_x(half) [expr {$::lane_west - 2.5}]
 set ::trunk_insts {}
@@ -192,8 +195,8 @@ proc build_branch {clock pin lane_list input_net x level {root {}}} {
   }
   set half [expr {[llength $lane_list] / 2}]
   return [concat \
-    [build_branch $clock $pin [lrange $lane_list 0 [expr {$half - 1}]] $net $x [expr {$level + 1}]] \
-    [build_branch $clock $pin [lrange $lane_list $half end] $net $x [expr {$level + 1}]]]
+    [build_branch $clock $pin [lrange $lane_list 0 [expr {$half - 1}]] $net $node_x [expr {$level + 1}]] \
+    [build_branch $clock $pin [lrange $lane_list $half end] $net $node_x [expr {$level + 1}]]]
 }
 
 # Each root buffer stands beside its mux, so that no mux drives the way to the channel.
