@@ -119,8 +119,9 @@ Open (`signoff/pending`; the top is not signed off):
   the SRAM column, so every leaf net crossed it, and each clk_half leaf also crossed its lane
   to an east-strip tap. Run T12 (commit c1acb8e) put the branches in the channel beside the
   lanes: the clk_half pins came within 12.9 ps, but a 150 um clk_core branch route made its
-  pins spread 32.1 ps and its trunk reach 350 ps (`runs/T12.rst`). An own buffer for each
-  east tap and a protected route for the clk_core branches are the next steps.
+  pins spread 32.1 ps and its trunk reach 350 ps (`runs/T12.rst`), so the flow keeps the
+  column at the clock entry (commit 3725fec). An own buffer for each east tap and a
+  protected route for the branches are the next steps.
 - An ECO on the routed top is not possible in this flow: the detailed router routed every
   net again on top of the kept wires (run T10), so the stage was taken out.
 - Scan shift on run T11: chain 0 fails (see above); the stitch's fix acts at placement and
