@@ -16,7 +16,9 @@ derivations are in the specification.
 The lane is signed off (run L6). The top is not: its latest signed-off run, T11, misses hold
 in shift mode, setup on one port path, slew on some pins and a few clock targets, which "Open
 items" lists. A figure marked with a run comes from that run, and figures marked T11 will
-change with the next top run.
+change with the next top run. The later run T13 passes crossings and shifts every chain, but
+its trunk stood in the channel beside the lanes, which the flow no longer does, so its clock
+figures are not given here.
 
 
 Outline
@@ -368,13 +370,14 @@ the next top run must confirm.
   ``func`` is met at every corner.
 - Setup in ``func`` at SS, -27.9 ps on 42 endpoints from ``cfg_out_ready``.
 - Slew over 320 ps on 41 pins at SS, the worst on ``scan_clk`` at the adc mux.
-- Crossings: a lockup latch behind the ADC reset synchronizer's first stage.
+- Crossings: a lockup latch behind the ADC reset synchronizer's first stage (passes on run
+  T13).
 - Clock targets of the project's own report: the ``clk_half`` lane pins within 29.6 ps (10
   allowed), the top flops -30 to +64 ps from the lanes' mean arrival (20 allowed), and the
   profile SRAM's clock lead 59.8 ps at SS (35 allowed).
 - Flat hold at TT in ``shift`` (run T9: the same ingest paths); ``func`` passes.
 - Scan shift: chain 0 fails on a lockup latch that opens on the edge on which the next flop
-  captures.
+  captures (all 16 chains shift on run T13, with the stitch by edges).
 
 Not in that list but open for the chip:
 

@@ -218,10 +218,21 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - 0 (router)
      - see record
 
+   * - T13
+     - top
+     - 74534db from global placement, views of L6
+     - sign-off, SIGNOFF FAIL
+     - -13.1 (sign-off)
+     - -69
+     - -38.5 in shift at FF
+     - 0
+     - 0 (router)
+     - 7,187, 48,662
+
 Run T3 (commit 87b50d4) was stopped in global placement once the configuration input buffer
 of commit 97cab12 was ready, since T4 carries both fixes.
 
 Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``, ``T4.rst``, ``L4.rst``,
-``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, and
+``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, and
 ``ir_grid.rst`` for the top's power grid. The sign-off command's recorded figures are
 in ``signoff.csv``.

@@ -26,13 +26,14 @@ The **lane is signed off**: `signoff run signoff/pfb_lane.toml` gave SIGNOFF PAS
 placement and came out identical to L6, byte for byte, and its own sign-off run on the
 rewritten GDS gave SIGNOFF PASS again (27 passed).
 
-The **top is not signed off**. Its latest signed-off attempt is run T11 (the tree database of
-run T10, commit 281d370, with the repair sessions of commit 94b9c6c; judged at commit
-c1acb8e with `--record`): SIGNOFF FAIL with 24 checks passed. Grid and IR drop now pass and
-fail only on their stale pending rows, now removed. Open are shift hold (-34 ps at SS on 17
-endpoints), setup at SS (-27.9 ps on a configuration port path), slew on 41 pins at SS, and
-one crossing from the stitch. Each has a fix committed since (28021cc, 9d44d5a) that acts at
-placement or in the repair sessions and has not run yet. The rows below and
+The **top is not signed off**. Its latest run, T13 (the flow of commit 74534db from global
+placement on, judged at commit d7aeaa8 with `--record`), gave SIGNOFF FAIL with 26 checks passed: crossings failed only on its pending row, which it no longer needed and which is removed, and slack and electrical stayed open on their rows. Crossings, grid and
+IR drop now pass, and every chain shifts. Open are setup at SS (-13.1 ps on 7 endpoints),
+hold in `func` at FF (-8.0 ps on 13 port endpoints), hold in shift at TT and FF (-18.4 and
+-38.5 ps on the ingest's clk_adc to clk_core paths) and slew on 108 pins at SS. T13 carried
+the trunk's branches in the channel beside the lanes, which run T12 had shown to unbalance
+clk_core and which added insertion; the flow is back to the column at the clock entry of run
+T11 (commit 3725fec), which has the better clock figures below. The rows below and
 `signoff/pending` give the figures. Records are in `runs/`, and the sign-off command's
 figures in `runs/signoff.csv`.
 
@@ -40,13 +41,13 @@ RTL freeze: the RTL is frozen as of commit db5d534 and has not changed since.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| samples per valid cycle, each lane | 2.0 | 2.0 at both levels | sign-off bench, L6 and T11 |
+| samples per valid cycle, each lane | 2.0 | 2.0 at both levels | sign-off bench, L6 and T13 |
 | correction latency at the ports | at most 20 core cycles | 20 at rate 0xFFFF, 18 at rate 0 | top bench `latency`, 22ea13e |
 | lane setup at SS (sign-off) | met | +12.6 ps func, +3,241 ps shift | L6, 0f566fe |
 | lane hold at SS / TT / FF (sign-off) | met | +38.7 / +22.9 / +10.0 ps | L6 |
-| top setup, every corner and mode (sign-off) | met | -27.9 ps in func at SS on 42 of 17,674 endpoints (`cfg_out_ready` to `u_config/out_valid_q`); met elsewhere | T11 |
-| top hold at SS / TT / FF, func (sign-off) | met | +23.8 / +10.0 / +2.8 ps | T11 |
-| top hold at SS / TT / FF, shift (sign-off) | met | -34.1 / -16.6 / -13.6 ps, ingest clk_adc to clk_core flops (17, 16 and 19 endpoints; T9: -77 ps on 135) | T11 |
+| top setup, every corner and mode (sign-off) | met | -13.1 ps in func at SS on 7 endpoints (a reset stage copy to `u_ingest/out_data`); met elsewhere (T11: -27.9 ps on 42) | T13 |
+| top hold at SS / TT / FF, func (sign-off) | met | met / met / -8.0 ps on 13 endpoints from `cfg_in_data` (T11: met at every corner) | T13 |
+| top hold at SS / TT / FF, shift (sign-off) | met | met / -18.4 / -38.5 ps (17 and 151 endpoints, ingest clk_adc to clk_core flops; T11: -34.1 / -16.6 / -13.6) | T13 |
 | flat hold at TT, both modes | met | func +2.8 ps; shift -64.5 ps (134 endpoints, the same ingest paths) | T9 with L6 in every lane, `make flat-timing` |
 | skew within a lane | 80 ps (50 budgeted) | 30.6 ps clk_core, 3.9 ps clk_half at SS | L6, own clock report |
 | skew across a domain | 100 ps | 93.5 ps clk_core, 70.4 ps clk_half at SS | T11, own clock report (SPEF) |
@@ -55,28 +56,28 @@ RTL freeze: the RTL is frozen as of commit db5d534 and has not changed since.
 | clk_half against clk_core at the lane pins | within 30 ps | -10.4 to +12.8 ps at SS | T11, own clock report |
 | top flops against the lanes' mean arrival | within 20 ps | -29.5 to +64.0 ps clk_core, -28.3 to +42.2 ps clk_half at SS (T9: -11.9 to +53.3, -11.8 to +67.1) | T11, own clock report |
 | SRAM clock tap lead | at most 35 ps | 21.1 to 59.8 ps at SS, the profile SRAM the largest (34.4 at TT, 29.6 at FF) | T11, own clock report |
-| hold buffers | under 8% of cell area, each level | lane 4.46% (scan 2.24%); top 4.39% (scan 3.37%) | L6; T11 |
-| SLVT share of cells | at most 28% | lane 11.0%; top 17.1% | L6, T11 |
+| hold buffers | under 8% of cell area, each level | lane 4.46% (scan 2.24%); top 5.67% (scan 3.32%, 258 on shift-only paths without a cause; T11: 4.39%) | L6; T13 |
+| SLVT share of cells | at most 28% | lane 11.0%; top 17.0% | L6, T13 |
 | lane outline | 3:2 at 58%, M1 to M6, frozen 10,850 um2 at most | die 126.576 x 85.590 um (10,833.6 um2) | L6 |
-| top outline | channels at most 12 um, M1 to M7, frozen 174,200 um2 at most | L in 223.344 x 779.760 um (174,155 um2), 4.3 um between lanes | T11 |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.40%; top 0.53% on each rail (3.7 mV, in lane 7) | L6; T11 |
-| DRC, LVS | clean | clean at both levels (at the top the command ran the deck on 359 of the die's 1,794 windows) | L6; T11 |
+| top outline | channels at most 12 um, M1 to M7, frozen 174,200 um2 at most | L in 223.344 x 779.760 um (174,155 um2), 4.3 um between lanes | T13 |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.40%; top 0.53% on each rail (3.7 mV, in lane 7) | L6; T13 |
+| DRC, LVS | clean | clean at both levels (at the top the command ran the deck on 359 of the die's 1,794 windows) | L6; T13 |
 | mutants | 26 of 30, 14 of 20 in control | lane 30/30 and 20/20; top 29/30 and 20/20, the survivor proven equivalent under the specification's clocks (`formal/`) | L6; CI on 31618c9 |
-| coverage, lines and branches | 90% | lane 100% and 100%; top 99.8% and 99.7% | L6, T11 |
-| scan shift through every chain | every chain | lane 2 of 2; top 15 of 16, chain 0 fails on a lockup latch that opens on its flop's capture edge | L6; T11, `make scan-shift-top` |
-| cells | plan: lane about 41,500, top about 41,000 of its own | lane 41,501 synthesized, 44,748 routed; top 41,073 synthesized, 47,671 routed | L6, T11 |
+| coverage, lines and branches | 90% | lane 100% and 100%; top 99.8% and 99.7% | L6, T13 |
+| scan shift through every chain | every chain | lane 2 of 2; top 16 of 16 (T11: chain 0 failed on a lockup latch that opened on its flop's capture edge) | L6; T13, `make scan-shift-top` |
+| cells | plan: lane about 41,500, top about 41,000 of its own | lane 41,501 synthesized, 44,748 routed; top 41,073 synthesized, 48,662 routed | L6, T13 |
 | CI | about 20 minutes | 851 s with the package install, from an empty HOME | this machine, d4da08e |
 
 Closed:
 - The lane: every sign-off check (run L6, 27 passed), and the own checks on its routed
   database: clock report, hold buffers by cause, cell mix, flat timing of the lane alone, the
   scan shift through both chains.
-- At the top, on run T11, the sign-off command passes placement, size, design, structure,
-  bench, parasitics, corners, coverage, macros, equiv, gatesim, power, clocks, exceptions,
-  constrained, sdc, LVS, DRC, routing, mutants, rtl, levels and the outline goals (24
-  passed). Grid and IR drop pass their items since the trunk and pad cells join the supply
-  nets before they are held (0.53% on each rail); their pending rows are removed. The port
-  buffers on `scan_out` and `scan_clk` pass.
+- At the top, on run T13, the sign-off command passes placement, size, design, structure,
+  bench, parasitics, corners, coverage, macros, equiv, gatesim, grid, IR drop (0.53% on each rail),
+  power, clocks, crossings, exceptions, constrained, sdc, LVS, DRC, routing, mutants, rtl,
+  levels and the outline goals. Grid and IR drop pass since the trunk and pad cells join the
+  supply nets before they are held; crossings pass since the stitch finds synchronizer
+  first stages by their escaped names. The port buffers on `scan_out` and `scan_clk` pass.
 - Hold in `func` at every corner on run T11 (run T9 missed by 9.8 ps at FF), and hold in shift
   down from -77 ps on 135 endpoints (T9) to -34 ps on 17, since each repair session now reads
   its own mode's constraints alone (`flow/common/load_mode.tcl`; run T10 showed that the
@@ -93,7 +94,8 @@ Closed:
   on runs T9 and T11 and fails on a copy with three planted faults.
 - The scan chain 0 failure is explained: a lockup latch that opens on the falling edge on
   which the next flop captures holds nothing (`runs/T11.rst`). The stitch now picks the
-  latch by the flops' edges, and the bench models the latch's delay.
+  latch by the flops' edges, and the bench models the latch's delay. All 16 chains shift on
+  run T13.
 - `make handoff` builds GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF from each
   corner's session and both modes' SDC for both levels, with a manifest of sizes, checksums
   and commits. It was tried on run T9's copies; it has not run from a clean checkout.
@@ -102,17 +104,19 @@ Closed:
 - CI runs its checks in three groups side by side: 851 s with the package install.
 
 Open (`signoff/pending`; the top is not signed off):
-- Run T11's sign-off misses, each with a fix committed since that has not run:
-  - hold in shift, -34.1 / -16.6 / -13.6 ps at SS / TT / FF on the ingest's clk_adc to
-    clk_core paths, worst at SS, where the two trees' skew through different muxes is
-    largest; the sessions now add a slow-corner shift hold session (9d44d5a);
-  - setup in `func` at SS, -27.9 ps on 42 endpoints from `cfg_out_ready`, which routing took
-    after the sessions had repaired it to 0; the sessions now keep 30 ps of setup margin;
-  - slew over 320 ps on 41 pins at SS, the worst on `scan_clk` at the adc mux (499 ps),
-    which one port buffer drives across the die and the resizer left alone under the
-    functional case analysis; the sessions now lift it and repair slew with a 20% margin;
-  - crossings: a lockup latch behind the ADC reset synchronizer's first stage, since the
-    stitch's name pattern missed the database's escaped brackets (fixed in 28021cc).
+- Run T13's sign-off misses:
+  - hold in shift, -18.4 ps at TT and -38.5 ps at FF on 151 endpoints (met at SS), on the
+    ingest's clk_adc to clk_core paths. In shift the scan clock reaches the clk_adc tree
+    (about 210 ps) and the clk_core trees (about 500 ps) through different muxes, and the
+    repair before routing leaves too little for what routing changes. The fix at the cause
+    is a scan clock entry into the clk_adc tree that matches the clk_core trees' insertion;
+  - setup in `func` at SS, -13.1 ps on 7 endpoints, and hold in `func` at FF, -8.0 ps on 13
+    endpoints from `cfg_in_data` (T11 met hold in `func` everywhere; T13's channel trunk
+    added 30 ps of insertion);
+  - slew over 320 ps on 108 pins at SS on data nets after routing, the 20% margin of the
+    sessions not being enough.
+- The own hold-buffer report finds 258 of T13's buffers on shift-only paths without a cause
+  (5.67% in all, under 8%); it reads the functional constraints only.
 - Own clock targets on run T11: clk_half lane pins within 29.6 ps (10 allowed), top flops
   -29.5 to +64.0 ps against the lanes' mean (20 allowed), and the profile SRAM's lead 59.8 ps
   at SS (35 allowed). On T9 to T11 the trunk's branches stood at the clock entry west of
@@ -124,8 +128,6 @@ Open (`signoff/pending`; the top is not signed off):
   protected route for the branches are the next steps.
 - An ECO on the routed top is not possible in this flow: the detailed router routed every
   net again on top of the kept wires (run T10), so the stage was taken out.
-- Scan shift on run T11: chain 0 fails (see above); the stitch's fix acts at placement and
-  has not been in a routed run.
 - The top was not rebuilt from a clean checkout in one `make signoff`, and `make handoff`
   has not run from one. Release 1.0 is not made.
 - The lane's clk_half reaches its flops 20 to 27 ps after clk_core (tree-stage wire
