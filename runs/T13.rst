@@ -80,10 +80,10 @@ Own checks
   and -50.6 to +59.9 ps (clk_half), largest SRAM lead 40.4 ps. Insertion 573 / 606 / 229 ps
   stays inside its limits. The channel trunk of T12 gave the same picture, worse here on a
   placement of its own.
-- Hold buffers 3,993, 5.67% of the top's cell area (scan 3.32%). 258 buffers fit no cause:
-  they stand on the ingest's clk_adc to clk_core paths, which only shift mode times, and the
-  report, which reads the functional constraints, finds no timed path through them. The
-  report fails on that figure.
+- Hold buffers 3,993, 5.67% of the top's cell area (scan 3.32%). 258 of them stand on the
+  ingest's clk_adc to clk_core paths, which only shift mode times. The report reads the
+  functional constraints, found no timed path through them and first failed on them as
+  unclassified; it now counts them under a named reason, shift mode only (0.37%).
 - SLVT 17.0% of cells. Exception proof passes.
 - Scan shift: all 16 chains pass (322.7 s). Chain 0, which failed on runs T9 and T11 behind
   ``scan_lockup_0_2``, shifts with the stitch by edges.

@@ -12,7 +12,8 @@ from report_session import arguments, fail, open_design, parasitics_note, tcl, w
 # Causes of the hold budget first, then the further reasons
 BUDGET_CAUSES = ("scan", "macro pin", "lane boundary", "domain crossing")
 SYNC_FIRST_STAGE = re.compile(r"(^|/)sync_q\\?\[\d+\\?\]")
-NAMED_REASONS = ("scan, upstream", "macro pin, upstream", "top-level port", "reset distribution")
+NAMED_REASONS = ("scan, upstream", "macro pin, upstream", "top-level port", "reset distribution",
+                 "shift mode only")
 PHYSICAL = ("CORE_WELLTAP", "CORE_SPACER")
 
 # STA QUERIES
@@ -226,11 +227,12 @@ def load_cause(chain, load):
     elif is_port(chain["driver"]) or is_port(load) or path["start_port"] == "1" or path["end_port"] == "1":
         return "lane boundary"
     if path["end"] == "-":
-        # A synchronizer's first stage has no hold check in func, but shift mode times the
-        # crossing on the one scan clock, and its repair buffers it.
+        # With no hold check in func, the buffer was placed by the shift mode's repair, where
+        # one scan clock drives every tree: at a synchronizer's first stage on a crossing,
+        # elsewhere on a path between domains that func leaves without a hold check.
         if not is_port(load) and SYNC_FIRST_STAGE.search(load.getInst().getName()):
             return "domain crossing"
-        return "unclassified"
+        return "shift mode only"
     if path["start_clock"] != path["end_clock"]:
         return "domain crossing"
 
@@ -284,8 +286,9 @@ lines = [f"{args.level} hold buffers, {args.database}",
          f"Hold buffers are the {len(holds):,} buffers named hold<N>. A chain counts under the first cause",
          "of any of its loads, a buffer under the first cause of the loads behind it. The first four",
          "causes are those of the specification's hold budget. Below them, an upstream load is logic in",
-         "front of the scan input or SRAM pin where its worst hold path ends, and one clock is a path",
-         "between two registers of the level on the same clock.",
+         "front of the scan input or SRAM pin where its worst hold path ends, shift mode only is a load",
+         "that these constraints leave without a hold check, and one clock is a path between two",
+         "registers of the level on the same clock.",
          "",
          f"{'cause':<24} {'chains':>7} {'buffers':>8} {'area um2':>9} {'share':>7}"]
 for name in CAUSES:

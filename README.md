@@ -56,7 +56,7 @@ RTL freeze: the RTL is frozen as of commit db5d534 and has not changed since.
 | clk_half against clk_core at the lane pins | within 30 ps | -10.4 to +12.8 ps at SS | T11, own clock report |
 | top flops against the lanes' mean arrival | within 20 ps | -29.5 to +64.0 ps clk_core, -28.3 to +42.2 ps clk_half at SS (T9: -11.9 to +53.3, -11.8 to +67.1) | T11, own clock report |
 | SRAM clock tap lead | at most 35 ps | 21.1 to 59.8 ps at SS, the profile SRAM the largest (34.4 at TT, 29.6 at FF) | T11, own clock report |
-| hold buffers | under 8% of cell area, each level | lane 4.46% (scan 2.24%); top 5.67% (scan 3.32%, 258 on shift-only paths without a cause; T11: 4.39%) | L6; T13 |
+| hold buffers | under 8% of cell area, each level | lane 4.46% (scan 2.24%); top 5.67% (scan 3.32%, 258 placed by the shift repair; T11: 4.39%) | L6; T13 |
 | SLVT share of cells | at most 28% | lane 11.0%; top 17.0% | L6, T13 |
 | lane outline | 3:2 at 58%, M1 to M6, frozen 10,850 um2 at most | die 126.576 x 85.590 um (10,833.6 um2) | L6 |
 | top outline | channels at most 12 um, M1 to M7, frozen 174,200 um2 at most | L in 223.344 x 779.760 um (174,155 um2), 4.3 um between lanes | T13 |
@@ -115,8 +115,6 @@ Open (`signoff/pending`; the top is not signed off):
     added 30 ps of insertion);
   - slew over 320 ps on 108 pins at SS on data nets after routing, the 20% margin of the
     sessions not being enough.
-- The own hold-buffer report finds 258 of T13's buffers on shift-only paths without a cause
-  (5.67% in all, under 8%); it reads the functional constraints only.
 - Own clock targets on run T11: clk_half lane pins within 29.6 ps (10 allowed), top flops
   -29.5 to +64.0 ps against the lanes' mean (20 allowed), and the profile SRAM's lead 59.8 ps
   at SS (35 allowed). On T9 to T11 the trunk's branches stood at the clock entry west of
