@@ -1146,7 +1146,9 @@ on one unbuffered net, and the top's ``clk_core`` flops spread from 46 ps ahead 
 mean arrival to 127 ps behind it. With the trees of run T9 the lane boundary and the domain
 crossings need almost nothing, and scan stays under its share because the chains are stitched
 by clock branch. The macro pins take less than planned because the SRAM tap leads by 19.5 to
-30.5 ps, inside its 35 ps.
+30.5 ps, inside its 35 ps. The plan has no row for the buffers that only the shift repair
+places, on the ingest's ``clk_adc`` to ``clk_core`` paths, which shift mode times on the one
+scan clock. Run T13 needed 258 of them (0.37%), and 5.67% in all.
 
 The lane's budget is taken the same way from run L6.
 
