@@ -2,8 +2,9 @@
 # The scan flops are grouped by clock, the largest group first, and ordered inside each
 # group in serpentine bands of 2.7 um from north to south. The joined list is cut into one
 # chain per scan_out port, of equal length. Where a chain changes clock, a lockup latch on
-# the clock net of the flop before it holds the data for half a period, unless the two
-# flops work on opposite edges (see lockup_master). Chains end on the scan_out ports.
+# the clock net of the flop before it holds the data for half a period; where it changes
+# only branch between flops on opposite edges it needs none (see lockup_master). Chains end
+# on the scan_out ports.
 #
 # A chain starts on its scan_in port, unless the caller has set ::scan_heads: then chain k
 # starts on the net in entry k ({net clock_net}), launched on a rising edge of clock_net,
@@ -278,12 +279,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # Lockup latch behind a chain that arrives from another tree. It stands beside the pin
   # that drives the head net.
-  set master ""
   if {$head_clock ne ""} {
     set master [lockup_master rise [flop_edge [lindex $chains $chain 0 0]] 1]
-    incr unlatched [expr {$master eq ""}]
-  }
-  if {$master ne ""} {
     set driver [lindex [$data_net getITerms] 0]
     lassign [[$driver getInst] getLocation] x y
     foreach iterm [$data_net getITerms] {
@@ -372,7 +369,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $order
 puts "Scan chains: $chain_count, $total flops, $lockups lockup latches ($lockup_types)"
-puts "Scan chains: $unlatched changes of clock or branch between opposite edges, without a lockup latch"
+puts "Scan chains: $unlatched changes of branch between opposite edges, without a lockup latch"
 
 # The functional constraints bound every lockup latch's path by one core period and give it
 # no hold check, because each drives exactly one SI pin. Hold the stitch to that.
