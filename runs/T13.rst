@@ -32,6 +32,15 @@ added about 30 ps to the clk_core trees, and in shift the scan clock reaches the
 clk_adc to clk_core paths need that much more hold. The same 30 ps cost the configuration
 port paths their setup in the last slow-corner session.
 
+The routed top (cell outlines, clock trunks over them) is ``doc/images/pfb_top_T13_routed.png``.
+The flow's own final report (``6_final_report``, estimated setup at WC)::
+
+    placed standard cells              48149
+    standard-cell area                 7164.5 um2
+    SLVT share of cells                17.2 %
+    worst slack max -13.12
+    tns max -130.10
+
 Sign-off
 --------
 

@@ -126,6 +126,8 @@ Open (`signoff/pending`; the top is not signed off):
   protected route for the branches are the next steps.
 - An ECO on the routed top is not possible in this flow: the detailed router routed every
   net again on top of the kept wires (run T10), so the stage was taken out.
+- Flat timing (`make flat-timing`) has not run on T11 or T13; its row and the
+  `top_flat_timing` pending row still give run T9.
 - The top was not rebuilt from a clean checkout in one `make signoff`, and `make handoff`
   has not run from one. Release 1.0 is not made.
 - The lane's clk_half reaches its flops 20 to 27 ps after clk_core (tree-stage wire
