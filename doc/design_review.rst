@@ -4,8 +4,9 @@ Design review
 
 The plan was checked before any design work by working concrete cases through it, and its
 budgets were recomputed. The first pass gave DR-1 to DR-10. A second pass over the changed
-plan gave R2-1 to R2-5. Every finding below changed the plan, and the specification holds
-the result.
+plan gave R2-1 to R2-5. A third pass, over the top's clock structure after its routed runs,
+gave R3-1 to R3-3. Every finding below changed the plan, and the specification holds the
+result.
 
 Tests are runs of the top testbench (``tb/pfb_top_tb.sv``) and the lane testbench
 (``tb/pfb_lane_tb.sv``), selected by ``+test=``. Runs of the flow are named as planned.
@@ -162,3 +163,36 @@ Tests are runs of the top testbench (``tb/pfb_top_tb.sv``) and the lane testbenc
        The other 15 ps of the 50 ps SRAM input hold are delay cells, counted under macro pins.
      - to be covered by the routed sign-off runs (the skew and insertion check, the
        hold-buffer report by cause)
+   * - R3-1
+     - In shift mode ``scan_clk`` reaches the ``clk_adc`` mux, 340 um north of its port, on a
+       wire of its own, and the ``clk_core`` flops through the trunk. The ingest's
+       ``clk_adc`` flops clock 140 to 210 ps before its ``clk_core`` flops, and the placement
+       estimate puts the lone wire at twice its extracted capacitance, so hold repair before
+       routing sees only part of the gap (run T13: shift hold -38.5 ps at FF).
+     - high
+     - The adc mux's scan input takes the ``clk_core`` trunk's root net, which carries
+       ``scan_clk`` in shift, through a buffer chain up the column, and a shift session pads
+       it to the ``clk_core`` flops' arrival. The mux selects it only with ``scan_mode`` at 1,
+       so the function is unchanged.
+     - run T14 (shift hold on global routes and at sign-off), the sign-off's equivalence
+       and gate-level simulation, the scan shift check
+   * - R3-2
+     - An east-strip ``clk_half`` tap stands at its sinks, across its lane from its leaf. No
+       layer above a lane runs east and west, so the wire goes round through a gap between
+       lanes, 255 um where the estimate takes 178 um, and the tap's flops clock 62 ps later
+       at FF than the balance planned (run T14's first try: shift hold -43 ps on
+       ``corr_out``).
+     - high
+     - The tap stands west of the lanes in the gap nearest its lane pin, and its wire runs
+       east through that gap.
+     - run T14 (the own clock report, shift hold on global routes and at sign-off)
+   * - R3-3
+     - The north arm's branch is one 177 um wire. Its delay is mostly the wire's, which
+       scales less from SS to FF than a buffer's, so the arm's flops run early at SS and late
+       at FF against the lanes: setup from ``cfg_out_ready`` and hold from ``cfg_in_data``
+       fail at once.
+     - medium
+     - A branch that runs far from the trunk has a buffer at least every 60 um.
+     - run T14 on global routes: hold at FF in ``func`` from -6.2 to +0.5 ps, and the arm's
+       flops leave the setup misses; setup from ``cfg_out_ready`` still fails, on a region-0
+       flop (``signoff/pending``)

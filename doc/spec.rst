@@ -927,6 +927,40 @@ placement cloned the ``clk_adc`` mux onto part of its net, so the split first re
 loads of any clone of a root mux to the original and removes the clone. The other corners follow from the same
 trees, and the own clock report checks every budget at SS, TT and FF.
 
+Scan clock of the ``clk_adc`` tree
+----------------------------------
+
+In shift mode ``scan_clk`` drives every tree. The ``clk_core`` and ``clk_half`` muxes stand at
+the clock entry beside the ``scan_clk`` port, but the ``clk_adc`` mux stands beside the
+``clk_adc`` port, 340 um north. On a wire of its own from the port, ``scan_clk`` reached the
+``clk_adc`` flops 140 to 210 ps before the ingest's ``clk_core`` flops, and the paths between
+the two trees, which only shift mode times, missed hold at FF (run T13). The adc mux's scan
+input therefore takes the ``clk_core`` trunk's root net, which carries ``scan_clk`` in shift
+mode, through a buffer of its own beside the trunk's north branch point and a buffer at
+least every 60 um up the column to the mux. The mux selects that input only when
+``scan_mode`` is 1, when the trunk carries ``scan_clk``, so the function is the RTL's. A session
+at WC with the shift constraints pads that input until the ``clk_adc`` flops' mean arrival
+meets the top's ``clk_core`` flops'.
+
+Long branches and the east strip
+--------------------------------
+
+A wire's resistance sets the delay of a long one, and that delay scales less from SS to FF
+than a buffer's. A branch that runs far from the trunk, the north arm's and the scan branch
+to the adc mux, therefore has a buffer at least every 60 um, so that it tracks the lanes'
+branches across corners. The ``clk_half`` flops in the east strip beside each lane have a tap
+of their own. No layer above a lane runs east and west (M7 is vertical), so the tap stands
+west of the lanes in the gap between two lanes nearest its lane pin, and the wire to its tree
+runs east through that gap: a path that the placement's wire estimate also takes.
+
+Repair after global routing
+---------------------------
+
+Global routing moves hold and setup by 10 to 25 ps from the placement's estimate where a
+wire runs far (the configuration ports into the north arm, the east strip). After it,
+sessions on the global routes' parasitics repair hold at FF in both modes, then slew,
+setup and hold at SS, with the global router updating the routes of what they change.
+
 SRAM clock tap
 --------------
 

@@ -46,6 +46,39 @@ proc mean_pin_arrival {pin_names clock corner} {
   return [expr {$total / [llength $pin_names]}]
 }
 
+# The sinks of a tap's net, through the buffers and inverters of its tree.
+proc tap_pins {net_name} {
+  set pins {}
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend pins {*}[tap_pins [[$pin getNet] getName]]
+        }
+      }
+    } else {
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+# A mean is taken over about size of the sinks, evenly spread through their list, which
+# keeps the balance rounds short and the mean within a few ps.
+proc sample {pins size} {
+  set stride [expr {max(1, [llength $pins] / $size)}]
+  set taken {}
+  for {set index 0} {$index < [llength $pins]} {incr index $stride} {
+    lappend taken [lindex $pins $index]
+  }
+  return $taken
+}
+
 # One buffer behind the driver of net, which takes over every load of the net.
 proc insert_root_buffer {net_name master_name} {
   set block [ord::get_db_block]

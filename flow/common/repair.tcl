@@ -1,10 +1,16 @@
 # Timing repair of a stage whose clock tree is built: the constraints are read again, since
-# the port budgets count from the built tree, and the repaired cells are legalised.
-proc repair_and_legalize {kind} {
+# the port budgets count from the built tree, and the repaired cells are legalised. The
+# wires are estimated from the placement, or taken from the global routes (parasitics
+# global_routing), which the global router then updates for what the repair changed, as
+# the flow's own repair after global routing does.
+proc repair_and_legalize {kind {parasitics placement}} {
   global clock_tree_built
   set clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
-  estimate_parasitics -placement
+  estimate_parasitics -$parasitics
+  if {$parasitics eq "global_routing"} {
+    global_route -start_incremental
+  }
   # A level with REPAIR_DESIGN_AFTER_CTS also repairs slew and capacitance where it repairs
   # both. scan_mode and scan_clk are lifted from their case analysis for that, since the
   # resizer leaves a constant net alone, and both run from one port buffer to the clock muxes
@@ -25,12 +31,21 @@ proc repair_and_legalize {kind} {
         lappend held $inst
       }
     }
-    repair_design_helper
+    # The flow's helper with a wire limit (REPAIR_WIRE_LIMIT, um) added. The placement
+    # estimate takes a long bus wire at 0.17 fF/um, where the extraction found 0.27 fF/um
+    # beside its neighbours on M7, so a BUFx2 driving 230 um to a lane pin passed at 242 ps
+    # and came to 417 ps after routing (run T13, place10099 at SS).
+    set args {-verbose}
+    append_env_var args CAP_MARGIN -cap_margin 1
+    append_env_var args SLEW_MARGIN -slew_margin 1
+    append_env_var args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
+    append_env_var args REPAIR_WIRE_LIMIT -max_wire_length 1
+    log_cmd repair_design {*}$args
     foreach inst $held {
       $inst setDoNotTouch 1
     }
     read_sdc $::env(FLOW_SDC)
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
   }
   switch $kind {
     setup {repair_timing_helper -setup}
@@ -39,6 +54,9 @@ proc repair_and_legalize {kind} {
     default {error "repair: unknown kind $kind"}
   }
   detailed_placement
+  if {$parasitics eq "global_routing"} {
+    global_route -end_incremental
+  }
   check_placement -verbose
   global_connect
 }

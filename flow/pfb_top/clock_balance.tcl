@@ -33,6 +33,42 @@ dict for {name given} $::clock_tap_sinks {
 }
 puts "Tree check: every tap reaches all of its sinks"
 
+# EAST TAPS
+# The tree builder moves each tap's buffer to its sinks, which puts an east-strip tap 130 um
+# east of its leaf, across its lane. No layer above a lane runs east and west (M7 is
+# vertical), so the leaf's wire to it goes round through a gap between two lanes, 255 um
+# where the placement estimate takes 178 um: on global-route parasitics the clk_half east
+# taps came 62 ps later at FF than on the estimate that the balance uses, and their flops
+# missed shift hold by 43 ps (run T14's first try). Each east tap goes back west of the
+# lanes, into the gap nearest its lane pin, so that the wire from it to its tree runs east
+# through that gap and then along the strip: a path as short as the estimate's.
+set dbu [$block getDbUnitsPerMicron]
+set lane_spans {}
+set lane_west {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "pfb_lane"} {
+    set box [$inst getBBox]
+    lappend lane_spans [list [$box yMin] [$box yMax]]
+    set lane_west [$box xMin]
+  }
+}
+set lane_spans [lsort -integer -index 0 $lane_spans]
+set gaps {}
+foreach lower [lrange $lane_spans 0 end-1] upper [lrange $lane_spans 1 end] {
+  lappend gaps [expr {([lindex $lower 1] + [lindex $upper 0]) / 2}]
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_(core|half)_east_(\d+)$} [$inst getName] -> clock lane]} {
+    continue
+  }
+  lassign [[[$block findInst u_lane$lane] findITerm clk_$clock] getAvgXY] found pin_x pin_y
+  set gap [lindex [lsort -real -index 0 [lmap gap $gaps {list [expr {abs($gap - $pin_y)}] $gap}]] 0 1]
+  $inst setLocation [expr {$lane_west - round(3.5 * $dbu)}] $gap
+  puts [format "East tap: %s to the gap at %.1f um, its lane pin at %.1f um" [$inst getName] \
+    [expr {double($gap) / $dbu}] [expr {double($pin_y) / $dbu}]]
+}
+estimate_parasitics -placement
+
 # TAP BALANCE
 # Arrivals at the stage's corner, in ps. Each tap's flops go to the lanes' mean flop arrival
 # (pin arrival plus the lane's insertion from its views), and each SRAM tap leads that by
@@ -56,38 +92,6 @@ foreach lane {0 1 2 3 4 5 6 7} {
   lappend lane_pins(core) u_lane$lane/clk_core
   lappend lane_pins(half) u_lane$lane/clk_half
 }
-proc tap_pins {net_name} {
-  set pins {}
-  set net [[ord::get_db_block] findNet $net_name]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-          lappend pins {*}[tap_pins [[$pin getNet] getName]]
-        }
-      }
-    } else {
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-    }
-  }
-  return $pins
-}
-
-# Each tap's mean is taken over at most 64 of its sinks, evenly spread through its tree,
-# which keeps the rounds short and the mean within a few ps.
-proc sample {pins size} {
-  set stride [expr {max(1, [llength $pins] / $size)}]
-  set taken {}
-  for {set index 0} {$index < [llength $pins]} {incr index $stride} {
-    lappend taken [lindex $pins $index]
-  }
-  return $taken
-}
-
 foreach {clock clock_name} {core clk_core half clk_half} {
   set target($clock) [expr {[mean_pin_arrival $lane_pins($clock) $clock_name $corner] + $insertion($clock_name)}]
 }

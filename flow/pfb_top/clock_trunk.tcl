@@ -269,21 +269,43 @@ proc build_taps {clock root tap_master leaf_net_of x y_of} {
   }
 }
 
+# A branch that runs far from the trunk gets a buffer at least every 60 um along its column.
+# The resistance of a long wire sets its delay, which scales less from SS to FF than a
+# buffer's does, so such a branch falls behind the lanes at FF and runs ahead of them at SS.
+# On the north arm's single 177 um branch a cfg_out_data flop came 90 ps early at SS (setup
+# -20.4 ps from cfg_out_ready) and buffer_entry missed hold from cfg_in_data at FF by 6.2 ps
+# (run T14's second try, on global-route parasitics); with the chain the arm's flops passed
+# both, and hold at FF in func was met. Returns the net of the last buffer.
+proc add_column_chain {name x y0 y1 input_net} {
+  set count [expr {int(ceil(abs($y1 - $y0) / 60.0)) - 1}]
+  set net $input_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set y [expr {$y0 + ($y1 - $y0) * $index / double($count + 1)}]
+    set net [add_buffer ${name}_$index $::trunk_master $x $y $net]
+    lappend ::trunk_insts ${name}_$index
+  }
+  return $net
+}
+
 # The north arm's taps hang on a buffer beside the north half's first branch point, which
 # drives the same length of wire as that point does, so that every lane leaf keeps the same
-# load.
+# load, and on its chain up the column to the arm.
+set ::north_nets [dict create]
 proc north_net {clock} {
   set block [ord::get_db_block]
   set name clock_${clock}_north
-  if {[$block findInst $name] eq "NULL"} {
+  if {![dict exists $::north_nets $clock]} {
     set branch [$block findInst clock_${clock}_trunk_1_0]
     lassign [$branch getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
-    add_buffer $name $::trunk_master [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27}] \
-      [[$branch findITerm Y] getNet]
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu + 0.27}]
+    set net [add_buffer $name $::trunk_master $x $y [[$branch findITerm Y] getNet]]
     lappend ::trunk_insts $name
+    set arm [expr {double([lindex $::clock_region_floors 0]) / $dbu + 2.0}]
+    dict set ::north_nets $clock [add_column_chain $name $x $y $arm $net]
   }
-  return [[[$block findInst $name] findITerm Y] getNet]
+  return [dict get $::north_nets $clock]
 }
 
 proc leaf_net {clock leaves region} {
@@ -320,6 +342,65 @@ proc same_for_every_region {value region} {
   return $value
 }
 build_taps adc $adc_taps $tap_master [list same_for_every_region $adc_taps] centre {}
+
+# SCAN CLOCK OF THE ADC TREE
+# In shift mode scan_clk drives every tree. From its port at the clock entry it reached the
+# adc mux, 340 um north beside the clk_adc port, on a wire of its own, which the placement
+# estimate took at twice the capacitance that the extraction found. The repair sessions then
+# saw the clk_adc tree 130 ps ahead of the ingest's clk_core flops at SS, where the routed
+# top had it 205 ps ahead, and the shift paths between the two missed hold by up to 38.5 ps
+# at FF (run T13). The adc mux's scan input now takes the clk_core trunk's root net, which
+# carries scan_clk in shift mode, through a buffer beside the north half's first branch
+# point, so that both trees share the trunk's first wire and the rest of each path is
+# mostly buffers. The mux's function is unchanged: it selects that input only when scan_mode
+# is 1, and the trunk then carries scan_clk. From the north arm's branch instead, the
+# clk_adc flops came 87 ps after the clk_core flops at WC (run T14's first try), which no
+# pad can take back. A session with the shift constraints pads the buffer's net to the
+# clk_core flops' arrival (scan_entry.tcl).
+proc from_port {net port_name} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port_name} {
+      return 1
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  return [from_port [[[$driver getInst] findITerm A] getNet] $port_name]
+}
+set scan_inputs {}
+foreach iterm [[$block findInst $adc_mux] getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [from_port [$iterm getNet] scan_clk]} {
+    lappend scan_inputs $iterm
+  }
+}
+if {[llength $scan_inputs] != 1} {
+  error "clock trunk: [llength $scan_inputs] inputs of $adc_mux come from scan_clk"
+}
+set scan_input [lindex $scan_inputs 0]
+set net [$scan_input getNet]
+$scan_input disconnect
+# The buffers that carried scan_clk to this input alone go, back to the first net with
+# other loads.
+while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+  set inst [[$net getFirstOutput] getInst]
+  set input_net [[$inst findITerm A] getNet]
+  puts "Clock trunk: [$inst getName] carried scan_clk to the adc mux alone, removed"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  set net $input_net
+}
+set branch [$block findInst clock_core_trunk_1_0]
+lassign [$branch getLocation] branch_x branch_y
+set dbu [$block getDbUnitsPerMicron]
+set scan_x [expr {double($branch_x) / $dbu}]
+set scan_y [expr {double($branch_y) / $dbu + 0.54}]
+set scan_adc [add_buffer clock_core_scan_adc $::trunk_master $scan_x $scan_y [[$branch findITerm A] getNet]]
+lappend ::trunk_insts clock_core_scan_adc
+lassign [[$block findInst $adc_mux] getLocation] mux_x mux_y
+set scan_adc [add_column_chain clock_core_scan_adc $scan_x $scan_y [expr {double($mux_y) / $dbu}] $scan_adc]
+$scan_input connect $scan_adc
 
 # Each root now drives only what stands ahead of the taps.
 foreach {net expected} [list $core_root 2 $half_root 1 $adc_root 1] {

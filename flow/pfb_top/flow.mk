@@ -64,14 +64,19 @@ top-place: top-floorplan
 # slow one, which checks and repairs setup after each hold step. Global routing skips its
 # own repair.
 # Routing took 27.9 ps of setup from port paths and pushed 41 data pins over the 320 ps slew
-# limit at SS (run T11), so the sessions repair with margins for it.
+# limit at SS (run T11), so the sessions repair with margins for it. A 20% slew margin did
+# not hold on long bus wires to the lane pins (run T13: 108 pins, 417 ps on 230 um of M7),
+# so the sessions also split every wire over 120 um, and on global routes the ingest's
+# 84-load read select still came to 336 ps with it (run T14), so the margin is 30%.
 TOP_REPAIR = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/repair_session.tcl) REPAIR_ODB=4_cts.odb \
-  SETUP_SLACK_MARGIN=30 SLEW_MARGIN=20
+  SETUP_SLACK_MARGIN=30 SLEW_MARGIN=30 REPAIR_WIRE_LIMIT=120
 
 top-final: top-place
 	test -f $(LANE_ABSTRACT_LEF:.lef=_WC_insertion.tcl)
 	$(TOP_ORFS) cts
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/4_repaired.stamp
+	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/5_1_grt.odb SKIP_INCREMENTAL_REPAIR=1
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_1_repaired.stamp
 	$(TOP_ORFS) finish SKIP_INCREMENTAL_REPAIR=1 NUM_CORES=$(TOP_ROUTE_THREADS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pfb_top/place_report.tcl) \
 	  RUN_LOG_NAME_STEM=6_final_report REPORT_ODB=6_final.odb
@@ -84,12 +89,15 @@ top-final: top-place
 # a session with both corners cannot judge. In shift mode scan_clk drives every tree, so the
 # ingest's paths from clk_adc flops to clk_core flops get a hold check there that the
 # functional constraints do not make (run T9: -77 ps at SS), and sessions of the shift
-# constraints repair them. The scan clock reaches the clk_adc and clk_core trees through
-# different muxes, so their skew is largest at SS, where run T11 still missed by 34 ps after
-# the fast-corner session alone.
+# constraints repair them. The adc mux takes the scan clock from the clk_core trunk, and the
+# second session, at the slow corner with the shift constraints, pads its input to the
+# clk_core flops' arrival (scan_entry.tcl), since with scan_clk on a wire of its own to the
+# adc mux the paths between the trees missed hold by up to 38.5 ps at FF (run T13).
 $(TOP_RESULTS)/4_repaired.stamp: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_REPAIR) RUN_LOG_NAME_STEM=4_2_repair_WC_0 CORNERS=WC REPAIR_KIND=both \
 	  SESSION_BALANCE_TCL=$(abspath flow/pfb_top/trunk_offset.tcl)
+	$(TOP_REPAIR) RUN_LOG_NAME_STEM=4_2_scan_entry_WC CORNERS=WC REPAIR_KIND=hold \
+	  FLOW_SDC=$(abspath constraints/pfb_top_shift.sdc) SESSION_BALANCE_TCL=$(abspath flow/pfb_top/scan_entry.tcl)
 	for round in 1 2; do \
 	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_3_hold_BC_$$round CORNERS=BC REPAIR_KIND=hold || exit 1; \
 	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_3_hold_BC_shift_$$round CORNERS=BC REPAIR_KIND=hold \
@@ -98,6 +106,25 @@ $(TOP_RESULTS)/4_repaired.stamp: $(TOP_RESULTS)/4_cts.odb
 	    FLOW_SDC=$(abspath constraints/pfb_top_shift.sdc) || exit 1; \
 	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_5_repair_WC_$$round CORNERS=WC REPAIR_KIND=both || exit 1; \
 	done
+	touch $@
+
+# The global routes then move hold, setup and slew from the placement's estimate where a
+# wire runs far: the configuration ports into the north arm, the east strip, 433 wires over
+# 120 um (run T14). Sessions on the global routes' parasitics repair slew, setup and hold at
+# SS first, then hold at FF in each mode, with the global router updating the routes of what
+# they change. They hold 5 ps of margin, not the 15 ps of the sessions before routing: with
+# 15 ps the fast-corner session put 353 hold buffers in, some on the configuration ports'
+# shared inputs, and setup at SS fell from -22.9 to -52.9 ps (run T14's fourth try). The
+# stamp keeps a second call from repeating them.
+TOP_GRT_REPAIR = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/repair_session.tcl) REPAIR_ODB=5_1_grt.odb \
+  REPAIR_PARASITICS=global_routing SETUP_SLACK_MARGIN=30 HOLD_SLACK_MARGIN=5 SLEW_MARGIN=30 \
+  REPAIR_WIRE_LIMIT=120
+
+$(TOP_RESULTS)/5_1_repaired.stamp: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_repair_WC CORNERS=WC REPAIR_KIND=both
+	$(TOP_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_hold_BC CORNERS=BC REPAIR_KIND=hold
+	$(TOP_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_hold_BC_shift CORNERS=BC REPAIR_KIND=hold \
+	  FLOW_SDC=$(abspath constraints/pfb_top_shift.sdc)
 	touch $@
 
 # Hand-off views of the routed top, from the functional SDC, one corner a session.
