@@ -33,11 +33,19 @@ lane-final: lane-place
 # Views for the top: one LEF, and one Liberty file per corner, each written in a session
 # that has only that corner loaded. LANE_ABSTRACT_ODB=3_place.odb gives early views from
 # the placed lane, which the top may use up to its placement.
+# The views are written aside first, and a view whose content has not changed keeps its file
+# and date: the top's stages read them, and after make signoff the views written again by
+# make handoff rebuilt the whole top from synthesis (run T15).
 LANE_ABSTRACT_ODB ?= 6_final.odb
 lane-abstract: $(if $(filter 6_final.odb,$(LANE_ABSTRACT_ODB)),lane-final,lane-place)
+	rm -rf $(LANE_BUILD)/abstract_new
 	for corner in WC TC BC; do \
 	  $(LANE_FLOW) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    CORNERS=$$corner ABSTRACT_ODB=$(LANE_ABSTRACT_ODB) ABSTRACT_DIR=$(LANE_BUILD)/abstract || exit 1; \
+	    CORNERS=$$corner ABSTRACT_ODB=$(LANE_ABSTRACT_ODB) ABSTRACT_DIR=$(LANE_BUILD)/abstract_new || exit 1; \
+	done
+	mkdir -p $(LANE_BUILD)/abstract
+	for view in $(LANE_BUILD)/abstract_new/*; do \
+	  cmp -s $$view $(LANE_BUILD)/abstract/$$(basename $$view) || cp $$view $(LANE_BUILD)/abstract/ || exit 1; \
 	done
 
 # CI: the early sign-off on the globally placed database that lane-gpl-check leaves.
