@@ -13,13 +13,11 @@ These notes give what the chip needs to place, power, clock, reset and test the 
 formats and the configuration protocol are in the interface specification, and the
 derivations are in the specification.
 
-The lane is signed off (run L6). The top is not: its latest signed-off run, T11, misses hold
-in shift mode, setup on one port path, slew on some pins and a few clock targets, which "Open
-items" lists. A figure marked with a run comes from that run, and figures marked T11 will
-change with the next top run. The later run T13 passes crossings and shifts every chain, but
-its trunk stood in the channel beside the lanes, which the flow no longer does, so its clock
-figures are not given here.
-
+These notes go with release 1.0, commit a86d609: one ``make signoff`` and one ``make
+handoff`` from a clean checkout of it (runs L8 and T15). The lane is signed off (L8, as L6).
+The top is not: T15 misses setup on the ``cfg_out_ready`` paths, hold at FF on one scan path
+and slew on some pins, and a few of the project's own clock targets, which "Open items"
+lists. A figure marked with a run comes from that run.
 
 Outline
 =======
@@ -129,12 +127,12 @@ the chip's grid up to the straps comes on top of the 3%, and the chip must budge
      - 0.40% on ``VDD``, 0.37% on ``VSS`` (run L6)
    * - top
      - 2.0%, 14 mV
-     - 0.53% on ``VDD`` and on ``VSS``, 3.7 mV in lane 7 (run T11)
+     - 0.53% on ``VDD`` and on ``VSS``, 3.7 mV in lane 7 (run T15)
    * - chip grid to the M7 straps
      - the chip's own
      -
 
-The workload draws 319.2 mW a block at TT (run T11, the sign-off command's figure), of which
+The workload draws 319.2 mW a block at TT (run T15, the sign-off command's figure), of which
 each lane counts with the 27.2 mW of its own workload (run L6). The skew-line SRAMs count 2.0 mW each and the profile SRAM 0.8 mW.
 
 
@@ -151,26 +149,26 @@ Three clocks enter as pins. ``clk_half`` is made inside, from ``clk_core`` divid
      - source
      - period
      - insertion limit
-     - mean insertion at the top's flops, SS / TT / FF (T11)
-     - largest insertion, SS / TT / FF (T11)
+     - mean insertion at the top's flops, SS / TT / FF (T15)
+     - largest insertion, SS / TT / FF (T15)
    * - ``clk_core``
      - chip PLL
      - 1.000 ns
      - 600 ps
-     - 490 / 377 / 314 ps
-     - 552 / 422 / 351 ps
+     - 488 / 376 / 313 ps
+     - 538 / 410 / 340 ps
    * - ``clk_half``
      - divided on the block
      - 2.000 ns
      - 710 ps
-     - 498 / 386 / 322 ps
-     - 554 / 422 / 354 ps
+     - 499 / 386 / 323 ps
+     - 556 / 427 / 357 ps
    * - ``clk_adc``
      - ADC deserializer, asynchronous
      - 1.1428 ns
      - 350 ps
-     - 209 / 159 / 131 ps
-     - 233 / 176 / 145 ps
+     - 206 / 156 / 129 ps
+     - 230 / 173 / 143 ps
    * - ``scan_clk``
      - tester, shift only
      - 10 ns
@@ -180,7 +178,7 @@ Three clocks enter as pins. ``clk_half`` is made inside, from ``clk_core`` divid
 
 Arrivals count from the pin, ``clk_half`` from the ``clk_core`` pin, and come from the
 project's clock report on the extracted wires, which leaves out the SDC's driving cell at the
-pin. Every insertion limit is met in T11 at every corner.
+pin. Every insertion limit is met in T15 (release 1.0) at every corner.
 
 The chip's clock tree must give the following at the pins:
 
@@ -191,8 +189,8 @@ The chip's clock tree must give the following at the pins:
   The block allows 30 ps of setup and 10 ps of hold uncertainty on ``clk_core``, and PLL
   jitter beyond that is not covered.
 - The equalizers' 500 MHz clock. It must come from the same PLL, with its rising edges on the
-  block's ``clk_half`` edges, which reach the block's flops at the mean arrival above, 8 to
-  9 ps after ``clk_core``'s (T11). The block learns the equalizers' phase from
+  block's ``clk_half`` edges, which reach the block's flops at the mean arrival above, 10 to
+  12 ps after ``clk_core``'s (T15). The block learns the equalizers' phase from
   ``half_sync`` only.
 - ``clk_adc``. The ADC's window, 40 ps to 400 ps after the rise, counts at the pins, so the
   chip keeps the clock and the 129 data pins matched from the deserializer to the notch. No
@@ -331,7 +329,7 @@ Chain k enters at ``scan_in[k]``, runs through chain k mod 2 of lane floor(k/2) 
 run L6), returns through a lockup latch and runs through a segment of top flops to
 ``scan_out[k]``.
 
-.. list-table:: Scan chains (run T11)
+.. list-table:: Scan chains (run T15)
    :header-rows: 1
    :widths: 18 30 32 20
 
@@ -349,42 +347,40 @@ run L6), returns through a lockup latch and runs through a segment of top flops 
      - 494 flops, the same way
      - 2,862
 
-The chains hold 45,790 scan flops, 37,888 in the lanes and 7,902 at the top, and 43 lockup
-latches: one where each chain leaves its lane, and one where a chain changes clock or clock
-tree branch (one to five a chain). The bands of chains 0 to 3 hold the ingest's ``clk_adc``
-flops. One load of the longest chain takes 2,862 shifts, 28.6 us at 100 MHz. The shift
-simulation on the routed netlist of T11 passes through 15 of the 16 chains and fails on chain 0
-(see "Open items"). The stitch now chooses each lockup latch by the edges of the flops on
-either side, which gives 42 latches on run T10's placement, and the lockup latch may be
-``DHLx1`` (open while the clock is high) where two falling-edge flops meet.
-
+The chains hold 45,790 scan flops, 37,888 in the lanes and 7,902 at the top, and 42 lockup
+latches (``DLLx1``, run T15): one where each chain leaves its lane, and one where a chain
+changes clock or clock tree branch between flops of the same edge. The bands of chains 0 to 3
+hold the ingest's ``clk_adc`` flops. One load of the longest chain takes 2,862 shifts, 28.6 us
+at 100 MHz. The shift simulation on the routed netlist of T15 passes through all 16 chains
+(``make scan-shift-top``).
 
 Open items
 ==========
 
-These stand in ``signoff/pending`` with their figures (run T11). Each has a fix committed that
-the next top run must confirm.
+These stand in ``signoff/pending`` with their figures (run T15).
 
-- Hold in shift mode, -34 ps at SS on 17 endpoints in the ingest, from ``clk_adc`` to
-  ``clk_core`` flops, which only shift mode times (every tree runs on ``scan_clk``). Hold in
-  ``func`` is met at every corner.
-- Setup in ``func`` at SS, -27.9 ps on 42 endpoints from ``cfg_out_ready``.
-- Slew over 320 ps on 41 pins at SS, the worst on ``scan_clk`` at the adc mux.
-- Crossings: a lockup latch behind the ADC reset synchronizer's first stage (passes on run
-  T13).
-- Clock targets of the project's own report: the ``clk_half`` lane pins within 29.6 ps (10
-  allowed), the top flops -30 to +64 ps from the lanes' mean arrival (20 allowed), and the
-  profile SRAM's clock lead 59.8 ps at SS (35 allowed).
-- Flat hold at TT in ``shift`` (run T9: the same ingest paths); ``func`` passes.
-- Scan shift: chain 0 fails on a lockup latch that opens on the edge on which the next flop
-  captures (all 16 chains shift on run T13, with the stitch by edges).
+- Setup in ``func`` at SS, -14.9 ps on 22 endpoints from ``cfg_out_ready``: the
+  configuration unit's flops clock up to 50 ps off the lanes' mean arrival, against which
+  the port budget counts, and the port's input carries two hold buffers for FF.
+- Hold at FF, -9.9 ps in ``func`` (5 endpoints) and in shift (7), on one scan path inside
+  ``u_skew1``. Hold in shift is met at SS and TT.
+- Slew over 320 ps on 73 pins at SS (439 ps at worst), on bus buffers to the lane pins and the
+  ingest's read select.
+- Clock targets of the project's own report: the lane pins within 13.7 ps (``clk_core``) and
+  14.3 ps (``clk_half``) against 10, the top flops -31 to +52 ps from the lanes' mean arrival
+  (20 allowed), and the profile SRAM's clock lead 53.9 ps at SS (35 allowed).
+- Flat timing gives the same misses; flat hold at TT passes in both modes.
+
+Commit fde282a, after the release, changes the scan clock's path into the ``clk_adc`` tree,
+moves the east-strip ``clk_half`` taps and repairs again on global routes (run T14). A
+release that takes it will change the figures above.
 
 Not in that list but open for the chip:
 
-- Hand-off views. ``make handoff`` has run only on copies of run T9's results, not from a
-  clean checkout, so no release set exists yet. The view script cuts each layer's
-  obstruction to the L, so the notch stays free. The Liberty files keep the flow's library
-  names (``pfb_top_WC`` for SS).
+- Hand-off views. ``make handoff`` ran from the clean checkout (run T15) and wrote the set
+  listed in its ``MANIFEST.txt``. The view script cuts each layer's obstruction to the L, so
+  the notch stays free. The Liberty files keep the flow's library names (``pfb_top_WC`` for
+  SS).
 - The SDC files source the sign-off install's ``sdc.tcl``, which sets the port budgets
   against the layout's mean clock arrival, so they cannot be read without it. A resolved
   SDC for each mode is not yet part of the hand-off.

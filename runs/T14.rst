@@ -1,9 +1,10 @@
 T14: scan clock of the adc tree from the trunk, east taps in the lane gaps, repair on global routes
 ======================================================================================================
 
-Run T13's placement (the flow of commit 74534db to placement, views of lane run L6) with the
-clock structure and repair sessions of this run from the tree on, each idea judged on
-global-route parasitics before any detailed routing. Sessions on 4 threads. The flow's own
+Run T13's placement (the flow of commit 74534db to placement, views of lane run L6; its
+``3_place.def`` is byte for byte the one that the clean checkout of a86d609 builds, run T15)
+with the clock structure and repair sessions of this run from the tree on, each idea judged
+on global-route parasitics before any detailed routing. Sessions on 4 threads. The flow's own
 timer in six sessions, one for each corner and mode, with parasitics estimated from the
 global routes (``estimate_parasitics -global_routing``) gave the figures below; they are not
 sign-off figures.
@@ -59,6 +60,18 @@ Tries, judged on global routes
      - +5.2
      - -13.8
      - 0
+   * - e, before the sessions on global routes
+     - as d, with the slow-corner session first and 5 ps of hold margin
+     - -33.6
+     - +1.6
+     - -4.6
+     - 8
+   * - e
+     - (the flow of commit fde282a)
+     - -53.7
+     - +6.0
+     - +6.0
+     - 0
 
 Try a: with the scan input on the north arm's branch the ``clk_adc`` flops came 87 ps after
 the ``clk_core`` flops at WC, which no pad can take back::
@@ -84,5 +97,74 @@ port's shared input (33 ps at SS), which the fast-corner session put in for
 
 Try d repaired on the global routes: slew came clean at every corner, but the fast-corner
 session with 15 ps of hold margin inserted 353 hold buffers, and setup at SS fell to
--52.9 ps. The flow now runs the slow-corner session first and holds 5 ps of hold margin on
-the global routes (try e).
+-52.9 ps. Try e runs the slow-corner session first and holds 5 ps of hold margin on the
+global routes. Hold is then met at every corner in both modes and no pin is over 320 ps, but
+setup at SS falls from -33.6 to -53.7 ps, now on ``cfg_in_data[28]`` to
+``u_config/buffer_entry[0][28]``: two ``HB4xp67`` delay cells, one from the sessions before
+routing and one from the fast-corner session on the global routes, take 246 ps at SS on a
+path whose logic is two ``AO21`` gates. Hold at FF on that path needs about 60 ps, because
+the configuration unit's flops in the north arm clock later than the port budget's
+reference flop at FF, and a delay cell is about three times slower at SS than at FF. The
+configuration ports are the one class of miss that the sessions trade between the corners
+and modes; their cause is the arm's clock against the lanes' mean arrival, which the own
+clock report holds to 20 ps and which this structure does not yet meet.
+
+Routed: try e
+-------------
+
+Try e is the flow of commit fde282a. Detailed routing on 12 threads, 0 violations in 42 min
+(peak 26.1 GB), no overflow. The routed top is ``doc/images/pfb_top_T14_routed.png``. The
+flow's own final report (``6_final_report``)::
+
+    placed standard cells              48396
+    standard-cell area                 7235.1 um2
+    SLVT share of cells                17.2 %
+    worst slack max 0.00
+    tns max 0.00
+
+``signoff run signoff/pfb_top.toml --only slack,electrical,clocks,ir`` (a partial run, no
+sign-off) at commit fde282a::
+
+    FAIL  electrical   13 of 14 items passed, 241 s
+            fail pending/*: nothing fails under the pending row pfb_top:electrical: remove the row
+    OPEN  slack        33 of 36 items passed, 242 s
+            fail setup/func/SS: -0.0178 ns (at least 0), cfg_in_data[29] to u_config/buffer_entry[0][29]$_DFFE_PP_/D; 18 of 17673 endpoints miss, by 0.1317 ns in all
+            fail hold/func/FF: -0.001148 ns (at least 0), u_config/reg_wdata[6]$_SDFFE_PN0P_/QN to bus_wdata[6]$_DFF_P_/D; 1 of 17617 endpoints miss, by 0.001148 ns in all
+            fail hold/shift/FF: -0.002083 ns (at least 0), u_ingest/store[7][77]$_DFFE_PP_/QN to u_ingest/out_data[77]$_DFFE_PP_/D; 3 of 17654 endpoints miss, by 0.003234 ns in all
+
+Every electrical item passes: no pin over 320 ps of slew at any corner, so the
+``pfb_top:electrical`` row is removed. The slack row now gives these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - T15 (release, a86d609)
+     - T14 (fde282a)
+   * - setup, func, SS
+     - -14.9 ps, 22 endpoints (``cfg_out_ready``)
+     - -17.8 ps, 18 endpoints (``cfg_in_data``)
+   * - hold, func, FF
+     - -9.9 ps, 5 endpoints
+     - -1.1 ps, 1 endpoint
+   * - hold, shift, FF
+     - -9.9 ps, 7 endpoints
+     - -2.1 ps, 3 endpoints
+   * - slew over 320 ps, SS / TT / FF
+     - 73 / 24 / 45 pins
+     - none
+
+Clocks pass (16 of 16) and IR drop passes (0.40% on VDD, 0.38% on VSS, 2.83 mV at the skew-line
+SRAM of lane 4).
+
+Own clock report (SPEF), SS: clk_core trunk 289.0 to 317.7 ps, clk_half against clk_core at the
+lane pins -12.2 to +6.1 ps, insertion 527.2 / 541.6 / 231.9 ps and domain skew 69.3 / 84.6 /
+60.9 ps are met; lane pins within 28.8 ps (clk_core) and 15.0 ps (clk_half) against 10, top
+flops -19.1 to +50.2 ps (clk_core) and -45.7 to +38.9 ps (clk_half) against 20, largest SRAM
+lead 35.8 ps against 35. The clk_core lane pins split by half: lanes 0 to 3 at 307.7 to
+317.7 ps, lanes 4 to 7 at 289.0 to 294.1 ps. T15 had the same split at 10 ps (304.2 to
+318.0 ps). The one change of this run on the north half ahead of the lane pins is the scan
+branch's buffer on the root net beside the north half's first branch point, whose load the
+south half does not carry; whether it accounts for the extra 10 ps was not measured. That is
+the next item for the trunk.
+

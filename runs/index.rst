@@ -229,10 +229,43 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - 0 (router)
      - 7,187, 48,662
 
+   * - T14
+     - top
+     - T13's placement, flow of fde282a from the tree, views of L6
+     - T14_STAGE
+     - T14_WNS
+     - T14_TNS
+     - T14_HOLD
+     - 0
+     - T14_DRC
+     - T14_CELLS
+
+   * - L8
+     - lane
+     - clean checkout of a86d609 (release 1.0)
+     - sign-off, SIGNOFF PASS
+     - +12.6 (sign-off)
+     - 0
+     - +10.0 at FF
+     - 0
+     - 0
+     - 6,442, 44,748
+
+   * - T15
+     - top
+     - clean checkout of a86d609 (release 1.0), views of L8
+     - sign-off, SIGNOFF OPEN
+     - -14.9 (sign-off)
+     - -129
+     - -9.9 at FF
+     - 0
+     - 0 (router)
+     - 7,136, 48,166
+
 Run T3 (commit 87b50d4) was stopped in global placement once the configuration input buffer
 of commit 97cab12 was ready, since T4 carries both fixes.
 
 Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``, ``T4.rst``, ``L4.rst``,
-``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, and
+``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), and
 ``ir_grid.rst`` for the top's power grid. The sign-off command's recorded figures are
 in ``signoff.csv``.

@@ -1,0 +1,114 @@
+T15: one ``make signoff`` and ``make handoff`` from a clean checkout of a86d609 (lane L8, top T15)
+====================================================================================================
+
+A fresh clone of commit a86d609 with ``build/`` linked to an empty folder, started with::
+
+    make signoff; make handoff
+
+It built the lane (run L8) and the top (run T15) from the RTL, ran the sign-off command with
+``--record`` on each level, then the own checks and the hand-off views. Lane on 8 threads, top
+on 4 and detailed routing on 12, as the flow pins them. Times on this machine: the lane to its
+views 41 min, the top to GDS 75 min (synthesis 05:03, placement 05:17, detailed routing done
+06:08), the lane's sign-off 5 min, the top's 35 min.
+
+This is the flow before commit fde282a: the trunk column at the clock entry (as run T11), the
+``scan_clk`` wire of its own to the adc mux, and no repair on global routes.
+
+The lane, L8
+------------
+
+The routed netlist and DEF are byte for byte those of run L7 (and L6); the GDS file differs
+in its bytes and was not compared shape by shape. Its sign-off::
+
+    SIGNOFF PASS pfb_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The lane's figures in ``runs/signoff.csv`` are unchanged by this run.
+
+The top, T15
+------------
+
+The flow's final report (``6_final_report``, setup estimated at WC)::
+
+    placed standard cells              47653
+    standard-cell area                 7114.0 um2
+    SLVT share of cells                17.4 %
+    worst slack max -12.98
+    tns max -102.65
+
+Its sign-off::
+
+    SIGNOFF OPEN pfb_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check that failed stands on its ``signoff/pending`` row::
+
+    fail setup/func/SS -0.014856 ns (at least 0), cfg_out_ready to u_config/out_valid_q$_SDFFE_PN0P_/D; 22 of 17673 endpoints miss, by 0.1289 ns in all
+    fail hold/func/FF -0.009936 ns (at least 0), u_skew1/held_word[46]$_DFFE_PP_/QN to u_skew1/held_word[58]$_DFFE_PP_/SI; 5 of 17617 endpoints miss, by 0.01673 ns in all
+    fail hold/shift/FF -0.009936 ns (at least 0), u_skew1/held_word[46]$_DFFE_PP_/QN to u_skew1/held_word[58]$_DFFE_PP_/SI; 7 of 17654 endpoints miss, by 0.01954 ns in all
+    fail slew/func/SS 73 pins over; worst place10112/Y 0.4391 ns (at most 0.32), place10186/A 0.4077 ns (at most 0.32)
+    fail slew/func/TT 24 pins over; worst place10186/A 0.3977 ns (at most 0.32), place10015/A 0.3539 ns (at most 0.32)
+    fail slew/func/FF 45 pins over; worst place10186/A 0.3928 ns (at most 0.32), u_ingest/_06709_/B 0.3529 ns (at most 0.32)
+
+The shift mode's figures at SS and TT are met (hold +21.4 and +2.8 ps); run T13 had -38.5 ps at
+FF on 151 ingest endpoints in shift, T15 has -9.9 ps on 7, all on one scan path inside
+``u_skew1``. Grid, IR drop (0.53% on each rail, 3.71 mV in lane 7), clocks, crossings, DRC,
+LVS, routing, power (319.2 mW), mutants, rtl, equiv and gatesim pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - T13
+     - T15
+   * - setup, func, SS
+     - -13.1 ps, 7 endpoints
+     - -14.9 ps, 22 endpoints (``cfg_out_ready``)
+   * - hold, func, FF
+     - -8.0 ps, 13 endpoints
+     - -9.9 ps, 5 endpoints (a scan path in ``u_skew1``)
+   * - hold, shift, SS / TT / FF
+     - met / -18.4 / -38.5 ps
+     - met / met / -9.9 ps (7 endpoints)
+   * - slew over 320 ps, SS / TT / FF
+     - 108 / 61 / 62 pins
+     - 73 / 24 / 45 pins (439 ps on a lane bus buffer)
+
+Own checks
+----------
+
+Clock report (SPEF), SS: clk_core trunk 304.2 to 318.0 ps (330 allowed), lane pins within
+13.7 ps (clk_core) and 14.3 ps (clk_half) against 10 allowed, clk_half minus clk_core at the
+lane pins -7.2 to +5.7 ps, top flops -26.7 to +51.7 ps (clk_core) and -31.0 to +45.4 ps
+(clk_half) against 20 allowed, largest SRAM lead 53.9 ps at the profile SRAM (35 allowed).
+Insertion 537.8 / 556.2 / 230.2 ps and domain skew 78.4 / 76.4 / 58.5 ps are met. The report
+fails on its seven missed figures, as it must.
+
+Cell mix: SLVT 17.2% of the top's cells and 11.0% of the lane's (28% allowed).
+
+Hold buffers: 3,497 on the top, 5.01% of its cell area (scan 3.32%, top-level ports 0.43%,
+macro pins upstream 0.46%, one clock 0.55%, shift mode only 142 buffers, 0.20%); the lane's
+4.46%. Both under 8%.
+
+Flat timing (``make flat-timing``, every lane's SPEF on its instance)::
+
+    FAIL flat setup SS func  worst   -15.7 ps  total    -149.5 ps     25 endpoints violated
+    PASS flat hold  SS func  worst    21.4 ps  total       0.0 ps      0 endpoints violated
+    PASS flat hold  TT func  worst     2.8 ps  total       0.0 ps      0 endpoints violated  (required by the specification)
+    PASS flat hold  TT shift worst     2.8 ps  total       0.0 ps      0 endpoints violated  (required by the specification)
+    FAIL flat hold  FF func  worst    -9.9 ps  total     -16.7 ps      5 endpoints violated
+    FAIL flat hold  FF shift worst    -9.9 ps  total     -19.5 ps      7 endpoints violated
+
+Every loaded driver is annotated in each session; the other sessions pass. The four-state run
+(``XCHECK PASS``, 596 cycles, no unknown value), the exception proof (``EXCEPTION PROOF PASS:
+0 failed``, 42 lockup latches) and the scan shift pass: lane 2 of 2 chains, top 16 of 16
+(2,862 shifts each, every bit compared).
+
+``make signoff`` ended with status 2, because the top's clock report and flat timing fail on
+the figures above, which stand in ``signoff/pending``.
+
+Release bars
+------------
+
+``signoff run signoff/pfb_lane.toml --release`` on the same checkout::
+
+    SIGNOFF PASS pfb_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
