@@ -232,13 +232,13 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
    * - T14
      - top
      - T13's placement, flow of fde282a from the tree, views of L6
-     - T14_STAGE
-     - T14_WNS
-     - T14_TNS
-     - T14_HOLD
+     - routed, partial sign-off run (slack, electrical, clocks, IR)
+     - -17.8 (sign-off)
+     - -132
+     - -2.1 in shift at FF
      - 0
-     - T14_DRC
-     - T14_CELLS
+     - 0 (router)
+     - 7,235, 48,396
 
    * - L8
      - lane
