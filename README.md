@@ -91,7 +91,7 @@ Closed:
   flat hold at TT in both modes, the scan shift (above). The top's clock report and flat
   timing fail on the figures in `signoff/pending`.
 - `make handoff` from the clean checkout: it rewrote the lane's views, which rebuilt the top
-  from synthesis (fixed in commit eaa592a); the rebuilt placement is byte for byte T15's. HANDOFF_RESULT
+  from synthesis (fixed in commit eaa592a); the rebuilt placement is byte for byte T15's. The views were still being written when this line was committed.
 - The ingest's surviving mutant is proven equivalent under the specification's clock ratio
   and reset lengths (`make ingest-proof`).
 
