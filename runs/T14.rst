@@ -168,3 +168,17 @@ branch's buffer on the root net beside the north half's first branch point, whos
 south half does not carry; whether it accounts for the extra 10 ps was not measured. That is
 the next item for the trunk.
 
+Flat timing (``make flat-timing``, every lane's SPEF on its instance)::
+
+    FAIL flat setup SS func  worst   -51.6 ps  total    -277.5 ps     33 endpoints violated
+    PASS flat hold  TT func  worst    14.1 ps  total       0.0 ps      0 endpoints violated  (required by the specification)
+    PASS flat hold  TT shift worst    11.5 ps  total       0.0 ps      0 endpoints violated  (required by the specification)
+    FAIL flat hold  FF func  worst    -1.1 ps  total      -1.1 ps      1 endpoints violated
+    FAIL flat hold  FF shift worst    -2.1 ps  total      -3.2 ps      3 endpoints violated
+
+The other sessions pass. Flat setup at SS is worse than the sign-off's -17.8 ps on the lane
+views: its worst path runs from ``u_commutator/br_data[240]`` into ``u_lane7/pair_data[16]``
+through four of lane 7's hold buffers, and lane 7 is in the south half, whose clk_core pin
+comes about 20 ps before the north half's. The lane-boundary paths see the lane-pin spread
+that the lane's timing view hides, so balancing the two halves again comes first.
+

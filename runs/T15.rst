@@ -112,3 +112,23 @@ Release bars
 
     SIGNOFF PASS pfb_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
+``signoff run signoff/pfb_top.toml --release`` on the same checkout refused the top::
+
+    SIGNOFF FAIL pfb_top (not signed off): 26 passed; failed: slack, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Slack and electrical fail on the figures above, which the release bars do not let stand on
+their pending rows. Levels and record failed for a fault of this run's procedure, not of the
+design: the lane's ``--release`` run had been given its own ``--out`` folder, and it wrote the
+lane's GDS again, so the top's run found no lane run in ``build/signoff/pfb_lane`` that had
+judged that GDS (``no run of its own has judged this GDS``) and counted the top's power
+without the lanes (101.48 mW against the recorded 319.21 mW). The top's ``--release`` run was
+not repeated with the lane's run in its default folder.
+
+Hand-off
+--------
+
+``make handoff`` first ran ``make lane-abstract``, which wrote the lane's views again with new
+dates. The top's synthesis reads them, so the top was rebuilt from synthesis before its views
+were written. The rebuilt ``3_place.def`` is byte for byte T15's. Commit eaa592a keeps a view
+whose content has not changed, with its date.
+

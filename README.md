@@ -23,7 +23,9 @@ the clk_half leaves cross the lanes to the east strip. Right, one lane routed (r
 **Release 1.0 is commit a86d609.** One `make signoff` and one `make handoff` ran on a fresh
 clone of it with `build/` on an empty folder (runs L8 and T15, `runs/T15.rst`), and the
 figures below come from that run unless a row names another. `signoff run --release` passes
-the lane (28 passed) and refuses the top, whose open items stand in `signoff/pending`.
+the lane (28 passed) and refuses the top on slack and electrical, as `signoff/pending` lists;
+its levels and record items failed too, because the lane's release run had been written to
+another folder (`runs/T15.rst`).
 
 The **lane is signed off**: SIGNOFF PASS on run L8 (27 passed), whose routed netlist and DEF
 are byte for byte those of runs L6 and L7.
