@@ -182,3 +182,7 @@ through four of lane 7's hold buffers, and lane 7 is in the south half, whose cl
 comes about 20 ps before the north half's. The lane-boundary paths see the lane-pin spread
 that the lane's timing view hides, so balancing the two halves again comes first.
 
+Hold buffers: 3,160, 4.45% of the top's cell area (T15: 3,497, 5.01%). Those on paths that
+only shift mode times fell from 142 (T15) to 16, since the clk_adc and clk_core trees now take
+``scan_clk`` together.
+
