@@ -97,7 +97,14 @@ Flat timing (``make flat-timing``, every lane's SPEF on its instance)::
     FAIL flat hold  FF func  worst    -9.9 ps  total     -16.7 ps      5 endpoints violated
     FAIL flat hold  FF shift worst    -9.9 ps  total     -19.5 ps      7 endpoints violated
 
-Every loaded driver is annotated in each session; the other sessions pass. The four-state run
+Every loaded driver is annotated in each session; the other sessions pass. The worst flat
+hold paths at TT are the same in both modes, the scan path inside ``u_skew1`` that misses
+at FF (``build/reports/pfb_top/flat_TT_*.hold.paths``)::
+
+    func   +2.8 ps  u_skew1/held_word[46]$_DFFE_PP_ -> u_skew1/held_word[58]$_DFFE_PP_
+    func  +10.9 ps  u_skew1/held_word[62]$_DFFE_PP_ -> u_skew1/held_word[48]$_DFFE_PP_
+    shift  +2.8 ps  u_skew1/held_word[46]$_DFFE_PP_ -> u_skew1/held_word[58]$_DFFE_PP_
+    shift +10.9 ps  u_skew1/held_word[62]$_DFFE_PP_ -> u_skew1/held_word[48]$_DFFE_PP_ The four-state run
 (``XCHECK PASS``, 596 cycles, no unknown value), the exception proof (``EXCEPTION PROOF PASS:
 0 failed``, 42 lockup latches) and the scan shift pass: lane 2 of 2 chains, top 16 of 16
 (2,862 shifts each, every bit compared).
