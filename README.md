@@ -47,8 +47,11 @@ buffer every 60 um, and repair sessions run again on global-route parasitics. Ro
 the same placement as T15, T14's partial sign-off run (slack, electrical, clocks, IR) at
 fde282a passes electrical (no pin over 320 ps at any corner) and clocks, and leaves setup at
 SS at -17.8 ps on 18 endpoints from `cfg_in_data`, hold at FF at -1.1 ps in `func` (1
-endpoint) and -2.1 ps in shift (3). The `pfb_top:electrical` row is removed. T14 is no
-release: it has not run the full sign-off or from a clean checkout.
+endpoint) and -2.1 ps in shift (3). The `pfb_top:electrical` row is removed, and the
+pending rows give T14's figures beside T15's. But T14 split the clk_core lane pins by half
+(28.8 ps, the south half about 20 ps early; T15 13.7 ps), and flat timing, which sees the
+lane pins, finds setup -51.6 ps at SS on a path into lane 7. T14 is no release: it has not
+run the full sign-off or from a clean checkout.
 
 RTL freeze: the RTL is frozen as of commit db5d534 and has not changed since.
 
