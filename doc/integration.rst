@@ -377,8 +377,9 @@ release that takes it will change the figures above.
 
 Not in that list but open for the chip:
 
-- Hand-off views. ``make handoff`` ran from the clean checkout (run T15) and wrote the set
-  listed in its ``MANIFEST.txt``. The view script cuts each layer's obstruction to the L, so
+- Hand-off views. ``make handoff`` ran from the clean checkout of release 1.0 (run T15)
+  and wrote the set listed in its ``MANIFEST.txt``: for each level GDS, LEF, Liberty at SS,
+  TT and FF, both netlists, SPEF at each corner and the SDC of each mode. The view script cuts each layer's obstruction to the L, so
   the notch stays free. The Liberty files keep the flow's library names (``pfb_top_WC`` for
   SS).
 - The SDC files source the sign-off install's ``sdc.tcl``, which sets the port budgets

@@ -136,6 +136,24 @@ Hand-off
 
 ``make handoff`` first ran ``make lane-abstract``, which wrote the lane's views again with new
 dates. The top's synthesis reads them, so the top was rebuilt from synthesis before its views
-were written. The rebuilt ``3_place.def`` is byte for byte T15's. Commit eaa592a keeps a view
-whose content has not changed, with its date.
+were written. The rebuilt ``3_place.def``, ``6_final.v`` and ``6_final.odb`` are byte for byte
+T15's. Commit eaa592a keeps a view whose content has not changed, with its date.
+
+The hand-off then ended with status 0 and wrote 24 files with ``build/handoff/MANIFEST.txt``
+(written by ``scripts/handoff_manifest.py``), 09:24 UTC. An excerpt::
+
+    Checkout: a86d6092142b1258bca1de15b429796cf368da9a-dirty (working tree not clean, 1 paths changed or untracked)
+    - pfb_lane/pfb_lane.v is identical to build/pfb_lane/results/6_final.v
+    - pfb_top/pfb_top.v is identical to build/pfb_top/results/asap7/pfb_top/base/6_final.v
+    - pfb_top/pfb_top_SS.spef is identical to build/pfb_top/results/asap7/pfb_top/base/6_final.spef apart from the *DATE line
+    pfb_lane/pfb_lane.gds          54137090  de31e2eefd77a8756c597a52a2ad281b4733f8fdededf56ba6e774abc0bd5fc4
+    pfb_top/pfb_top.gds           144712100  9134273097e86d6865266be7879a5bf5d2d096bbab1e6c2366f8b7b148c80372
+    pfb_top/pfb_top.lef              225263  b616009559a9268337db2d674fbb2a024c35a5826c61e046602d57aa5e1c3792
+
+The one changed path that makes the checkout "dirty" is ``runs/signoff.csv``, which the
+sign-off command's ``--record`` had written; its rows are in this repository. The set holds,
+for each level, GDS, LEF, Liberty at SS, TT and FF, the logical and physical netlists, SPEF at
+each corner and the SDC of each mode. The lane's GDS in it is the one that the lane's
+``--release`` run wrote again (its bytes differ from the first build's, as every GDS write
+does here).
 

@@ -95,8 +95,11 @@ Closed:
 - Own checks on T15: hold buffers 5.01% by cause, cell mix, four-state run, exception proof,
   flat hold at TT in both modes, the scan shift (above). The top's clock report and flat
   timing fail on the figures in `signoff/pending`.
-- `make handoff` from the clean checkout: it rewrote the lane's views, which rebuilt the top
-  from synthesis (fixed in commit eaa592a); the rebuilt placement is byte for byte T15's. The views were still being written when this line was committed.
+- `make handoff` from the clean checkout ended with status 0: 24 files for both levels (GDS,
+  LEF, Liberty at SS, TT and FF, both netlists, SPEF at each corner, SDC of each mode) with
+  `MANIFEST.txt` (`runs/T15.rst`). It first wrote the lane's views again, which rebuilt the
+  top from synthesis; the rebuilt netlist and database are byte for byte T15's, and commit
+  eaa592a keeps unchanged views with their dates.
 - The ingest's surviving mutant is proven equivalent under the specification's clock ratio
   and reset lengths (`make ingest-proof`).
 
