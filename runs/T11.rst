@@ -1,5 +1,5 @@
 T11: T10's tree with the shift repair that sees its paths, to GDS and sign-off
-=============================================================================
+==============================================================================
 
 Run T10's tree database (placement and tree of commit 281d370), with the repair sessions of
 commit 94b9c6c, in which each session reads its own mode's constraints alone. Views of lane

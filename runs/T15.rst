@@ -104,8 +104,9 @@ at FF (``build/reports/pfb_top/flat_TT_*.hold.paths``)::
     func   +2.8 ps  u_skew1/held_word[46]$_DFFE_PP_ -> u_skew1/held_word[58]$_DFFE_PP_
     func  +10.9 ps  u_skew1/held_word[62]$_DFFE_PP_ -> u_skew1/held_word[48]$_DFFE_PP_
     shift  +2.8 ps  u_skew1/held_word[46]$_DFFE_PP_ -> u_skew1/held_word[58]$_DFFE_PP_
-    shift +10.9 ps  u_skew1/held_word[62]$_DFFE_PP_ -> u_skew1/held_word[48]$_DFFE_PP_ The four-state run
-(``XCHECK PASS``, 596 cycles, no unknown value), the exception proof (``EXCEPTION PROOF PASS:
+    shift +10.9 ps  u_skew1/held_word[62]$_DFFE_PP_ -> u_skew1/held_word[48]$_DFFE_PP_
+
+The four-state run (``XCHECK PASS``, 596 cycles, no unknown value), the exception proof (``EXCEPTION PROOF PASS:
 0 failed``, 42 lockup latches) and the scan shift pass: lane 2 of 2 chains, top 16 of 16
 (2,862 shifts each, every bit compared).
 
