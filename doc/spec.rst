@@ -1119,14 +1119,14 @@ takes far more than that plan assumed, at both levels.
 
    * - cause
      - basis
-     - run T9
+     - run T15 (release 1.0)
      - buffers
      - um2
      - share
    * - scan
      - 7,902 top flops in sixteen segments, 18 lockup latches. The lane's 0.030 um2 a scan
        flop (run L6) gives 240 um2
-     - 2,314, 236.2 um2, 3.33%
+     - 2,323, 237.1 um2, 3.32%
      - 2,550
      - 260
      - 3.6%
@@ -1135,14 +1135,14 @@ takes far more than that plan assumed, at both levels.
        profile SRAM's 42, with the write masks tied), 15 ps each after the 35 ps tap lead,
        one or two buffers a pin. The report counts a buffer on the logic ahead of the pin
        as upstream
-     - 337 upstream, 34.4 um2, 0.49%
+     - 319 upstream, 32.6 um2, 0.46%
      - 1,000
      - 102
      - 1.4%
    * - lane boundary
      - about 1,260 lane port bits launched or taken by top flops that sit within 20 ps of the
        lanes' mean arrival. ``sk_*`` needs none, because its read delay covers hold
-     - 3, 0.3 um2, 0.00%
+     - 21, 2.1 um2, 0.03%
      - 800
      - 82
      - 1.1%
@@ -1150,31 +1150,32 @@ takes far more than that plan assumed, at both levels.
      - about 30 bits between ``clk_core`` and ``clk_half`` in the clock unit and the
        ``eqK_valid`` port gates, four or five buffers each. ``clk_adc`` crossings have no hold
        check
-     - 1, 0.1 um2, 0.00%
+     - 7, 0.7 um2, 0.01%
      - 150
      - 15
      - 0.2%
    * - top-level port
      - 164 inputs (``cfg_*``, ``half_sync``, ``eqK_corr``) at a minimum delay of 0 from the
        mean arrival, two buffers each
-     - 300, 30.6 um2, 0.43%
+     - 298, 30.7 um2, 0.43%
      - 330
      - 34
      - 0.5%
    * - one clock
      - paths between two top registers on the same clock, one buffer each
-     - 63, 6.4 um2, 0.09%
+     - 387, 39.5 um2, 0.55%
      - 60
      - 6
      - 0.1%
    * - total
      -
-     - 3,018, 308.0 um2, 4.35%
+     - 3,497, 357.2 um2, 5.01%, with 142 (0.20%) that only the shift repair places
      - 4,890
      - 499
      - 7.0% of 8%
 
-Run T9 meets the budget with 2.6 points to spare. Run T7 had taken 9.22% (6,607 buffers),
+Run T15 (release 1.0) meets the budget with 3.0 points to spare; run T9 took 4.35% and run T14
+4.45%. Run T7 had taken 9.22% (6,607 buffers),
 with the top's clock trees far off their budgets: 1,318 of the ingest's ``clk_adc`` flops hung
 on one unbuffered net, and the top's ``clk_core`` flops spread from 46 ps ahead of the lanes'
 mean arrival to 127 ps behind it. With the trees of run T9 the lane boundary and the domain
@@ -1182,7 +1183,8 @@ crossings need almost nothing, and scan stays under its share because the chains
 by clock branch. The macro pins take less than planned because the SRAM tap leads by 19.5 to
 30.5 ps, inside its 35 ps. The plan has no row for the buffers that only the shift repair
 places, on the ingest's ``clk_adc`` to ``clk_core`` paths, which shift mode times on the one
-scan clock. Run T13 needed 258 of them (0.37%), and 5.67% in all.
+scan clock. Run T13 needed 258 of them (0.37%), and 5.67% in all; run T15 142 (0.20%); run T14,
+where the ``clk_adc`` tree takes ``scan_clk`` from the ``clk_core`` trunk, 16 (0.02%).
 
 The lane's budget is taken the same way from run L6.
 
