@@ -123,42 +123,11 @@ proc insert_root_buffer {net_name master_name} {
   return $load_net
 }
 
-# Buffers behind the driver of net until measure, a command that gives an arrival in ps,
-# reaches target within half a buffer's delay. The first buffer gives the step, the rest
-# of the estimate goes in at once, and single buffers then finish the approach, because
-# every measurement updates the whole timing graph. Returns the buffers added.
-proc pad_clock_root {net_name master_name measure target} {
-  set added 0
-  set arrival [{*}$measure]
-  set step 0.0
-  while {$arrival < $target - $step / 2} {
-    if {$added >= 60} {
-      error "clock balance: $net_name still at $arrival ps after $added buffers, target $target ps"
-    }
-    set count 1
-    if {$added == 1 && $step > 0} {
-      set count [expr {max(1, int(($target - $arrival) / $step))}]
-    }
-    for {set buffer 0} {$buffer < $count} {incr buffer} {
-      insert_root_buffer $net_name $master_name
-    }
-    estimate_parasitics -placement
-    set before $arrival
-    set arrival [{*}$measure]
-    incr added $count
-    # A strong first buffer can even speed the root up, by sharpening a slow edge.
-    set step [expr {max($step, ($arrival - $before) / $count)}]
-  }
-  puts [format "Clock balance: %s %d buffers, arrival %.1f ps, target %.1f ps" \
-    $net_name $added $arrival $target]
-  return $added
-}
-
 # The same for many roots at once, in rounds: each round first measures every root, so that
 # the timing is updated once a round, then gives each root that is early by more than half
 # its step the buffers that its shortfall needs. The first round assumes first_step ps a
-# buffer and rounds down, after which each root's own step is known. Returns the buffers
-# added.
+# buffer and rounds down, after which each root's own step is known; a root left short by
+# under one first step gets its buffer in the second round. Returns the buffers added.
 proc pad_clock_roots {entries master_name first_step} {
   set added 0
   set count [dict create]
@@ -191,7 +160,7 @@ proc pad_clock_roots {entries master_name first_step} {
         incr inserted
       }
     }
-    if {$inserted == 0} {
+    if {$inserted == 0 && $round > 0} {
       break
     }
     incr added $inserted
@@ -202,4 +171,56 @@ proc pad_clock_roots {entries master_name first_step} {
     puts [format "Clock balance: %s arrival %.1f ps, target %.1f ps" $net_name [{*}$measure] $target]
   }
   return $added
+}
+
+# Buffers behind the driver of net until measure, a command that gives an arrival in ps,
+# reaches target within half a buffer's delay. Before the first buffer that delay is
+# first_step, the caller's estimate for the pad cell at the session's corner, so a shortfall
+# under half of it gets no buffer. The first buffer then gives the step, the rest of the
+# estimate goes in at once, and single buffers finish the approach, because every
+# measurement updates the whole timing graph. Returns the buffers added.
+proc pad_clock_root {net_name master_name measure target first_step} {
+  set added 0
+  set arrival [{*}$measure]
+  set step 0.0
+  while {$arrival < $target - ($added ? $step : $first_step) / 2} {
+    if {$added >= 60} {
+      error "clock balance: $net_name still at $arrival ps after $added buffers, target $target ps"
+    }
+    set count 1
+    if {$added == 1 && $step > 0} {
+      set count [expr {max(1, int(($target - $arrival) / $step))}]
+    }
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      insert_root_buffer $net_name $master_name
+    }
+    estimate_parasitics -placement
+    set before $arrival
+    set arrival [{*}$measure]
+    incr added $count
+    # A strong first buffer can even speed the root up, by sharpening a slow edge.
+    set step [expr {max($step, ($arrival - $before) / $count)}]
+  }
+  puts [format "Clock balance: %s %d buffers, arrival %.1f ps, target %.1f ps" \
+    $net_name $added $arrival $target]
+  return $added
+}
+
+# A held clock structure is padded in three places at the top: the trunks' offset, the scan
+# entry and the taps. Each releases its cells and nets from the resizer, runs its pads
+# (script, in the caller's scope), and holds them again together with the pads and the pads'
+# nets. Returns the pads and their nets, as two lists.
+proc pad_released {cells nets script} {
+  unset_dont_touch [get_cells $cells]
+  unset_dont_touch [get_nets $nets]
+  set ::clock_pad_buffers {}
+  uplevel 1 $script
+  set block [ord::get_db_block]
+  set pads $::clock_pad_buffers
+  set pad_nets [lmap name $pads {[[[$block findInst $name] findITerm Y] getNet] getName}]
+  global_connect
+  set_dont_touch [get_cells [concat $cells $pads]]
+  set_dont_touch [get_nets [concat $nets $pad_nets]]
+  estimate_parasitics -placement
+  return [list $pads $pad_nets]
 }

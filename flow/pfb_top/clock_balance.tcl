@@ -42,20 +42,12 @@ puts "Tree check: every tap reaches all of its sinks"
 # missed shift hold by 43 ps (run T14's first try). Each east tap goes back west of the
 # lanes, into the gap nearest its lane pin, so that the wire from it to its tree runs east
 # through that gap and then along the strip: a path as short as the estimate's.
+# The lanes' boxes and west edge are the clock structure's own (clock_regions.tcl,
+# clock_trunk.tcl).
 set dbu [$block getDbUnitsPerMicron]
-set lane_spans {}
-set lane_west {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "pfb_lane"} {
-    set box [$inst getBBox]
-    lappend lane_spans [list [$box yMin] [$box yMax]]
-    set lane_west [$box xMin]
-  }
-}
-set lane_spans [lsort -integer -index 0 $lane_spans]
 set gaps {}
-foreach lower [lrange $lane_spans 0 end-1] upper [lrange $lane_spans 1 end] {
-  lappend gaps [expr {([lindex $lower 1] + [lindex $upper 0]) / 2}]
+foreach upper [lrange $::lane_boxes 0 end-1] lower [lrange $::lane_boxes 1 end] {
+  lappend gaps [expr {([lindex $lower 2] + [lindex $upper 1]) / 2}]
 }
 foreach inst [$block getInsts] {
   if {![regexp {^clock_(core|half)_east_(\d+)$} [$inst getName] -> clock lane]} {
@@ -63,7 +55,7 @@ foreach inst [$block getInsts] {
   }
   lassign [[[$block findInst u_lane$lane] findITerm clk_$clock] getAvgXY] found pin_x pin_y
   set gap [lindex [lsort -real -index 0 [lmap gap $gaps {list [expr {abs($gap - $pin_y)}] $gap}]] 0 1]
-  $inst setLocation [expr {$lane_west - round(3.5 * $dbu)}] $gap
+  $inst setLocation [expr {round(($::lane_west - 3.5) * $dbu)}] $gap
   puts [format "East tap: %s to the gap at %.1f um, its lane pin at %.1f um" [$inst getName] \
     [expr {double($gap) / $dbu}] [expr {double($pin_y) / $dbu}]]
 }
@@ -77,12 +69,8 @@ estimate_parasitics -placement
 # does so for the lane pins and the taps alike, so each tap still meets its own clock's lanes.
 # The offset between the two trunks is set later, in a session of the slow corner alone
 # (trunk_offset.tcl).
-# The trunk is held against the resizer, and released here while its roots are padded.
 set corner [lindex $::env(CORNERS) 0]
 set pad_cell BUFx12f_ASAP7_75t_L
-unset_dont_touch [get_cells $::trunk_insts]
-unset_dont_touch [get_nets $::trunk_nets]
-set ::clock_pad_buffers {}
 set sram_lead 25.0
 source $::env(LANE_ABSTRACT_DIR)/pfb_lane_${corner}_insertion.tcl
 
@@ -103,13 +91,8 @@ dict for {name given} $::clock_tap_sinks {
     lappend entries [list $name [list mean_pin_arrival [sample [tap_pins $name] 64] clk_$clock $corner] $target($key)]
   }
 }
-pad_clock_roots $entries $pad_cell 25.0
-
-# The pads are part of the trunk from here on.
-foreach name $::clock_pad_buffers {
-  lappend ::trunk_insts $name
-  lappend ::trunk_nets [[[[$block findInst $name] findITerm Y] getNet] getName]
-}
-global_connect
-set_dont_touch [get_cells $::trunk_insts]
-set_dont_touch [get_nets $::trunk_nets]
+# The trunk is held against the resizer, and released while its roots are padded; the pads
+# are part of the trunk from here on.
+lassign [pad_released $::trunk_insts $::trunk_nets {pad_clock_roots $entries $pad_cell 25.0}] pads pad_nets
+lappend ::trunk_insts {*}$pads
+lappend ::trunk_nets {*}$pad_nets

@@ -14,6 +14,8 @@ set lane_boxes [lsort -integer -index 0 $lane_boxes]
 if {[llength $lane_boxes] != 8} {
   error "clock regions: [llength $lane_boxes] lanes"
 }
+# {index yMin yMax} of each lane in database units, north to south, for the later hooks.
+set ::lane_boxes $lane_boxes
 set gap [expr {[lindex $lane_boxes 0 1] - [lindex $lane_boxes 1 2]}]
 set ::clock_region_floors [list [expr {[lindex $lane_boxes 0 2] + $gap / 2}]]
 for {set lane 0} {$lane < 7} {incr lane} {

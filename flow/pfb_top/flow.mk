@@ -16,7 +16,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LANE_ABSTRACT_LEF = build/pfb_lane/abstract/pfb_lane.lef
 TOP_LANE_PLAN     = $(TOP_BUILD)/lane_plan/pfb_lane.lef
 
-.PHONY: top-lane-plan top-synth top-floorplan top-place top-final top-abstract top-early
+.PHONY: top-lane-plan top-synth top-floorplan top-place top-grt top-final top-abstract top-early
 
 # PLANNED LANE ABSTRACT
 # Only while the lane has no abstract of its own: the lane's ports from its
@@ -71,12 +71,16 @@ top-place: top-floorplan
 TOP_REPAIR = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/repair_session.tcl) REPAIR_ODB=4_cts.odb \
   SETUP_SLACK_MARGIN=30 SLEW_MARGIN=30 REPAIR_WIRE_LIMIT=120
 
-top-final: top-place
+# top-grt stops at the repaired global routes, where a change is judged before detailed
+# routing.
+top-grt: top-place
 	test -f $(LANE_ABSTRACT_LEF:.lef=_WC_insertion.tcl)
 	$(TOP_ORFS) cts
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/4_repaired.stamp
 	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/5_1_grt.odb SKIP_INCREMENTAL_REPAIR=1
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_1_repaired.stamp
+
+top-final: top-grt
 	$(TOP_ORFS) finish SKIP_INCREMENTAL_REPAIR=1 NUM_CORES=$(TOP_ROUTE_THREADS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pfb_top/place_report.tcl) \
 	  RUN_LOG_NAME_STEM=6_final_report REPORT_ODB=6_final.odb

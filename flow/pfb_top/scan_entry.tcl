@@ -42,17 +42,8 @@ if {$arrival > $target} {
   puts [format "Scan entry: the clk_adc tree is %.1f ps late, no pad" [expr {$arrival - $target}]]
 }
 
-# The mux is held against the resizer, and released while the pad goes in.
-unset_dont_touch [get_cells $adc_mux]
-unset_dont_touch [get_nets $scan_net]
-set ::clock_pad_buffers {}
-pad_clock_root $scan_net BUFx12f_ASAP7_75t_L [list mean_pin_arrival $adc_pins scan_clk $corner] $target
-set pads $::clock_pad_buffers
-set pad_nets [lmap name $pads {[[[$block findInst $name] findITerm Y] getNet] getName}]
-global_connect
-set_dont_touch [get_cells $adc_mux]
-if {[llength $pads]} {
-  set_dont_touch [get_cells $pads]
-  set_dont_touch [get_nets $pad_nets]
+# The mux and the scan branch are held against the resizer, and released while the pad goes
+# in. A pad buffer takes about 25 ps at the slow corner.
+pad_released [list $adc_mux] [list $scan_net] {
+  pad_clock_root $scan_net BUFx12f_ASAP7_75t_L [list mean_pin_arrival $adc_pins scan_clk $corner] $target 25.0
 }
-estimate_parasitics -placement
