@@ -940,15 +940,22 @@ mode, through a buffer of its own beside the trunk's north branch point and a bu
 least every 60 um up the column to the mux. The mux selects that input only when
 ``scan_mode`` is 1, when the trunk carries ``scan_clk``, so the function is the RTL's. A session
 at WC with the shift constraints pads that input until the ``clk_adc`` flops' mean arrival
-meets the top's ``clk_core`` flops'.
+meets the top's ``clk_core`` flops'. That buffer's input loads the root net 180 um from the
+root, where it made the north half's lane pins 5 ps later than the south half's, so a buffer
+of the same cell stands beside the south branch point on the root net with its output open,
+as a balance load (run T16).
 
 Long branches and the east strip
 --------------------------------
 
 A wire's resistance sets the delay of a long one, and that delay scales less from SS to FF
-than a buffer's. A branch that runs far from the trunk, the north arm's and the scan branch
-to the adc mux, therefore has a buffer at least every 60 um, so that it tracks the lanes'
-branches across corners. The ``clk_half`` flops in the east strip beside each lane have a tap
+than a buffer's. A branch that runs far from the trunk, such as the scan branch to the adc
+mux, therefore has a buffer at least every 60 um, so that it tracks the lanes' branches
+across corners. The north arm's taps take a leaf of their own, a buffer beside lane 0's leaf
+on the same net, and stand 43 um north of it at the arm's floor, so that they pass the same
+trunk as region 0's taps. Every node of the trunk, the root too, stands at the mean height
+of the lane pins below it, so that the wires to the two halves have the same length; the
+root stands in the column beside its mux, 6 um north of it (run T16). The ``clk_half`` flops in the east strip beside each lane have a tap
 of their own. No layer above a lane runs east and west (M7 is vertical), so the tap stands
 west of the lanes in the gap between two lanes nearest its lane pin, and the wire to its tree
 runs east through that gap: a path that the placement's wire estimate also takes.

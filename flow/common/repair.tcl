@@ -3,13 +3,56 @@
 # wires are estimated from the placement, or taken from the global routes (parasitics
 # global_routing), which the global router then updates for what the repair changed, as
 # the flow's own repair after global routing does.
+# The port budgets' reference register is the one nearest the mean clock arrival when the SDC
+# is read, so the SDC is read with the parasitics in place. (Read before them on run T16's
+# global routes, the reference happened to stand within 0.2 ps of the mean; nothing else
+# ensured that.)
+#
+# Hold buffers that earlier sessions put on an input port's wire, ahead of its first fanout,
+# delay every path from the port, the longest too. A session with STRIP_PORT_HOLD removes
+# them before it repairs, and the fast-corner sessions after it put back only what hold then
+# needs. Run T16's global routes had two on cfg_out_ready (33 ps at SS) while its hold paths
+# kept 21 ps of slack at FF, and setup from it missed by 16.7 ps at SS.
+proc port_hold_buffers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {[llength [$net getITerms]] == 1} {
+      set inst [[lindex [$net getITerms] 0] getInst]
+      if {![regexp {(^|/)hold\d+$} [$inst getName]] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        break
+      }
+      lappend found [$inst getName]
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+    }
+  }
+  return $found
+}
+
 proc repair_and_legalize {kind {parasitics placement}} {
   global clock_tree_built
   set clock_tree_built 1
+  estimate_parasitics -$parasitics
   read_sdc $::env(FLOW_SDC)
   estimate_parasitics -$parasitics
   if {$parasitics eq "global_routing"} {
     global_route -start_incremental
+  }
+  # remove_buffers with no name strips every buffer, the clock tree too, so it is called
+  # only with names.
+  if {[info exists ::env(STRIP_PORT_HOLD)]} {
+    set stripped [port_hold_buffers]
+    puts "Port hold buffers removed: [llength $stripped] ($stripped)"
+    if {[llength $stripped]} {
+      remove_buffers {*}$stripped
+      estimate_parasitics -$parasitics
+    }
   }
   # A level with REPAIR_DESIGN_AFTER_CTS also repairs slew and capacitance where it repairs
   # both. scan_mode and scan_clk are lifted from their case analysis for that, since the
@@ -44,6 +87,7 @@ proc repair_and_legalize {kind {parasitics placement}} {
     foreach inst $held {
       $inst setDoNotTouch 1
     }
+    estimate_parasitics -$parasitics
     read_sdc $::env(FLOW_SDC)
     estimate_parasitics -$parasitics
   }

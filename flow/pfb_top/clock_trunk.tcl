@@ -7,7 +7,7 @@
 #
 # The last buffer of each branch stands at the lane pin. Every other sink hangs on a tap ahead
 # of it, at the branch's leaf, one tap per region of the spine beside a lane, and the north
-# arm's taps on a branch of their own:
+# arm's taps on a leaf of their own beside lane 0's:
 #
 #   net                          sinks                                  built by
 #   clock_core_region_K          top clk_core flops and latches         tree builder
@@ -179,7 +179,7 @@ proc build_branch {clock pin lane_list input_net x level {root {}}} {
   set y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
   set node_x $x
   if {[llength $root]} {
-    lassign $root node_x y
+    lassign $root node_x
   }
   regexp {(\d+)$} [[lindex $lane_list 0] getName] -> first
   set name clock_${clock}_trunk_${level}_$first
@@ -199,7 +199,10 @@ proc build_branch {clock pin lane_list input_net x level {root {}}} {
     [build_branch $clock $pin [lrange $lane_list $half end] $net $node_x [expr {$level + 1}]]]
 }
 
-# Each root buffer stands beside its mux, so that no mux drives the way to the channel.
+# Each root buffer stands beside its mux, so that no mux drives the way to the channel, and
+# like every other node at the mean height of the lane pins below it, so that the wires to
+# both halves have the same length. At the mux's height, 6 um south of that, the north half's
+# first branch point came 6 ps after the south half's at SS (run T16's second clock tree).
 proc beside {cell_name} {
   set block [ord::get_db_block]
   lassign [[$block findInst $cell_name] getLocation] x y
@@ -287,30 +290,35 @@ proc add_column_chain {name x y0 y1 input_net} {
   return $net
 }
 
-# The north arm's taps hang on a buffer beside the north half's first branch point, which
-# drives the same length of wire as that point does, so that every lane leaf keeps the same
-# load, and on its chain up the column to the arm.
-set ::north_nets [dict create]
-proc north_net {clock} {
+# The north arm's taps hang on a leaf of their own: a buffer beside lane 0's leaf, on the
+# same net, whose taps stand about 43 um north of it at the arm's floor. The arm's taps thus
+# pass the same trunk as region 0's and track the other regions across corners.
+# They had a buffer beside the north half's first branch point and a chain up the column,
+# 177 um: that buffer's load made lanes 0 to 3 about 3 ps later than lanes 4 to 7, and the
+# arm's flops came 8 ps after the lanes' mean arrival at SS and FF before any pad, where
+# every other region's tap is early enough to be padded to it. Hung on lane 0's leaf net
+# itself, the taps' wire and pins made lane 0's pin 17 ps later than lane 1's (run T16's
+# first and second clock trees, on placement estimates).
+set ::arm_nets [dict create]
+proc arm_net {clock} {
   set block [ord::get_db_block]
-  set name clock_${clock}_north
-  if {![dict exists $::north_nets $clock]} {
-    set branch [$block findInst clock_${clock}_trunk_1_0]
-    lassign [$branch getLocation] x y
+  if {![dict exists $::arm_nets $clock]} {
+    set leaf [[[[$block findInst clock_${clock}_pin_0] findITerm A] getNet] getFirstOutput]
+    set leaf [$leaf getInst]
+    lassign [$leaf getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
-    set x [expr {double($x) / $dbu}]
-    set y [expr {double($y) / $dbu + 0.27}]
-    set net [add_buffer $name $::trunk_master $x $y [[$branch findITerm Y] getNet]]
+    set name clock_${clock}_arm
+    set net [add_buffer $name $::trunk_master [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.54}] \
+      [[$leaf findITerm A] getNet]]
     lappend ::trunk_insts $name
-    set arm [expr {double([lindex $::clock_region_floors 0]) / $dbu + 2.0}]
-    dict set ::north_nets $clock [add_column_chain $name $x $y $arm $net]
+    dict set ::arm_nets $clock $net
   }
-  return [dict get $::north_nets $clock]
+  return [dict get $::arm_nets $clock]
 }
 
 proc leaf_net {clock leaves region} {
   if {$region == 8} {
-    return [north_net $clock]
+    return [arm_net $clock]
   }
   return [dict get $leaves $region]
 }
@@ -402,6 +410,18 @@ lassign [[$block findInst $adc_mux] getLocation] mux_x mux_y
 set scan_adc [add_column_chain clock_core_scan_adc $scan_x $scan_y [expr {double($mux_y) / $dbu}] $scan_adc]
 $scan_input connect $scan_adc
 
+# The scan branch's buffer loads the root net beside the north half's first branch point,
+# 180 um of wire from the root: it made the north half's branch point 11 ps later than the
+# south half's at SS (run T16's first clock tree). A buffer of the same cell beside the south
+# half's first branch point, its output left open, loads the root net there alike.
+set south [$block findInst clock_core_trunk_1_4]
+lassign [$south getLocation] south_x south_y
+set balance [odb::dbInst_create $block $::trunk_master clock_core_scan_balance]
+$balance setLocation $south_x [expr {$south_y + [um_to_dbu 0.54]}]
+$balance setPlacementStatus PLACED
+[$balance findITerm A] connect [[$south findITerm A] getNet]
+lappend ::trunk_insts clock_core_scan_balance
+
 # Each root now drives only what stands ahead of the taps.
 foreach {net expected} [list $core_root 2 $half_root 1 $adc_root 1] {
   set loads [expr {[llength [$net getITerms]] - 1}]
@@ -450,7 +470,7 @@ create_ndr -name clock_trunk -spacing {M1:M9 *2}
 set ::trunk_nets {}
 foreach inst $::trunk_insts {
   foreach iterm [[$block findInst $inst] getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       assign_ndr -ndr clock_trunk -net [[$iterm getNet] getName]
       lappend ::trunk_nets [[$iterm getNet] getName]
     }

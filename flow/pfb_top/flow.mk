@@ -124,8 +124,12 @@ TOP_GRT_REPAIR = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/repair_session
   REPAIR_PARASITICS=global_routing SETUP_SLACK_MARGIN=30 HOLD_SLACK_MARGIN=5 SLEW_MARGIN=30 \
   REPAIR_WIRE_LIMIT=120
 
+# The first of them also removes the hold buffers that the sessions before routing put on
+# input ports' wires, ahead of their first fanout, which delay every path from the port (run
+# T16: two on cfg_out_ready, 33 ps at SS, with 21 ps of hold slack left at FF, and setup from
+# it -16.7 ps at SS); the fast-corner sessions then put back what hold needs.
 $(TOP_RESULTS)/5_1_repaired.stamp: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_repair_WC CORNERS=WC REPAIR_KIND=both
+	$(TOP_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_repair_WC CORNERS=WC REPAIR_KIND=both STRIP_PORT_HOLD=1
 	$(TOP_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_hold_BC CORNERS=BC REPAIR_KIND=hold
 	$(TOP_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_hold_BC_shift CORNERS=BC REPAIR_KIND=hold \
 	  FLOW_SDC=$(abspath constraints/pfb_top_shift.sdc)
