@@ -196,3 +196,26 @@ Tests are runs of the top testbench (``tb/pfb_top_tb.sv``) and the lane testbenc
      - run T14 on global routes: hold at FF in ``func`` from -6.2 to +0.5 ps, and the arm's
        flops leave the setup misses; setup from ``cfg_out_ready`` still fails, on a region-0
        flop (``signoff/pending``)
+   * - R3-4
+     - The ``clk_core`` lane pins split by half, lanes 0 to 3 late (run T14: 28.8 ps after
+       routing). On the placement estimate of run T16's first tree: the root stood at its
+       mux's height, 6 um south of the lane pins' mean (6 ps at the first branch points),
+       the scan branch's buffer loaded the root net 180 um from the root beside the north
+       branch point only (5 ps), and the north arm's buffer loaded the north half's first
+       branch (3 ps).
+     - high
+     - The root stands at the lane pins' mean height like every other node; a buffer of the
+       same cell, its output open, loads the root net beside the south branch point as the
+       scan branch's does beside the north one; the north arm's taps hang on a leaf of their
+       own beside lane 0's leaf. Hung on lane 0's leaf net itself, the arm made lane 0's pin
+       17 ps late (run T16's second tree), so that was not kept.
+     - run T16: the own clock report on the estimate, on global routes and after routing
+   * - R3-5
+     - Hold buffers on an input port's wire ahead of its first fanout delay every path from
+       the port. The sessions before routing left two on ``cfg_out_ready`` (33 ps at SS);
+       on run T16's global routes its hold paths kept 21 ps of slack at FF, and setup from
+       it missed by 16.7 ps at SS.
+     - medium
+     - The first session on global routes removes the hold buffers ahead of every input
+       port's first fanout; the fast-corner sessions then put back what hold needs.
+     - run T16 (global routes and sign-off)

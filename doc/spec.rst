@@ -965,8 +965,13 @@ Repair after global routing
 
 Global routing moves hold and setup by 10 to 25 ps from the placement's estimate where a
 wire runs far (the configuration ports into the north arm, the east strip). After it,
-sessions on the global routes' parasitics repair hold at FF in both modes, then slew,
-setup and hold at SS, with the global router updating the routes of what they change.
+sessions on the global routes' parasitics repair slew, setup and hold at SS, then hold at FF
+in each mode, with the global router updating the routes of what they change. The first of
+them removes the hold buffers that the sessions before routing left on an input port's wire
+ahead of its first fanout: such a buffer delays every path from the port, the longest one
+too, and the fast-corner sessions then put back only what the global routes need (run T16:
+two on ``cfg_out_ready`` took 33 ps from its setup paths at SS while its hold paths kept
+21 ps of slack at FF).
 
 SRAM clock tap
 --------------

@@ -135,6 +135,29 @@ $(TOP_RESULTS)/5_1_repaired.stamp: $(TOP_RESULTS)/5_1_grt.odb
 	  FLOW_SDC=$(abspath constraints/pfb_top_shift.sdc)
 	touch $@
 
+# JUDGE
+# make top-judge JUDGE_ODB=5_1_grt.odb runs six judge sessions (SS, TT and FF in each mode)
+# on a stage's database, two at a time, and gathers their JUDGE lines in
+# build/pfb_top/judge/STAGE/summary.txt. JUDGE_PARASITICS=placement serves before global
+# routing.
+JUDGE_ODB        ?= 5_1_grt.odb
+JUDGE_PARASITICS ?= global_routing
+JUDGE_DIR         = $(TOP_BUILD)/judge/$(basename $(JUDGE_ODB))
+judge_sessions    = $(foreach corner,WC TC BC,$(foreach mode,func shift,judge-session/$(corner)/$(mode)))
+
+.PHONY: top-judge
+top-judge:
+	mkdir -p $(JUDGE_DIR)
+	$(MAKE) --no-print-directory -k -j2 $(judge_sessions)
+	cat $(JUDGE_DIR)/*.log | grep '^JUDGE' > $(JUDGE_DIR)/summary.txt
+	cat $(JUDGE_DIR)/summary.txt
+
+judge-session/%:
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/judge.tcl) RUN_LOG_NAME_STEM=judge_$(subst /,_,$*) \
+	  CORNERS=$(word 1,$(subst /, ,$*)) FLOW_SDC=$(abspath constraints/pfb_top_$(word 2,$(subst /, ,$*)).sdc) \
+	  JUDGE_ODB=$(JUDGE_ODB) JUDGE_PARASITICS=$(JUDGE_PARASITICS) NUM_CORES=1 \
+	  > $(JUDGE_DIR)/$(subst /,_,$*).log 2>&1
+
 # Hand-off views of the routed top, from the functional SDC, one corner a session.
 top-abstract: top-final
 	for corner in WC TC BC; do \
