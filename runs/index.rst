@@ -262,10 +262,32 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - 0 (router)
      - 7,136, 48,166
 
+   * - L9
+     - lane
+     - a8fa222, empty build folder
+     - sign-off, SIGNOFF PASS
+     - as L8 (sign-off)
+     - 0
+     - as L8
+     - 0
+     - 0
+     - as L8
+
+   * - T16
+     - top
+     - cb18dd3 (bda5fdd to the tree), views of L9
+     - global routes repaired and judged; detailed routing ended unfinished by the landing
+     - -2.2 (own timer, global routes)
+     - -5
+     - +4.9 in shift at FF (own timer, global routes)
+     - 0
+     - not routed
+     - not routed
+
 Run T3 (commit 87b50d4) was stopped in global placement once the configuration input buffer
 of commit 97cab12 was ready, since T4 carries both fixes.
 
 Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``, ``T4.rst``, ``L4.rst``,
-``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), and
+``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), ``T16.rst`` (with L9), and
 ``ir_grid.rst`` for the top's power grid. The sign-off command's recorded figures are
 in ``signoff.csv``.

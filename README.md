@@ -53,6 +53,21 @@ pending rows give T14's figures beside T15's. But T14 split the clk_core lane pi
 lane pins, finds setup -51.6 ps at SS on a path into lane 7. T14 is no release: it has not
 run the full sign-off or from a clean checkout.
 
+Run T16 (`runs/T16.rst`, design review R3-4 and R3-5) found and removed the cause of that
+split before routing: the trunk's root stood 6 um south of the lane pins' mean height, and
+the scan branch's buffer and the north arm's buffer loaded only the north half. With the
+root at the mean height, a balance load beside the south branch point and the north arm on a
+leaf of its own (commit cb18dd3), the clk_core lane pins stand within 2.7 ps at SS on the
+global routes (clk_half 9.8 ps). The same commit removes, in the first session on global
+routes, the hold buffers left on input ports' wires ahead of their first fanout: two on
+`cfg_out_ready` had cost its setup paths 33 ps at SS while their hold kept 21 ps at FF. On
+the repaired global routes the flow's own timer then gives setup -2.2 ps at SS on four
+endpoints from `cfg_out_ready`, hold at least +4.9 ps at FF in both modes and no pin over
+320 ps of slew. These are not sign-off figures: T16's detailed routing (17,985 violations
+after its first pass, 38 min) had not finished when the session landed, so T16 has no routed
+database, sign-off run or own clock report. The lane was rebuilt for it in an empty build
+folder and passes sign-off again (run L9, 27 passed).
+
 RTL freeze: the RTL is frozen as of commit db5d534 and has not changed since.
 
 | target | specification | measured | run, commit |
@@ -107,13 +122,25 @@ Open (`signoff/pending`; the top is not signed off):
 - In release 1.0 (T15): setup from `cfg_out_ready`, hold on the `u_skew1` scan path, and
   slew on 73 pins, as above. On commit fde282a (run T14) the slew misses are gone and hold
   misses by 1 to 2 ps on 4 endpoints, and setup from the configuration ports (-17.8 ps) is
-  the one class that the repair trades between corners and modes: the configuration unit's
-  flops clock up to 50 ps off the lanes' mean arrival, against which the port budgets count,
-  and the hold delay cells that FF needs there are about three times slower at SS.
+  the one class that the repair traded between corners and modes. Run T16 traced the
+  `cfg_out_ready` part to hold buffers on the port's wire that earlier sessions had left and
+  no later one removed; with them removed on the global routes setup is -2.2 ps there, but
+  this is not yet measured after routing. Hold at FF keeps only 4.9 ps on those global
+  routes, where T14 lost 7 to 8 ps of it to routing.
 - Own clock targets: lane pins within 13.7 / 14.3 ps (10 allowed), top flops up to 51.7 ps
-  off the lanes' mean (20 allowed), the profile SRAM's lead 53.9 ps (35 allowed).
-- An ECO on the routed top is not possible in this flow: the detailed router routed every
-  net again on top of the kept wires (run T10), so the stage was taken out.
+  off the lanes' mean (20 allowed), the profile SRAM's lead 53.9 ps (35 allowed), on T15.
+  On T16's global routes the lane pins stand within 2.7 ps (clk_core) and 9.8 ps (clk_half)
+  at SS, but the big region taps' trees come out 8 to 12 ps after the lanes' mean there,
+  later than the tree stage's estimate, where no pad can take them back.
+- No ECO stage on the routed top: in run T10 the detailed router routed every net again on
+  top of the kept wires, so the stage was taken out. The sign-off command's notes now
+  describe an ECO route that worked (the wires of nets without pin access destroyed and
+  routed again); it has not been tried here.
+- Run T16's detailed routing was cut by the landing; its cause of slow convergence, if
+  any, was not looked at.
+- The sign-off command's first lane run in T16 failed the mutants item with "Text file busy"
+  when starting a bench script it had just written; run again it passed. A fault of the
+  command, seen once; nothing works round it.
 - The hand-off SDC files source the sign-off install's `sdc.tcl`, which sets the port
   budgets against the layout's mean clock arrival; no resolved standalone SDC is written.
 - The lane's clk_half reaches its flops 20 to 27 ps after clk_core (tree-stage wire
@@ -132,7 +159,8 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make check` | the landing checks that CI runs: model self-test, case regeneration, bench, coverage and mutants at both levels, the lane flow through global placement with its checks, early sign-off of both levels, the floorplan and scan target check (and that check failing on a bad setting), the four-state run (and that run failing on a bad RTL copy) |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make lane-final`, `make lane-abstract` | the lane to GDS, and its views for the top (LEF, Liberty per corner, mean insertion per clock) |
-| `make top-place`, `make top-final` | the top through placement, and to GDS, on the lane's views |
+| `make top-place`, `make top-grt`, `make top-final` | the top through placement, through its repaired global routes, and to GDS, on the lane's views |
+| `make top-judge JUDGE_ODB=5_1_grt.odb` | the flow's own timer at SS, TT and FF in both modes on a stage's database: worst slacks, slew, lane-pin and tap arrivals (a judge before routing, not a sign-off figure) |
 | `make signoff` | both levels from the checkout to GDS, `signoff run --record` on each, and the own checks; it takes hours |
 | `make own-checks` | clock report, hold buffers by cause, cell mix, flat timing in sta, four-state run, exception proof, scan shift through every chain |
 | `make ingest-proof`, `make ingest-proof-bad` | the formal proof that the ingest's surviving mutant is equivalent under the specification's clocks and resets (about 20 minutes), and its runs that must find a counterexample |
