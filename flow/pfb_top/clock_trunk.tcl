@@ -295,7 +295,7 @@ proc add_column_chain {name x y0 y1 input_net} {
 # pass the same trunk as region 0's and track the other regions across corners.
 # They had a buffer beside the north half's first branch point and a chain up the column,
 # 177 um: that buffer's load made lanes 0 to 3 about 3 ps later than lanes 4 to 7, and the
-# arm's flops came 8 ps after the lanes' mean arrival at SS and FF before any pad, where
+# arm's flops came 5 to 8 ps after the mean arrivals at SS and FF before any pad, where
 # every other region's tap is early enough to be padded to it. Hung on lane 0's leaf net
 # itself, the taps' wire and pins made lane 0's pin 17 ps later than lane 1's (run T16's
 # first and second clock trees, on placement estimates).
@@ -411,8 +411,9 @@ set scan_adc [add_column_chain clock_core_scan_adc $scan_x $scan_y [expr {double
 $scan_input connect $scan_adc
 
 # The scan branch's buffer loads the root net beside the north half's first branch point,
-# 180 um of wire from the root: it made the north half's branch point 11 ps later than the
-# south half's at SS (run T16's first clock tree). A buffer of the same cell beside the south
+# 180 um of wire from the root: of the 11.2 ps by which the north half's branch point came
+# after the south half's at SS, it took about 5 ps, and the root's height the rest (run
+# T16's first and second clock trees). A buffer of the same cell beside the south
 # half's first branch point, its output left open, loads the root net there alike.
 set south [$block findInst clock_core_trunk_1_4]
 lassign [$south getLocation] south_x south_y
