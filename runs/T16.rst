@@ -160,7 +160,8 @@ Detailed routing, not finished
 
 Detailed routing on 12 threads started at 13:49. Its first pass took 38 min and ended with
 17,985 violations, most of them on M2 and M3 (shorts, end-of-line keep-outs, spacing); the
-first repair iteration had 10,987 left at 60% after 28 min. Run T14 routed in 42 min in all
+first repair iteration took 48 min and left 3,018, and the second had 2,435 at 50% at 15:29
+(peak 26.8 GB). Run T14 routed in 42 min in all
 to 0 violations, but its counts per pass were not kept, so this run's cannot be compared
 with them. The session had to land before the router could finish, which ended the run:
 there is no routed T16 database, no sign-off run of it, no own clock report and no flat

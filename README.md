@@ -64,7 +64,8 @@ routes, the hold buffers left on input ports' wires ahead of their first fanout:
 the repaired global routes the flow's own timer then gives setup -2.2 ps at SS on four
 endpoints from `cfg_out_ready`, hold at least +4.9 ps at FF in both modes and no pin over
 320 ps of slew. These are not sign-off figures: T16's detailed routing (17,985 violations
-after its first pass, 38 min) had not finished when the session landed, so T16 has no routed
+after its first pass of 38 min, 3,018 after the next of 48 min) had not finished when the
+session landed, so T16 has no routed
 database, sign-off run or own clock report. The lane was rebuilt for it in an empty build
 folder and passes sign-off again (run L9, 27 passed).
 
