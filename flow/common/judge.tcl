@@ -10,10 +10,9 @@ source $::env(FLOW_COMMON)/load_mode.tcl
 load_mode_design $::env(JUDGE_ODB) $::env(FLOW_SDC)
 source $::env(FLOW_COMMON)/clock_balance.tcl
 # The port budgets' reference register is chosen when the SDC is read, so it is read again
-# with the parasitics in place.
-estimate_parasitics -$::env(JUDGE_PARASITICS)
-read_sdc $::env(FLOW_SDC)
-estimate_parasitics -$::env(JUDGE_PARASITICS)
+# with the parasitics in place, as the repair sessions read it.
+source $::env(FLOW_COMMON)/repair.tcl
+read_sdc_with_parasitics $::env(FLOW_SDC) $::env(JUDGE_PARASITICS)
 set corner $::env(CORNERS)
 set tag "$corner [file rootname [file tail $::env(FLOW_SDC)]]"
 foreach {check side} {setup max hold min} {

@@ -35,12 +35,18 @@ proc port_hold_buffers {} {
   return $found
 }
 
+# The SDC read between two estimates: the reference register is chosen with the parasitics
+# in place, and the loads that the SDC sets are timed with them.
+proc read_sdc_with_parasitics {sdc parasitics} {
+  estimate_parasitics -$parasitics
+  read_sdc $sdc
+  estimate_parasitics -$parasitics
+}
+
 proc repair_and_legalize {kind {parasitics placement}} {
   global clock_tree_built
   set clock_tree_built 1
-  estimate_parasitics -$parasitics
-  read_sdc $::env(FLOW_SDC)
-  estimate_parasitics -$parasitics
+  read_sdc_with_parasitics $::env(FLOW_SDC) $parasitics
   if {$parasitics eq "global_routing"} {
     global_route -start_incremental
   }
@@ -87,9 +93,7 @@ proc repair_and_legalize {kind {parasitics placement}} {
     foreach inst $held {
       $inst setDoNotTouch 1
     }
-    estimate_parasitics -$parasitics
-    read_sdc $::env(FLOW_SDC)
-    estimate_parasitics -$parasitics
+    read_sdc_with_parasitics $::env(FLOW_SDC) $parasitics
   }
   switch $kind {
     setup {repair_timing_helper -setup}
