@@ -32,6 +32,11 @@ the project works round it. The full sign-off run again, with ``--record`` (run 
 
 and left the lane's figures in ``runs/signoff.csv`` as they were.
 
+The placement, drawn by the flow's placement step (``make top-place``), is
+``doc/images/pfb_top_T16_placed.png``: the lane column east, the spine with the skew-line
+SRAMs west of it, the notch south-west, the north arm on top. There is no routed picture of
+this run.
+
 Causes found on the clock tree
 ------------------------------
 
