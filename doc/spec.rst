@@ -973,6 +973,20 @@ too, and the fast-corner sessions then put back only what the global routes need
 two on ``cfg_out_ready`` took 33 ps from its setup paths at SS while its hold paths kept
 21 ps of slack at FF).
 
+ECO on the routed database
+--------------------------
+
+Detailed routing moves hold by a few picoseconds from the global routes' estimate (run T14
+lost 7 to 8 ps of it at FF), more than the 5 ps that the sessions on global routes hold in
+reserve. The routed top therefore passes an ECO stage (``flow/common/eco.tcl``) on the
+final report's extraction of the routed database: hold repair with buffers at FF, one
+session in each mode with no margin (that extraction gave the sign-off command's worst hold
+at FF to the picosecond on run T17), each followed by a setup check at SS in both modes
+that stops the stage where setup falls more than 1 ps below the lesser of its value before
+the ECO and zero. The new buffers are legalised with every other cell locked, so no routed
+pin moves; the wires of their nets are destroyed and routed again, and the detailed router
+must end with no violation. Where no hold miss is found the stage writes nothing.
+
 SRAM clock tap
 --------------
 

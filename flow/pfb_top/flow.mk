@@ -82,6 +82,8 @@ top-grt: top-place
 
 top-final: top-grt
 	$(TOP_ORFS) finish SKIP_INCREMENTAL_REPAIR=1 NUM_CORES=$(TOP_ROUTE_THREADS)
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_eco.stamp
+	$(TOP_ORFS) finish SKIP_INCREMENTAL_REPAIR=1 NUM_CORES=$(TOP_ROUTE_THREADS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pfb_top/place_report.tcl) \
 	  RUN_LOG_NAME_STEM=6_final_report REPORT_ODB=6_final.odb
 	klayout -zz -rd def_file=$(TOP_RESULTS)/6_final.def -rd png=$(TOP_BUILD)/final.png \
@@ -133,6 +135,37 @@ $(TOP_RESULTS)/5_1_repaired.stamp: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_hold_BC CORNERS=BC REPAIR_KIND=hold
 	$(TOP_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_hold_BC_shift CORNERS=BC REPAIR_KIND=hold \
 	  FLOW_SDC=$(abspath constraints/pfb_top_shift.sdc)
+	touch $@
+
+# ECO ON THE ROUTED DATABASE
+# Hold misses that the extracted wires show are mended on the routed database
+# (flow/common/eco.tcl): hold repair at FF in each mode on the final report's extraction,
+# each followed by a setup check at SS in both modes against the setup before the ECO, then
+# the new buffers' nets alone are routed again and the result replaces 6_1_fill.odb, from
+# which the second `finish` writes the final database, extraction and GDS. Nothing is
+# written where no hold miss is found. The stamp keeps a second call from repeating it; it
+# is older than a new routing, which a new 5_route.odb brings.
+# The margin is zero, so the stage mends misses only: on run T17 the extraction gave the
+# sign-off command's worst hold at FF to the picosecond (+0.9 ps), and a margin of 3 ps
+# asked for four buffers and a routing pass that sign-off did not need.
+TOP_ECO = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) ECO_LIST=6_eco_cells.txt \
+  HOLD_SLACK_MARGIN=0
+TOP_ECO_CHECK = for mode in func shift; do \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_check_$$1_WC_$$mode ECO_STEP=check CORNERS=WC ECO_IN=$$2 \
+	    FLOW_SDC=$(abspath constraints/pfb_top_$$mode.sdc) || exit 1; \
+	done
+
+$(TOP_RESULTS)/6_eco.stamp: $(TOP_RESULTS)/5_route.odb
+	rm -f $(TOP_RESULTS)/6_eco_cells.txt $(TOP_RESULTS)/6_eco_setup_*.txt $(TOP_RESULTS)/6_eco.odb
+	set -- 0 6_1_fill.odb; $(TOP_ECO_CHECK)
+	$(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_hold_BC_func ECO_STEP=hold CORNERS=BC \
+	  ECO_IN=6_1_fill.odb ECO_OUT=6_eco.odb FLOW_SDC=$(abspath constraints/pfb_top_func.sdc)
+	set -- 1 6_eco.odb; $(TOP_ECO_CHECK)
+	$(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_hold_BC_shift ECO_STEP=hold CORNERS=BC \
+	  ECO_IN=6_eco.odb ECO_OUT=6_eco.odb FLOW_SDC=$(abspath constraints/pfb_top_shift.sdc)
+	set -- 2 6_eco.odb; $(TOP_ECO_CHECK)
+	$(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_route ECO_STEP=route CORNERS=WC ECO_IN=6_eco.odb \
+	  ECO_OUT=6_1_fill.odb FLOW_SDC=$(abspath constraints/pfb_top_func.sdc) NUM_CORES=$(TOP_ROUTE_THREADS)
 	touch $@
 
 # JUDGE

@@ -1,0 +1,169 @@
+# ECO SESSION ON THE ROUTED DATABASE
+# The last hold misses are mended on the routed database, where the extracted wires decide
+# them, and the rest of the routing stays as it is. A session does one step (ECO_STEP):
+#
+#   hold   one corner (CORNERS) and one mode (FLOW_SDC): hold repair with buffers on the
+#          extracted parasitics of the routed database (6_final.spef). The new cells are
+#          legalised with every other cell locked, and their names are added to ECO_LIST.
+#   check  one corner and one mode: the worst setup and hold slack, printed as ECO lines. The
+#          first check of a corner and mode keeps its setup slack, and a later one fails where
+#          setup has fallen more than 1 ps below the lesser of that and zero, so that a hold
+#          step that costs setup at the slow corner stops the stage.
+#   route  the wires of every net on a pin of a cell in ECO_LIST are destroyed, the fill
+#          cells are put back, and the global and the detailed router route those nets; the
+#          other nets keep their wires. The detailed router must end with no violation.
+#
+# The hold and check steps read ECO_IN and write ECO_OUT (hold only); route reads ECO_IN and
+# writes ECO_OUT. Nets that a step has split carry no parasitics until the route step has
+# routed them: the extracted file still describes the net before the split, and read_spef
+# leaves out the pins that moved to the new net, so a new buffer's wires count as none. The
+# buffers stand beside their loads, and the route step is followed by the final report's
+# extraction, which the sign-off command's own then checks.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_COMMON)/load_mode.tcl
+load_mode_design $::env(ECO_IN) $::env(FLOW_SDC)
+set block [ord::get_db_block]
+set step $::env(ECO_STEP)
+set list_file $::env(RESULTS_DIR)/$::env(ECO_LIST)
+
+proc eco_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc eco_slacks {tag} {
+  foreach {check side} {setup max hold min} {
+    set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
+    puts [format "ECO %s %s worst %.1f ps, total %.1f ps" $tag $check $worst \
+      [expr {[sta::total_negative_slack_cmd $side] * 1e12}]]
+    set slack($check) $worst
+  }
+  return [array get slack]
+}
+
+proc eco_read_spef {} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  # The port budgets' reference register is chosen when the SDC is read, so it is read
+  # again with the parasitics in place.
+  read_sdc $::env(FLOW_SDC)
+}
+
+set tag "$::env(CORNERS) [file rootname [file tail $::env(FLOW_SDC)]] $step"
+switch $step {
+  hold {
+    if {[llength $::env(CORNERS)] != 1} {
+      error "eco: CORNERS must name one corner, not $::env(CORNERS)"
+    }
+    eco_read_spef
+    eco_slacks "$tag before"
+    set before [eco_names]
+    # Every placed cell is locked, so that legalisation moves only the new buffers and no
+    # routed pin moves. The fill cells leave the rows first and come back in the route step.
+    remove_fillers
+    set unlocked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend unlocked $inst
+      }
+    }
+    set args {-hold -verbose}
+    append_env_var args HOLD_SLACK_MARGIN -hold_margin 1
+    append_env_var args SETUP_SLACK_MARGIN -setup_margin 1
+    repair_timing {*}$args
+    detailed_placement
+    foreach inst $unlocked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set added {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $before [$inst getName]]} {
+        lappend added [$inst getName]
+      }
+    }
+    puts "ECO $tag cells added: [llength $added]"
+    eco_slacks "$tag after"
+    set out [open $list_file a]
+    foreach name $added {
+      puts $out $name
+    }
+    close $out
+    global_connect
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+  }
+  check {
+    eco_read_spef
+    array set slack [eco_slacks $tag]
+    # The first check of a corner and mode keeps its setup slack; a later one fails where
+    # setup has fallen below the lesser of that and zero by more than 1 ps.
+    set baseline_file $::env(RESULTS_DIR)/6_eco_setup_[join $tag _].txt
+    if {![file exists $baseline_file]} {
+      set out [open $baseline_file w]
+      puts $out $slack(setup)
+      close $out
+    } else {
+      set in [open $baseline_file]
+      set baseline [string trim [read $in]]
+      close $in
+      set floor [expr {min($baseline, 0.0) - 1.0}]
+      if {$slack(setup) < $floor} {
+        error "eco: setup $slack(setup) ps at $::env(CORNERS) is below $floor ps (before the ECO: $baseline ps)"
+      }
+    }
+  }
+  route {
+    set names {}
+    if {[file exists $list_file]} {
+      set in [open $list_file]
+      set names [lsearch -all -inline -not [split [read $in] "\n"] {}]
+      close $in
+    }
+    set nets {}
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: cell $name of $list_file is not in the database"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    puts "ECO route: [llength $names] cells, [dict size $nets] nets to route again"
+    if {![dict size $nets]} {
+      puts "ECO route: nothing to route, the database is left as it is"
+      exit
+    }
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
+      filler_placement $::env(FILL_CELLS)
+      check_placement
+    }
+    global_connect
+    global_route -verbose
+    set report $::env(REPORTS_DIR)/6_eco_drc.rpt
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    set in [open $report]
+    set violations [regexp -all -line {^\s*violation type:} [read $in]]
+    close $in
+    puts "ECO route: $violations violations"
+    if {$violations} {
+      error "eco: the detailed router left $violations violations ($report)"
+    }
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+  }
+  default {
+    error "eco: unknown step $step"
+  }
+}
