@@ -173,9 +173,11 @@ for clock, port in generated.items():
     roots[clock] = roots[port_clocks[port]]
 
 by_clock = {}
+sink_pins = {}
 for sink in sinks:
     clock = sink["clocks"][0]
     by_clock.setdefault(clock, []).append(sink["arrival"] - roots[clock])
+    sink_pins.setdefault(clock, []).append(sink["pin"])
 
 lines = [f"{args.level} clock report, corner {args.corner}, {args.database}",
          f"Constraints {args.sdc} read after the tree, clocks propagated, {parasitics_note(args)}.",
@@ -284,7 +286,9 @@ if args.level == "pfb_top":
             late = max(by_clock[clock]) - lanes_mean
             limit = targets["lane_mean_offset_ps"]
             row(clock, "earliest top flop against it", early, f"within +-{limit:.0f}", abs(early) <= limit)
+            table.append(f"{'':<10} {'  at ' + sink_pins[clock][by_clock[clock].index(min(by_clock[clock]))]}")
             row(clock, "latest top flop against it", late, f"within +-{limit:.0f}", abs(late) <= limit)
+            table.append(f"{'':<10} {'  at ' + sink_pins[clock][by_clock[clock].index(max(by_clock[clock]))]}")
 
             # Domain skew from the lanes' own spread around their pins and the top's flops.
             lane_low = min(arrivals.values()) + lane_own[clock]["min"]
