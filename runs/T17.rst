@@ -180,9 +180,24 @@ The report now names the earliest and the latest top flop. The latest clk_core a
 sinks are scan lockup latches, ``scan_lockup_5_18`` (+50.4 ps at SS) and
 ``scan_lockup_8_25`` (+38.0 ps). The earliest clk_half sink is
 ``u_corr_regs/corr_out[8]`` (-53.1 ps at SS), and the earliest clk_core sink is
-``reg_wdata[117]`` (-19.9 ps). Why the lockup latches come late, and whether they are
-meant to count against a budget for functional paths, was not looked at in this run. The
-domain skews, which the specification requires, pass at every corner.
+``reg_wdata[117]`` (-19.9 ps). Both late latches sit at the far end of the trees of small
+taps. ``scan_lockup_8_25`` is the only sink on one of the two leaves of the clk_half tap
+``clock_half_region_3``. That tap's root has nine padding buffers, set to bring the tap's
+mean to the lanes' mean. ``scan_lockup_5_18`` hangs on the leaf ``clkbuf_leaf_22`` of
+``clock_core_region_1`` (23 sinks), 40 um south of that tree's first buffer. So the spread
+inside each tap's own tree decides this figure, and padding a tap's root moves only its
+mean. Whether the lockup latches, which carry no functional data, should count against the
+20 ps target was not looked at. The domain skews, which the specification requires, pass
+at every corner.
+
+Hand-off views
+--------------
+
+``make handoff`` then ran on this build in 20 min and ended with status 0: 24 files for
+both levels with ``build/handoff/MANIFEST.txt``. The lane's views came out with the same
+content and kept their dates, so nothing of the top was built again; the top's routed
+database is byte for byte the one signed off. The manifest names checkout 170491c as
+"dirty": the only uncommitted change was this record's text.
 
 Figures before and after
 ------------------------
@@ -217,5 +232,4 @@ Not done in this run
 - The build is incremental. A clean ``make signoff`` from a fresh clone, with ``build/`` on
   an empty folder, has not been run on commit e2559d6 or later. That run and the
   ``--release`` run are what would close the top.
-- ``make handoff`` was not run on T17.
 - The ECO route step has not routed a change to the end on any database.

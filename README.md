@@ -26,8 +26,8 @@ commit e2559d6. The routed database is the one that the flow of commit cb18dd3 w
 routed run T16's repaired global routes, and the ECO stage of e2559d6 found no hold miss to
 mend. T17 is an incremental build in the build folder that T16 left. **Until one `make
 signoff` from a clean checkout repeats it, the top's sign-off is not closed.** That run
-takes about six hours on this machine. Neither it nor `make handoff` has run on these
-commits.
+takes about five hours on this machine and has not run on these commits. `make handoff`
+ran on T17.
 
 The **lane is signed off**: SIGNOFF PASS on run L9 (27 passed), rebuilt in an empty build
 folder; its routed netlist and DEF are byte for byte those of runs L6 to L8.
@@ -92,15 +92,16 @@ Closed:
   - flat timing at SS, TT and FF in both modes, setup and hold met;
   - the scan shift through all 16 chains.
   The own clock report fails on the figures in `signoff/pending`.
-- Release 1.0 (a86d609): `make handoff` from the clean checkout ended with status 0, 24
-  files for both levels with `MANIFEST.txt` (`runs/T15.rst`).
+- `make handoff` on T17 ended with status 0: 24 files for both levels (GDS, LEF, Liberty at
+  SS, TT and FF, both netlists, SPEF at each corner, SDC of each mode) with `MANIFEST.txt`
+  (`runs/T17.rst`). Release 1.0's came from its clean checkout (`runs/T15.rst`).
 - The ingest's surviving mutant is proven equivalent under the specification's clock ratio
   and reset lengths (`make ingest-proof`).
 
 Open:
 - **The top's sign-off from a clean checkout.** One `make signoff` on a fresh clone with
-  `build/` on an empty folder, then `make handoff` and `signoff run --release` at both
-  levels, have not run since release 1.0. T17's figures come from an incremental build.
+  `build/` on an empty folder, then `signoff run --release` at both levels, have not run
+  since release 1.0. T17's figures and hand-off views come from an incremental build.
 - **Own clock targets** (`signoff/pending`, `top_clock_tree`), on T17 at SS:
   - the clk_half lane pins stand within 10.4 ps, against 10;
   - the top's flops against the lanes' mean arrival come -19.9 to +50.4 ps (clk_core) and
