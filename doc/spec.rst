@@ -985,7 +985,10 @@ at FF to the picosecond on run T17), each followed by a setup check at SS in bot
 that stops the stage where setup falls more than 1 ps below the lesser of its value before
 the ECO and zero. The new buffers are legalised with every other cell locked, so no routed
 pin moves; the wires of their nets are destroyed and routed again, and the detailed router
-must end with no violation. Where no hold miss is found the stage writes nothing.
+must end with no violation. Where no hold miss is found the stage writes nothing. The route
+step is not yet sound: on a scratch copy of the lane it stopped with DRT-1231 on a pin of a
+net that the ECO had not touched (run T17), and it does not yet destroy such a net's wires
+and route again.
 
 SRAM clock tap
 --------------

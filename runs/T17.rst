@@ -89,21 +89,36 @@ session (below). Sign-off passes without them, so the stage was stopped before t
 and the committed stage runs with no margin. Run again that way, it found no endpoint under
 0 ps, added no cell and wrote nothing.
 
-Tried on the lane's routed database (a scratch copy, margin 14 ps to force a change), the
-hold step inserted 26 buffers and moved no other cell. The route step destroyed the wires
-of their 52 nets. But the detailed router, in a new session on that database, computed pin
-access for every cell again (16 min on 3 threads), track-assigned every net, and was
-routing the whole lane in its first pass (20% after 6 min, 10 GB) when it was stopped to
-keep memory for the top's routing. So the route step is not proven. On a routed database
-it costs about a full routing pass, not minutes. The setup check was seen to fail once on a
+Tried on the lane's routed database (a scratch copy, with a margin of 14 ps to force a
+change), the hold step inserted 26 buffers and moved no other cell. The route step destroyed
+the wires of their 52 nets. A first try beside the top's routing was stopped to keep memory
+for it. Alone on 4 threads, the detailed router then worked through the whole lane in a new
+session:
+
+- pin access for every cell again, 10 min;
+- iteration 0, 17 min, 55 violations;
+- iteration 1, 15 min, 20 violations;
+- iteration 2, 20 violations;
+- iteration 3, 5 violations.
+
+In the fourth it stopped with ``[ERROR DRT-1231] Pin eq_data\[63\]$_DFFE_PP_/SE does not
+have access point``, a scan-enable pin on a net that the ECO had not touched, after about
+an hour. This is the trap that the sign-off command's notes on closing describe: the
+remedy is to destroy that net's wires as well and route again, which the stage does not do
+yet. So the route step fails as committed, and on a routed database each of its
+iterations costs about as long as a routing pass.
+
+The setup check was seen to fail once on a
 bad input: with a lane SDC whose clk_core period is 950 ps and a baseline of 0 ps, it
 stopped with "eco: setup -901.6 ps at WC is below -1.0 ps".
 
 Own checks
 ----------
 
-``make reports``, ``make xcheck``, ``make exception-proof`` and ``make scan-shift-lane``
-passed at commit e2559d6 on this database; ``make scan-shift-top`` ran as noted below.
+Run at commit e2559d6 on this database. ``make xcheck``, ``make exception-proof``,
+``make scan-shift-lane`` and ``make scan-shift-top`` (16 of 16 chains) passed. ``make
+reports`` ended with status 2: its cell mix, hold-buffer and flat-timing parts passed, and
+the top's clock report failed on the figures below.
 
 - Cell mix: SLVT 17.0% of the top's cells (limit 28%).
 - Hold buffers: 4.47% of the top's standard-cell area (limit under 8%).
@@ -232,4 +247,5 @@ Not done in this run
 - The build is incremental. A clean ``make signoff`` from a fresh clone, with ``build/`` on
   an empty folder, has not been run on commit e2559d6 or later. That run and the
   ``--release`` run are what would close the top.
-- The ECO route step has not routed a change to the end on any database.
+- The ECO route step has not routed a change to the end on any database. On the lane it
+  stopped on DRT-1231 after an hour (above).

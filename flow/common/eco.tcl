@@ -12,6 +12,9 @@
 #   route  the wires of every net on a pin of a cell in ECO_LIST are destroyed, the fill
 #          cells are put back, and the global and the detailed router route those nets; the
 #          other nets keep their wires. The detailed router must end with no violation.
+#          Known fault (run T17, on the lane): the router can stop with DRT-1231 on a pin of
+#          a net that the ECO did not touch; this step does not yet destroy that net's
+#          wires and route again, so it then fails.
 #
 # The hold and check steps read ECO_IN and write ECO_OUT (hold only); route reads ECO_IN and
 # writes ECO_OUT. Nets that a step has split carry no parasitics until the route step has
