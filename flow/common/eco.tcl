@@ -24,6 +24,7 @@
 # extraction, which the sign-off command's own then checks.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_COMMON)/load_mode.tcl
+source $::env(FLOW_COMMON)/repair.tcl
 load_mode_design $::env(ECO_IN) $::env(FLOW_SDC)
 set block [ord::get_db_block]
 set step $::env(ECO_STEP)
@@ -35,16 +36,6 @@ proc eco_names {} {
     dict set names [$inst getName] 1
   }
   return $names
-}
-
-proc eco_slacks {tag} {
-  foreach {check side} {setup max hold min} {
-    set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
-    puts [format "ECO %s %s worst %.1f ps, total %.1f ps" $tag $check $worst \
-      [expr {[sta::total_negative_slack_cmd $side] * 1e12}]]
-    set slack($check) $worst
-  }
-  return [array get slack]
 }
 
 proc eco_read_spef {} {
@@ -61,7 +52,7 @@ switch $step {
       error "eco: CORNERS must name one corner, not $::env(CORNERS)"
     }
     eco_read_spef
-    eco_slacks "$tag before"
+    worst_slacks ECO "$tag before"
     set before [eco_names]
     # Every placed cell is locked, so that legalisation moves only the new buffers and no
     # routed pin moves. The fill cells leave the rows first and come back in the route step.
@@ -89,7 +80,7 @@ switch $step {
       }
     }
     puts "ECO $tag cells added: [llength $added]"
-    eco_slacks "$tag after"
+    worst_slacks ECO "$tag after"
     set out [open $list_file a]
     foreach name $added {
       puts $out $name
@@ -100,7 +91,7 @@ switch $step {
   }
   check {
     eco_read_spef
-    array set slack [eco_slacks $tag]
+    array set slack [worst_slacks ECO $tag]
     # The first check of a corner and mode keeps its setup slack; a later one fails where
     # setup has fallen below the lesser of that and zero by more than 1 ps.
     set baseline_file $::env(RESULTS_DIR)/6_eco_setup_[join $tag _].txt

@@ -15,10 +15,7 @@ source $::env(FLOW_COMMON)/repair.tcl
 read_sdc_with_parasitics $::env(FLOW_SDC) $::env(JUDGE_PARASITICS)
 set corner $::env(CORNERS)
 set tag "$corner [file rootname [file tail $::env(FLOW_SDC)]]"
-foreach {check side} {setup max hold min} {
-  puts [format "JUDGE %s %s worst %.1f ps, total %.1f ps" $tag $check \
-    [expr {[sta::worst_slack_cmd $side] * 1e12}] [expr {[sta::total_negative_slack_cmd $side] * 1e12}]]
-}
+worst_slacks JUDGE $tag
 if {[string match *func* $::env(FLOW_SDC)]} {
   set block [ord::get_db_block]
   set lanes {}

@@ -43,6 +43,18 @@ proc read_sdc_with_parasitics {sdc parasitics} {
   estimate_parasitics -$parasitics
 }
 
+# The worst and total setup and hold slack, one line each that starts with PREFIX, in ps;
+# returns them as a dict of setup and hold worst slacks (the judge and ECO sessions).
+proc worst_slacks {prefix tag} {
+  set worst {}
+  foreach {check side} {setup max hold min} {
+    dict set worst $check [expr {[sta::worst_slack_cmd $side] * 1e12}]
+    puts [format "%s %s %s worst %.1f ps, total %.1f ps" $prefix $tag $check \
+      [dict get $worst $check] [expr {[sta::total_negative_slack_cmd $side] * 1e12}]]
+  }
+  return $worst
+}
+
 proc repair_and_legalize {kind {parasitics placement}} {
   global clock_tree_built
   set clock_tree_built 1
