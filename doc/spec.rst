@@ -985,10 +985,13 @@ at FF to the picosecond on run T17), each followed by a setup check at SS in bot
 that stops the stage where setup falls more than 1 ps below the lesser of its value before
 the ECO and zero. The new buffers are legalised with every other cell locked, so no routed
 pin moves; the wires of their nets are destroyed and routed again, and the detailed router
-must end with no violation. Where no hold miss is found the stage writes nothing. The route
-step is not yet sound: on a scratch copy of the lane it stopped with DRT-1231 on a pin of a
-net that the ECO had not touched (run T17), and it does not yet destroy such a net's wires
-and route again.
+must end with no violation. Where no hold miss is found the stage writes nothing. Before
+routing, the step takes the clock nets' non-default rule off, since with it the router left
+spacing misses at clock buffers that the ECO had not touched. Where the router stops with
+DRT-1231 (a pin without access point), the step destroys the wires of that pin's net too and
+routes again. On a scratch copy of the lane with 26 ECO buffers the step ended with no
+violation and changed one net besides the ECO's own (``runs/eco_route.rst``). It has not yet
+run on the top.
 
 SRAM clock tap
 --------------

@@ -249,3 +249,6 @@ Not done in this run
   ``--release`` run are what would close the top.
 - The ECO route step has not routed a change to the end on any database. On the lane it
   stopped on DRT-1231 after an hour (above).
+  A later change of the step (no non-default rule on the clock nets while it routes, and a
+  second routing past DRT-1231) routed the same lane change with no violation
+  (``eco_route.rst``).

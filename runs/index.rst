@@ -299,5 +299,6 @@ of commit 97cab12 was ready, since T4 carries both fixes.
 
 Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``, ``T4.rst``, ``L4.rst``,
 ``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), ``T16.rst`` (with L9), ``T17.rst``, and
-``ir_grid.rst`` for the top's power grid. The sign-off command's recorded figures are
+``ir_grid.rst`` for the top's power grid, ``eco_route.rst`` for the ECO stage's route step on
+a copy of the lane. The sign-off command's recorded figures are
 in ``signoff.csv``.

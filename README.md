@@ -111,11 +111,11 @@ Open:
   `scan_lockup_8_25`, the second alone on its leaf). Why they come late has not been looked
   into. The domain skews that the specification requires pass at every corner.
 - **Hold at FF has 0.9 ps of margin** (sign-off, both modes). The ECO stage would mend a
-  miss there, but its route step fails as committed. On a scratch copy of the lane with 26
-  ECO buffers, the router worked through the whole block for an hour. It then stopped with
-  DRT-1231 on a scan-enable pin of an untouched net (`runs/T17.rst`). The stage does not yet
-  destroy such a net's wires and route again. At the top each of its passes would cost
-  about as long as a routing pass.
+  miss there. Its route step now takes the clock nets' non-default rule off and routes
+  again past DRT-1231 (`runs/eco_route.rst`). On a scratch copy of the lane with 26 ECO
+  buffers it ended with no violation in 53 min on 3 threads. It has not run on the top,
+  where each of the router's passes over the whole block would take about as long as a
+  routing pass.
 - **Detailed routing of the top takes 1 h 51 min** (T17; run T14 took 42 min). Most of it
   goes to the first two passes, 17,985 and 3,018 violations. Where those passes spend their
   time was not measured.
