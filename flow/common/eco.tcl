@@ -38,6 +38,14 @@ proc eco_names {} {
   return $names
 }
 
+# The net's wires, where it has any, are destroyed so that the routers route it again.
+proc eco_unroute {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
 # The net on a pin that the detailed router names: INSTANCE/TERMINAL, or a port's name.
 proc eco_pin_net {block pin} {
   set slash [string last / $pin]
@@ -154,10 +162,7 @@ switch $step {
       exit
     }
     dict for {name net} $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+      eco_unroute $net
     }
     # The clock nets' non-default rule (double spacing) is taken off before routing. With it,
     # the detailed router left four spacing misses between the lane's clock roots and the
@@ -187,10 +192,7 @@ switch $step {
       foreach {line pin} $pins {
         set net [eco_pin_net $block $pin]
         puts "ECO route: attempt $attempt stopped on DRT-1231 at $pin; net [$net getName] is routed again"
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
+        eco_unroute $net
       }
       global_route -verbose
     }
