@@ -9,7 +9,7 @@ include flow/pfb_lane/flow.mk
 include flow/pfb_top/flow.mk
 
 .PHONY: help check cases cases-check floorplan-check floorplan-check-bad signoff-function \
-  signoff handoff own-checks own-checks-bad
+  signoff signoff-top handoff own-checks own-checks-bad
 
 -include scripts/*.mk
 -include formal/*.mk
@@ -20,7 +20,7 @@ help:
 	@echo "make lane-place     lane partition through placement"
 	@echo "make top-place      top level through placement"
 	@echo "make signoff        both levels to GDS, the sign-off command and the own checks"
-	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make handoff        GDS, LEF, Liberty, netlists, SPEF and resolved SDC of both levels, and their check"
 
 check:
 	python3 scripts/run_checks.py
@@ -54,17 +54,20 @@ floorplan-check-bad:
 
 # SIGN-OFF
 # Both levels from the checkout to GDS, then the sign-off command on each, the lane first
-# because the top's levels check reads its run, and then the own checks. Every step runs,
-# and the target fails at the end if any of them failed.
+# because the top's levels check reads its run. The top's sign-off and the own checks then run
+# side by side, as neither reads the other's results. Every step runs, and the target fails at
+# the end if any of them failed. SIGNOFF_RECORD=--release makes it a release run.
 SIGNOFF_RECORD ?= --record
 signoff:
 	$(MAKE) lane-abstract
 	$(MAKE) top-final
 	status=0; \
 	signoff run signoff/pfb_lane.toml $(SIGNOFF_RECORD) || status=1; \
-	signoff run signoff/pfb_top.toml $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-top own-checks || status=1; \
 	exit $$status
+
+signoff-top:
+	signoff run signoff/pfb_top.toml $(SIGNOFF_RECORD)
 
 # OWN CHECKS
 # What the sign-off command does not measure, on the routed databases, and each of those
@@ -80,12 +83,15 @@ own-checks:
 
 own-checks-bad:
 	status=0; \
-	for target in cell-mix-bad clock-report-bad hold-buffers-bad flat-timing-bad xcheck-bad exception-proof-bad \
+	for target in cell-mix-bad clock-report-bad hold-buffers-bad flat-timing-bad xcheck-bad exception-proof-bad handoff-check-bad \
 	  scan-shift-lane-bad floorplan-check-bad; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
 
 # HAND-OFF VIEWS
-# For each level: GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode.
-handoff: handoff-views
+# For each level: GDS, LEF, Liberty for each corner, netlists, SPEF for each corner and a
+# resolved SDC for each mode and corner; then the check that times the hand-off alone.
+handoff:
+	$(MAKE) handoff-views
+	$(MAKE) handoff-check

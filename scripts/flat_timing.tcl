@@ -77,6 +77,30 @@ if {$names != $listed + $partly} {
     error "the annotation report lists $names drivers, not [expr {$listed + $partly}]"
 }
 
+# A latch that borrows time ends its path with a setup slack of 0, so the worst setup slack
+# says nothing of the margin when such a path is the worst. This gives the worst setup path
+# that borrows nothing: its slack and endpoint, and how many borrowing paths were passed over.
+proc worst_setup_without_borrowing {} {
+    set passed 0
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+        if {[$end is_latch_check]} {
+            sta::redirect_string_begin
+            sta::report_path_end $end
+            set text [sta::redirect_string_end]
+            # A latch path's report ends with its borrow, 'actual time borrow' and the time.
+            if {![regexp {actual time borrow\s+(-?[0-9.]+)} $text -> borrowed]} {
+                set borrowed 0
+            }
+            if {$borrowed > 0} {
+                incr passed
+                continue
+            }
+        }
+        return [list [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]] $passed]
+    }
+    error "each of the 1000 worst setup paths borrows time"
+}
+
 # CHECKS
 set out [open $report.txt w]
 set failures 0
@@ -115,6 +139,11 @@ foreach check $::env(FLAT_CHECKS) {
         append line "  (required by the specification)"
     }
     puts $out $line
+    if {$check eq "setup"} {
+        lassign [worst_setup_without_borrowing] margin endpoint passed
+        puts $out [format "     flat setup %s %-5s worst without borrowing %7.1f ps at %s (%d borrowing paths before it)" \
+            $corner $mode $margin $endpoint $passed]
+    }
 }
 close $out
 

@@ -1,6 +1,8 @@
 import argparse
 import datetime
+import gzip
 import hashlib
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -39,6 +41,34 @@ def body(path):
         return [line for line in handle if not line.startswith(b"*DATE")]
 
 
+# A Liberty file states its library name and its nominal process, voltage and temperature in
+# its head; each of the four must be there.
+LIBERTY_HEAD = {
+    "library": re.compile(r"^\s*library\s*\(\s*\"?([^\s\")]+)\"?\s*\)"),
+    "process": re.compile(r"^\s*nom_process\s*:\s*([-0-9.]+)"),
+    "voltage": re.compile(r"^\s*nom_voltage\s*:\s*([-0-9.]+)"),
+    "temperature": re.compile(r"^\s*nom_temperature\s*:\s*([-0-9.]+)"),
+}
+
+
+def liberty_corner(path):
+    opener = gzip.open if str(path).endswith(".gz") else open
+    found = {}
+    with opener(path, "rt") as handle:
+        for number, line in enumerate(handle):
+            for key, pattern in LIBERTY_HEAD.items():
+                match = pattern.match(line)
+                if match and key not in found:
+                    found[key] = match.group(1)
+            if len(found) == len(LIBERTY_HEAD) or number > 2000:
+                break
+    missing = [key for key in LIBERTY_HEAD if key not in found]
+    if missing:
+        fail(f"{path} states no {', '.join(missing)} in its first 2000 lines")
+    return (f"library {found['library']}, process {float(found['process']):g}, "
+            f"{float(found['voltage']):g} V, {float(found['temperature']):g} C")
+
+
 def comparison(folder, pair):
     name, _, reference = pair.partition("=")
     if not Path(reference).is_file():
@@ -58,6 +88,10 @@ def main():
     parser.add_argument("--source", action="append", default=[], help="where an input came from")
     parser.add_argument("--compare", action="append", default=[], metavar="FILE=REFERENCE")
     parser.add_argument("--note", action="append", default=[])
+    parser.add_argument("--liberty", action="append", default=[], metavar="PATH",
+                        help="a Liberty file of the folder, whose corner the manifest states")
+    parser.add_argument("--kit-liberty", action="append", nargs=2, default=[], metavar=("CORNER", "PATH"),
+                        help="one of the kit's Liberty files of a corner, whose corner the manifest states")
     args = parser.parse_args()
 
     commit, changes = checkout()
@@ -90,6 +124,14 @@ def main():
     lines += ["", "Notes:"]
     lines += [f"- {note}" for note in args.note]
     lines += [f"- {comparison(args.folder, pair)}" for pair in args.compare]
+    if args.liberty or args.kit_liberty:
+        lines += ["", "Liberty corners (as each file states them):"]
+        for name in args.liberty:
+            if name not in built:
+                fail(f"{name} is not a listed file")
+            lines.append(f"- {name}: {liberty_corner(args.folder / name)}")
+        for corner, path in args.kit_liberty:
+            lines.append(f"- the kit's cell Liberty at {corner}, such as {Path(path).name}: {liberty_corner(path)}")
     lines.append("")
     for row in rows:
         lines.append("  ".join([row[0].ljust(widths[0]), row[1].rjust(widths[1]), row[2].ljust(widths[2]), row[3]]))

@@ -32,6 +32,7 @@ GROUPS = [
         ("top early", "make top-early"),
         ("four-state run", "make xcheck"),
         ("four-state run rejects a bad input", "make xcheck-bad"),
+        ("hand-off SDC resolution", "python3 scripts/test_resolve_sdc.py"),
     ],
 ]
 

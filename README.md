@@ -145,16 +145,17 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | command | what it does |
 |---|---|
-| `make check` | the landing checks that CI runs: model self-test, case regeneration, bench, coverage and mutants at both levels, the lane flow through global placement with its checks, early sign-off of both levels, the floorplan and scan target check (and that check failing on a bad setting), the four-state run (and that run failing on a bad RTL copy) |
+| `make check` | the landing checks that CI runs: model self-test, case regeneration, bench, coverage and mutants at both levels, the lane flow through global placement with its checks, early sign-off of both levels, the floorplan and scan target check (and that check failing on a bad setting), the four-state run (and that run failing on a bad RTL copy), the hand-off SDC rewriting on made-up clock arrivals (and its refusal of two bad inputs) |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make lane-final`, `make lane-abstract` | the lane to GDS, and its views for the top (LEF, Liberty per corner, mean insertion per clock) |
 | `make top-place`, `make top-grt`, `make top-final` | the top through placement, through its repaired global routes, and to GDS (with the ECO stage on the routed database), on the lane's views |
 | `make top-judge JUDGE_ODB=5_1_grt.odb` | the flow's own timer at SS, TT and FF in both modes on a stage's database: worst slacks, slew, lane-pin and tap arrivals (a judge before routing, not a sign-off figure) |
-| `make signoff` | both levels from the checkout to GDS, `signoff run --record` on each, and the own checks; it takes hours |
+| `make signoff` | both levels from the checkout to GDS, `signoff run --record` on each, and the own checks; it takes hours. `make signoff SIGNOFF_RECORD=--release` is the release run |
 | `make own-checks` | clock report, hold buffers by cause, cell mix, flat timing in sta, four-state run, exception proof, scan shift through every chain |
 | `make ingest-proof`, `make ingest-proof-bad` | the formal proof that the ingest's surviving mutant is equivalent under the specification's clocks and resets (about 20 minutes), and its runs that must find a counterexample |
 | `make own-checks-bad` | each own check on a bad input, where it must fail |
-| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC of both levels in `build/handoff`, with `MANIFEST.txt` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and a resolved SDC per mode and corner of both levels in `build/handoff`, with `MANIFEST.txt`; then `make handoff-check` |
+| `make handoff-check`, `make handoff-check-bad` | times each level, mode and corner from the hand-off folder and the kit's Liberty alone and compares with the project's timing of the routed database (`build/reports/handoff_check.txt`); and the same check on two bad hand-offs, where it must fail |
 
 The sign-off command `signoff` is the project's sign-off; only its SIGNOFF PASS signs a level
 off. The own checks cover what it does not measure, and none of them repeats one of its checks.
