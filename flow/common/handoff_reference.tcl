@@ -20,39 +20,51 @@ write_timing_figures $::env(HANDOFF_FIGURES)
 # ARRIVALS
 # Each port budget counts from the clock arrival at one register, the one nearest the clock's
 # mean arrival, which the SDC's at_mean_arrival chose. The timer takes that register's late
-# arrival for a maximum delay and its early arrival for a minimum one. It adds the clock's
-# source latency to a port delay itself, so the resolved SDC gets the network part alone,
-# which is measured here with the source latencies taken off.
+# arrival for a maximum delay and its early arrival for a minimum one. For a port delay
+# without a register, the timer adds the clock's own latency at its source itself: a source
+# latency that the SDC sets, and for a generated clock the master's arrival at the pin where
+# it is defined. So the resolved SDC gets the register's arrival less the arrival at the
+# clock's source, on the same side.
+proc clock_latency_at {clock pin_name side} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} {
+        error "no pin $pin_name"
+    }
+    set times {}
+    dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] end] rise $side] {
+        if {[lindex $key 0] eq $clock && [lindex $key 2] eq "rise"} {
+            lappend times [sta::time_sta_ui $time]
+        }
+    }
+    if {[llength $times] != 1} {
+        error "$pin_name: [llength $times] $side arrivals of $clock, not one"
+    }
+    return [lindex $times 0]
+}
+
 set chosen {}
 foreach key [lsort [array names ::clock_arrival::chosen]] {
     lassign [split $key ,] clock label
     if {[dict exists $chosen $clock]} {
         error "at_mean_arrival chose two registers for $clock"
     }
-    dict set chosen $clock [dict create pin $label mean [mean_clock_arrival $clock]]
+    dict set chosen $clock $label
 }
 if {![dict size $chosen]} {
     error "$::env(HANDOFF_SDC) chose no reference register"
 }
-unset_clock_latency -source [all_clocks]
 sta::worst_slack_cmd max
 set out [open $::env(HANDOFF_ARRIVALS) w]
-dict for {clock entry} $chosen {
-    set pin [sta::find_pin [dict get $entry pin]]
-    set vertex [lindex [$pin vertices] 0]
-    set line [list clock $clock pin [dict get $entry pin] mean [format %.4f [dict get $entry mean]]]
+dict for {clock pin_name} $chosen {
+    set sources [get_property [get_clocks $clock] sources]
+    if {[llength $sources] != 1} {
+        error "$clock has [llength $sources] source pins, not one"
+    }
+    set source [get_full_name [lindex $sources 0]]
+    set line [list clock $clock pin $pin_name mean [format %.4f [mean_clock_arrival $clock]]]
     foreach side {min max} word {early late} {
-        set found [::clock_arrival::edges $vertex rise $side]
-        set times {}
-        dict for {key time} $found {
-            if {[lindex $key 0] eq $clock && [lindex $key 2] eq "rise"} {
-                lappend times [sta::time_sta_ui $time]
-            }
-        }
-        if {[llength $times] != 1} {
-            error "[dict get $entry pin]: [llength $times] $word arrivals of $clock, not one"
-        }
-        lappend line $word [format %.4f [lindex $times 0]]
+        set latency [expr {[clock_latency_at $clock $pin_name $side] - [clock_latency_at $clock $source $side]}]
+        lappend line $word [format %.4f $latency]
     }
     puts $out [join $line " "]
 }
