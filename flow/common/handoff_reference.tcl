@@ -56,14 +56,22 @@ if {![dict size $chosen]} {
 sta::worst_slack_cmd max
 set out [open $::env(HANDOFF_ARRIVALS) w]
 dict for {clock pin_name} $chosen {
+    # In shift the lane's scan_clk enters on two ports, which must then agree.
     set sources [get_property [get_clocks $clock] sources]
-    if {[llength $sources] != 1} {
-        error "$clock has [llength $sources] source pins, not one"
+    if {![llength $sources]} {
+        error "$clock has no source pin"
     }
-    set source [get_full_name [lindex $sources 0]]
     set line [list clock $clock pin $pin_name mean [format %.4f [mean_clock_arrival $clock]]]
     foreach side {min max} word {early late} {
-        set latency [expr {[clock_latency_at $clock $pin_name $side] - [clock_latency_at $clock $source $side]}]
+        set at_source {}
+        foreach source $sources {
+            lappend at_source [clock_latency_at $clock [get_full_name $source] $side]
+        }
+        set at_source [lsort -real $at_source]
+        if {[lindex $at_source end] - [lindex $at_source 0] > 0.001} {
+            error "the source pins of $clock differ in their $word latency: $at_source"
+        }
+        set latency [expr {[clock_latency_at $clock $pin_name $side] - [lindex $at_source 0]}]
         lappend line $word [format %.4f $latency]
     }
     puts $out [join $line " "]
