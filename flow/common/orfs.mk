@@ -6,7 +6,12 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must point to the OpenROAD-flow-scripts flow directory)
 endif
 
+# The flow's GDS merge depends on a phony check of KLayout, so every pass through 'finish'
+# writes the GDS again with new dates, after a sign-off run may have judged it. Taking the
+# check as old leaves the merge to its real inputs.
+ORFS_MAKE = $(MAKE) --no-print-directory --assume-old=check-klayout -f $(FLOW_HOME)/Makefile
+
 # $(call orfs,CONFIG,BUILD,THREADS) runs the flow of one level with its products in BUILD.
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) \
+orfs = $(ORFS_MAKE) DESIGN_CONFIG=$(1) \
   WORK_HOME=$(2) RESULTS_DIR=$(2)/results LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports \
   OBJECTS_DIR=$(2)/objects NUM_CORES=$(3) DONT_USE_CELLS='$(FLOW_DONT_USE)'

@@ -9,7 +9,7 @@ TOP_ROUTE_THREADS ?= 12
 
 include flow/common/orfs.mk
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(ORFS_MAKE) \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) \
   FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
