@@ -80,7 +80,10 @@ top-grt: top-place
 	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/5_1_grt.odb SKIP_INCREMENTAL_REPAIR=1
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_1_repaired.stamp
 
+# The flow does not know that the top's GDS takes in the lane's, so a newer lane GDS drops the
+# merged one.
 top-final: top-grt
+	test $(TOP_RESULTS)/6_1_merged.gds -nt $(LANE_RESULTS)/6_final.gds || rm -f $(TOP_RESULTS)/6_1_merged.gds
 	$(TOP_ORFS) finish SKIP_INCREMENTAL_REPAIR=1 NUM_CORES=$(TOP_ROUTE_THREADS)
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_eco.stamp
 	$(TOP_ORFS) finish SKIP_INCREMENTAL_REPAIR=1 NUM_CORES=$(TOP_ROUTE_THREADS)
