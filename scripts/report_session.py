@@ -5,14 +5,15 @@ from pathlib import Path
 from openroad import Design, Tech
 
 
-def arguments(description):
+def arguments(description, targets=True):
     parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--level", required=True)
     parser.add_argument("--corner", required=True, choices=["SS", "TT", "FF"])
     parser.add_argument("--database", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--liberty", required=True, help="the corner's Liberty files, separated by spaces")
-    parser.add_argument("--targets", required=True)
+    if targets:
+        parser.add_argument("--targets", required=True)
     parser.add_argument("--report", required=True)
     parasitics = parser.add_mutually_exclusive_group(required=True)
     parasitics.add_argument("--spef")
