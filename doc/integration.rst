@@ -13,11 +13,10 @@ These notes give what the chip needs to place, power, clock, reset and test the 
 formats and the configuration protocol are in the interface specification, and the
 derivations are in the specification.
 
-These notes go with release 1.0, commit a86d609: one ``make signoff`` and one ``make
-handoff`` from a clean checkout of it (runs L8 and T15). The lane is signed off (L8, as L6).
-The top is not: T15 misses setup on the ``cfg_out_ready`` paths, hold at FF on one scan path
-and slew on some pins, and a few of the project's own clock targets, which "Open items"
-lists. A figure marked with a run comes from that run.
+These notes go with release 1.1, commit 71fdf11, and its run T19 (lane run L11): the sign-off
+command gives SIGNOFF PASS with ``--release`` at both levels, and ``make handoff`` wrote the
+views that "Hand-off" describes. A figure marked with a run comes from that run. Release 1.0
+(commit a86d609, runs L8 and T15) went out with the top open.
 
 Outline
 =======
@@ -124,16 +123,19 @@ the chip's grid up to the straps comes on top of the 3%, and the chip must budge
      - measured
    * - lane
      - 1.0%, 7 mV
-     - 0.40% on ``VDD``, 0.37% on ``VSS`` (run L6)
+     - 0.40% on ``VDD``, 0.37% on ``VSS`` (run L6; L11 0.40%)
    * - top
      - 2.0%, 14 mV
-     - 0.53% on ``VDD`` and on ``VSS``, 3.7 mV in lane 7 (run T15)
+     - 0.53% on ``VDD`` and on ``VSS``, 3.7 mV in lane 7 (runs T15 and T19)
    * - chip grid to the M7 straps
      - the chip's own
      -
 
-The workload draws 319.2 mW a block at TT (run T15, the sign-off command's figure), of which
-each lane counts with the 27.2 mW of its own workload (run L6). The skew-line SRAMs count 2.0 mW each and the profile SRAM 0.8 mW.
+The workload draws 319.8 mW a block at TT (run T19, the sign-off command's figure), of which
+each lane counts with the 27.2 mW of its own workload (run L11). The skew-line SRAMs count 2.0
+mW each and the profile SRAM 0.8 mW beyond their views' own power, which counts them twice
+(``make power-breakdown-top``). That workload is not full traffic: on its window of valid
+input the block draws 337.5 mW and a lane 28.7 mW.
 
 
 Clocks
@@ -141,44 +143,52 @@ Clocks
 
 Three clocks enter as pins. ``clk_half`` is made inside, from ``clk_core`` divided by two.
 
-.. list-table:: Clocks
+.. list-table:: Clocks (run T19; SS / TT / FF)
    :header-rows: 1
-   :widths: 12 22 14 12 20 20
+   :widths: 11 17 10 11 17 17 17
 
    * - clock
      - source
      - period
      - insertion limit
-     - mean insertion at the top's flops, SS / TT / FF (T15)
-     - largest insertion, SS / TT / FF (T15)
+     - mean insertion at the top's flops
+     - largest insertion
+     - arrival at the lane pins
    * - ``clk_core``
      - chip PLL
      - 1.000 ns
      - 600 ps
-     - 488 / 376 / 313 ps
-     - 538 / 410 / 340 ps
+     - 468 / 362 / 303 ps
+     - 517 / 395 / 329 ps
+     - 287 to 297 / 222 to 230 / 185 to 193 ps
    * - ``clk_half``
      - divided on the block
      - 2.000 ns
      - 710 ps
-     - 499 / 386 / 323 ps
-     - 556 / 427 / 357 ps
+     - 478 / 369 / 308 ps
+     - 542 / 404 / 330 ps
+     - 299 to 310 / 228 to 238 / 188 to 198 ps
    * - ``clk_adc``
      - ADC deserializer, asynchronous
      - 1.1428 ns
      - 350 ps
-     - 206 / 156 / 129 ps
-     - 230 / 173 / 143 ps
+     - 205 / 156 / 128 ps
+     - 232 / 174 / 142 ps
+     -
    * - ``scan_clk``
      - tester, shift only
      - 10 ns
      -
      -
      -
+     -
 
 Arrivals count from the pin, ``clk_half`` from the ``clk_core`` pin, and come from the
 project's clock report on the extracted wires, which leaves out the SDC's driving cell at the
-pin. Every insertion limit is met in T15 (release 1.0) at every corner.
+pin. Behind each lane pin, the lane's own tree adds its insertion (in its Liberty view). The
+lanes' flops see ``clk_core`` at a mean of 467 / 362 / 303 ps and ``clk_half`` at 504 / 391 /
+326 ps. Every insertion limit is met at every corner, and the domain skews are within 100 ps
+(``clk_core`` 70 / 52 / 44 ps, ``clk_half`` 91 / 51 / 37 ps, ``clk_adc`` 61 / 47 / 40 ps).
 
 The chip's clock tree must give the following at the pins:
 
@@ -189,8 +199,8 @@ The chip's clock tree must give the following at the pins:
   The block allows 30 ps of setup and 10 ps of hold uncertainty on ``clk_core``, and PLL
   jitter beyond that is not covered.
 - The equalizers' 500 MHz clock. It must come from the same PLL, with its rising edges on the
-  block's ``clk_half`` edges, which reach the block's flops at the mean arrival above, 10 to
-  12 ps after ``clk_core``'s (T15). The block learns the equalizers' phase from
+  block's ``clk_half`` edges, which reach the top's flops at the mean arrival above, 5 to
+  10 ps after ``clk_core``'s (T19). The block learns the equalizers' phase from
   ``half_sync`` only.
 - ``clk_adc``. The ADC's window, 40 ps to 400 ps after the rise, counts at the pins, so the
   chip keeps the clock and the 129 data pins matched from the deserializer to the notch. No
@@ -260,9 +270,10 @@ and its delay counts in the chip's share.
 The minimum output delay of -60 ps on ``eqK_data`` and ``eqK_valid`` is the equalizers'
 receiver hold. The block keeps the words stable for 60 ps plus 10 ps of uncertainty past its
 mean ``clk_half`` arrival. The lane's word register drives them, and the lane holds them about
-140 ps past its clock. In run T7 every output met its hold in functional mode at SS, TT and
-FF, the worst by 21.9 ps at FF (``scan_out[9]``), so the equalizers' clock may lag the block's mean
-``clk_half`` arrival by up to that much. This figure was not read again on run T9.
+140 ps past its clock. In run T19 these outputs meet their hold with 221 / 138 / 92 ps to
+spare at SS / TT / FF (``eq2_valid`` the closest), so the equalizers' clock may lag the
+block's mean ``clk_half`` arrival by up to that much. Of all outputs, ``scan_out[15]`` has the
+least hold margin in functional mode, 41 ps at FF.
 
 ``half_sync`` is high in the ``clk_core`` cycle before each of the equalizers' ``clk_half``
 rising edges. After a core reset the block's divider waits, with ``clk_half`` stopped, for
@@ -329,7 +340,7 @@ Chain k enters at ``scan_in[k]``, runs through chain k mod 2 of lane floor(k/2) 
 run L6), returns through a lockup latch and runs through a segment of top flops to
 ``scan_out[k]``.
 
-.. list-table:: Scan chains (run T15)
+.. list-table:: Scan chains (runs T15 and T19)
    :header-rows: 1
    :widths: 18 30 32 20
 
@@ -348,40 +359,109 @@ run L6), returns through a lockup latch and runs through a segment of top flops 
      - 2,862
 
 The chains hold 45,790 scan flops, 37,888 in the lanes and 7,902 at the top, and 42 lockup
-latches (``DLLx1``, run T15): one where each chain leaves its lane, and one where a chain
+latches (``DLLx1``, runs T15 and T19): one where each chain leaves its lane, and one where a chain
 changes clock or clock tree branch between flops of the same edge. The bands of chains 0 to 3
 hold the ingest's ``clk_adc`` flops. One load of the longest chain takes 2,862 shifts, 28.6 us
-at 100 MHz. The shift simulation on the routed netlist of T15 passes through all 16 chains
+at 100 MHz. The shift simulation on the routed netlist of T19 passes through all 16 chains
 (``make scan-shift-top``).
+
+Hold margin
+===========
+
+Every hold path meets the 10 ps hold uncertainty with room to spare except at FF, where the
+worst path keeps 0.9 ps beyond it in both modes (run T19). That path is the scan connection
+from ``u_commutator/br_data[117]`` to the scan input of ``dft_in_data[125]``, two top flops
+on neighbouring leaves of the tap ``clock_core_region_3``. Its wire has no delay cell, and
+the capturing flop's leaf arrives about 23 ps after the launching one's once the common
+path's pessimism is removed. The scan input stays connected in functional mode, so the path
+is timed there too. The worst functional data path keeps 2.2 ps (``bus_wdata[6]``).
+
+The spine's hold paths run between the top's flops and the lanes' port flops, so their
+margin moves with the offset between the two trees. A lane's view carries its own tree's
+insertion behind its clock pin, and the top's tree delivers the pins within 7.7 ps
+(``clk_core``) and 9.3 ps (``clk_half``) of each other at FF. If the top's flops clock later against a lane pin, hold into the lane gains
+and hold out of it loses by the same amount, and the reverse when they clock earlier. The
+top's flops stand -19.9 to +50.4 ps (``clk_core``) and -53.1 to +38.0 ps (``clk_half``) off
+the lanes' mean arrival at SS. At FF the paths into the lanes keep at least 13.3 ps beyond
+the uncertainty (``u_lane2/scan_in[1]``), 14.2 ps on data (``u_lane7/sk_data[31]``). The
+margin of the paths out of the lanes was not extracted separately. A change to
+either tree must therefore be followed by hold repair at FF on the routed database, which the
+flow's ECO stage does.
+
 
 Open items
 ==========
 
-These stand in ``signoff/pending`` with their figures (run T15).
+These stand in ``signoff/pending`` with their figures (run T19).
 
-- Setup in ``func`` at SS, -14.9 ps on 22 endpoints from ``cfg_out_ready``: the
-  configuration unit's flops clock up to 50 ps off the lanes' mean arrival, against which
-  the port budget counts, and the port's input carries two hold buffers for FF.
-- Hold at FF, -9.9 ps in ``func`` (5 endpoints) and in shift (7), on one scan path inside
-  ``u_skew1``. Hold in shift is met at SS and TT.
-- Slew over 320 ps on 73 pins at SS (439 ps at worst), on bus buffers to the lane pins and the
-  ingest's read select.
-- Clock targets of the project's own report: the lane pins within 13.7 ps (``clk_core``) and
-  14.3 ps (``clk_half``) against 10, the top flops -31 to +52 ps from the lanes' mean arrival
-  (20 allowed), and the profile SRAM's clock lead 53.9 ps at SS (35 allowed).
-- Flat timing gives the same misses; flat hold at TT passes in both modes.
-
-Commit fde282a, after the release, changes the scan clock's path into the ``clk_adc`` tree,
-moves the east-strip ``clk_half`` taps and repairs again on global routes (run T14). A
-release that takes it will change the figures above.
+- The project's own clock targets for the top (``top_clock_tree``). At SS the ``clk_half`` lane pins
+  stand within 10.4 ps against 10, and the top's flops stand -19.9 to +50.4 ps (``clk_core``)
+  and -53.1 to +38.0 ps (``clk_half``) off the lanes' mean arrival against 20. The latest of
+  each is a scan lockup latch on the far leaf of a small tap. The domain
+  skews that the specification requires are met at every corner.
 
 Not in that list but open for the chip:
 
-- Hand-off views. ``make handoff`` ran from the clean checkout of release 1.0 (run T15)
-  and wrote the set listed in its ``MANIFEST.txt``: for each level GDS, LEF, Liberty at SS,
-  TT and FF, both netlists, SPEF at each corner and the SDC of each mode. The view script cuts each layer's obstruction to the L, so
-  the notch stays free. The Liberty files keep the flow's library names (``pfb_top_WC`` for
-  SS).
-- The SDC files source the sign-off install's ``sdc.tcl``, which sets the port budgets
-  against the layout's mean clock arrival, so they cannot be read without it. A resolved
-  SDC for each mode is not yet part of the hand-off.
+- The block has no spare cells, so a metal-only change has nothing to connect.
+- The flow's ECO stage mends a hold miss on the routed database with new buffers and routes
+  their nets again. Its route step has run on a copy of the lane only, never on the top,
+  where each pass of the router over the block takes about as long as a routing pass.
+- Hold at FF keeps 0.9 ps beyond the 10 ps uncertainty, on the path above.
+
+Hand-off
+========
+
+``make handoff`` writes the views of both levels into ``build/handoff``, one folder a level,
+with ``MANIFEST.txt`` giving each file's size, SHA-256 and the commit that built it.
+
+.. list-table:: Hand-off files, for LEVEL ``pfb_top`` and ``pfb_lane``
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - the routed layout, SRAMs as black boxes
+   * - ``LEVEL.lef``
+     - the abstract, with each layer's obstruction cut to the outline
+   * - ``LEVEL_SS.lib``, ``_TT``, ``_FF``
+     - the timing view at each corner. The library names are the flow's (``pfb_top_WC`` at
+       SS), and the manifest gives each file's process, voltage and temperature.
+   * - ``LEVEL.v``, ``LEVEL_physical.v``
+     - the netlist without tap, fill and decap cells, and the one with them and every supply
+       connection, for LVS
+   * - ``LEVEL_SS.spef``, ``_TT``, ``_FF``
+     - the parasitics. The kit has one set of extraction rules, so the three are the same
+       apart from their date line.
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - the constraints of mode ``func`` or ``shift`` at one corner, resolved
+
+The SDC files in the project (``constraints/``) count each port budget from the mean clock
+arrival at the block's registers, which the sign-off tool computes on the layout. The
+resolved files carry the same clocks, the generated ``clk_half``, uncertainties, derates, case
+analysis, drivers, loads and exceptions, and give every such budget as a number. Each number
+is the budget plus, for an input, or minus, for an output, the clock latency of the
+register nearest the clock's mean arrival, late for a maximum delay and early for a minimum
+one. The latency counts from the clock's source, which is its port, or for ``clk_half`` the
+divider's output, because the timer adds the latency up to there itself. For the same
+reason the lane's ``clk_half`` window of plus and minus 65 ps stays in the lane's files as a
+source latency. A comment above each delay shows the sum, and the file's head names the
+register, the registers' mean arrival and the database the figures came from. Because the
+numbers depend on the corner, each corner has a file of its own, and they hold for this
+layout only. An ECO that moves the clock trees needs new files from the project.
+
+A level is timed from the hand-off as follows, here the top at SS in ``func``::
+
+    read_liberty  <the kit's SS cell and SRAM views>
+    read_liberty  pfb_lane/pfb_lane_SS.lib
+    read_verilog  pfb_top/pfb_top.v
+    link_design   pfb_top
+    read_spef     pfb_top/pfb_top_SS.spef
+    read_sdc      pfb_top/pfb_top_func_SS.sdc
+
+The resolved SDC ends by propagating every clock. ``make handoff-check`` runs exactly these
+sessions for both levels, both modes and the three corners, with no other timing input, and
+compares each with the project's own timing of the routed database with ``constraints/``: the
+worst setup and hold slack, the number of timed endpoints and every endpoint's setup and hold
+slack, within 0.1 ps. On run T19 all twelve cases passed, with no endpoint more than
+0.001 ps apart.

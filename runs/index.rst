@@ -313,12 +313,33 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - 0
      - 0 violations (router); sign-off DRC clean
      - as T17
+   * - L11
+     - lane
+     - 435b22a, clean checkout (``make lane-abstract``); sign-off at 4960778 (release 1.1)
+     - sign-off, SIGNOFF PASS with ``--release`` (28 passed)
+     - +12.6 (sign-off)
+     - 0
+     - +10.0 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - as L8
+   * - T19
+     - top
+     - 435b22a, clean checkout (``make top-final``), views of L11; sign-off and hand-off at
+       4960778 (release 1.1)
+     - sign-off, SIGNOFF PASS with ``--release`` (30 passed); hand-off and its check passed
+     - 0.0 (sign-off, latch borrowing); +11.0 without borrowing (flat)
+     - 0
+     - +0.9 at FF in both modes (sign-off)
+     - 0
+     - 0 violations (router, 34 min); sign-off DRC clean
+     - as T17
 
 Run T3 (commit 87b50d4) was stopped in global placement once the configuration input buffer
 of commit 97cab12 was ready, since T4 carries both fixes.
 
 Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``, ``T4.rst``, ``L4.rst``,
-``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), ``T16.rst`` (with L9), ``T17.rst``, ``T18.rst`` (with L10), and
+``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), ``T16.rst`` (with L9), ``T17.rst``, ``T18.rst`` (with L10), ``T19.rst`` (with L11), and
 ``ir_grid.rst`` for the top's power grid, ``eco_route.rst`` for the ECO stage's route step on
 a copy of the lane. The sign-off command's recorded figures are
 in ``signoff.csv``.

@@ -11,104 +11,116 @@ SRAM.
 <img src="doc/images/pfb_top_routed.png" width="120" alt="routed top level, run T17">
 <img src="doc/images/pfb_lane_routed.png" width="330" alt="routed lane, run L6">
 
-*Left, the top routed on its L (run T17; run T18 from a clean checkout gave the same layout), drawn as cell outlines with its clock trunks over
+*Left, the top routed on its L (run T17; runs T18 and T19 gave the same layout), drawn as cell outlines with its clock trunks over
 them: clk_core red, clk_half blue, clk_adc yellow. The lane column stands on the east edge,
 lane 0 north, the spine with the skew-line SRAMs west of it, the notch at the south-west.
 The trunks' branch points stand in the spine at the lane pins' heights, and the clk_half
 leaves cross the lanes to the east strip. Right, one lane routed (run L6, commit 0f566fe;
-runs L7 to L10 rebuilt it identically), 126.6 x 85.6 um.*
+runs L7 to L11 rebuilt it identically), 126.6 x 85.6 um.*
 
 ## Status
 
-**One `make signoff` from a clean checkout passes the sign-off command at both levels**
-(run T18 with lane run L10, commit f258125, `runs/T18.rst`): `SIGNOFF PASS pfb_lane: 27
-passed` and `SIGNOFF PASS pfb_top: 29 passed`, with `--record`, on a fresh clone with
-`build/` on an empty folder. Every stage gave the same database as the incremental runs L9
-and T17, byte for byte (the GDS and SPEF differ only in their date fields), so the figures
-below are T18's and T17's alike. The lane also passes `signoff run --release` on this build
-(28 passed).
-The own checks ran on T18's build as `make own-checks` (the `make signoff` step that repeats
-them was stopped so that it would not run twice at once). They pass, apart from the top's
-clock report, whose figures are those of T17.
+**Release 1.1 is commit 4960778: both levels pass the sign-off command with `--release`**
+(run T19 with lane run L11, `runs/T19.rst`). `signoff run --release` gave `SIGNOFF PASS
+pfb_lane: 28 passed` and `SIGNOFF PASS pfb_top: 30 passed`, from `make signoff
+SIGNOFF_RECORD=--release` on a checkout of 4960778. The build below it ran from an empty
+`build/` folder on a clean checkout of 435b22a. Commit 4960778 changes none of the stages'
+inputs, and in the flow's make files only when a GDS is merged again, so `make signoff` at
+4960778 rebuilt no stage and merged the top's GDS once more. `make handoff` on the same build
+ended with status 0, and its check timed all twelve level, mode and corner cases from the hand-off alone within
+0.001 ps of the project's own timing. Every sign-off figure is the one that runs T17 and T18
+gave, since detailed routing repeated their counts pass for pass and the ECO stage again
+found nothing to mend.
 
 **The top is not signed off against its own clock targets.** The own clock report misses
 two of them (`signoff/pending`, `top_clock_tree`), and three attempts (T14, T15, T16/T17)
-have not met them. The domain skews that the specification requires pass. `signoff run
---release` on the top has not run on this build.
+have not met them. The domain skews that the specification requires pass. The own checks
+otherwise pass.
 
-Commit d55a583, after the run, changes only the ECO stage's route step, which T18 did not
-reach: its hold repair at FF found no endpoint to mend.
-
-**Release 1.0 is still commit a86d609** (runs L8 and T15, one `make signoff` and `make
-handoff` on a fresh clone). Its top gave SIGNOFF OPEN on slack and electrical. The changes
-since then, each with its run record:
-- the trunk halves matched (R3-4);
-- the adc mux on the clk_core trunk, and repair on global routes (T14, R3-1 to R3-3);
-- port hold buffers removed on global routes (R3-5);
-- the ECO stage.
-
-On T18, against T15:
-- setup at SS is +11.8 ps (was -14.9);
-- hold at FF is +0.9 ps in both modes (was -9.9);
-- no pin is over 320 ps of slew (was 73 pins);
-- the clk_core lane pins stand within 9.6 ps at SS (was 13.7);
-- the largest SRAM clock lead is 30.2 ps (was 53.9).
-
-Hold at FF has only 0.9 ps to spare. The flow's own extraction gives the same figure to the
-picosecond.
+Hold at FF has only 0.9 ps to spare beyond the 10 ps hold uncertainty, on a scan path into
+the DFT input register.
 
 RTL freeze: the RTL is frozen as of commit db5d534 and has not changed since.
 
+## Releases
+
+| release | commit | runs | state |
+|---|---|---|---|
+| 1.0 | a86d609 | L8, T15 | lane signed off; top SIGNOFF OPEN on setup (-14.9 ps at SS), hold (-9.9 ps at FF), slew (73 pins) and its own clock targets |
+| 1.1 | 4960778 | L11, T19 | both levels SIGNOFF PASS with `--release`; top open against two of its own clock targets |
+
+From 1.0 to 1.1, each change with its run record:
+- the scan clock into the `clk_adc` tree from the `clk_core` trunk, east-strip `clk_half`
+  taps in the lane gaps, a buffer every 60 um on far branches, and repair on global routes
+  (`runs/T14.rst`);
+- the trunk's halves matched, the north arm on a leaf of its own, port hold buffers removed
+  on global routes (`runs/T16.rst`);
+- the top routed from those global routes, setup met at SS and hold at FF (`runs/T17.rst`);
+- the ECO stage on the routed database, with its route step (`runs/T17.rst`,
+  `runs/eco_route.rst`);
+- a clean checkout rebuilding the same databases (`runs/T18.rst`);
+- the hand-off's resolved SDC for each mode and corner, its check, and the Liberty corners in
+  the manifest (`runs/T19.rst`).
+- the GDS merged only when its inputs change, so a later `make` pass no longer rewrites a
+  GDS that the sign-off judged (`runs/T19.rst`).
+
+## Targets and results
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| samples per valid cycle, each lane | 2.0 | 2.0 at both levels | sign-off bench, L10 and T18 |
-| correction latency at the ports | at most 20 core cycles | 20 at rate 0xFFFF, 18 at rate 0 | top bench `latency`, 22ea13e; sign-off bench T18: 20 |
-| lane setup at SS (sign-off) | met | +12.6 ps func, +3,241 ps shift | L10 (clean checkout); L6 to L9 identical |
-| lane hold at SS / TT / FF (sign-off) | met | +38.7 / +22.9 / +10.0 ps | L10; L6 to L9 identical |
-| top setup, every corner and mode (sign-off) | met | +11.8 ps in func at SS (two paths into scan lockup latches borrow time, 0.0 ps); +119.7 TT, +174.2 FF; shift +502.7 ps or more | T18, f258125 (T17 identical) |
-| top hold at SS / TT / FF, func (sign-off) | met | +30.6 / +13.5 / +0.9 ps | T18 |
-| top hold at SS / TT / FF, shift (sign-off) | met | +30.6 / +13.5 / +0.9 ps (T15: -9.9 ps at FF; T13: -38.5 ps) | T18 |
-| flat hold at TT, both modes | met | +13.5 ps in func and in shift (flat setup met, flat hold at FF +0.9 ps) | T18 with L10 in every lane, `make flat-timing` |
+| samples per valid cycle, each lane | 2.0 | 2.0 at both levels | sign-off bench, L11 and T19 |
+| correction latency at the ports | at most 20 core cycles | 20 at rate 0xFFFF, 18 at rate 0 | top bench `latency`, 22ea13e; sign-off bench T19: 20 |
+| lane setup at SS (sign-off) | met | +12.6 ps func, +3,241 ps shift | L11 (`--release`); L6 to L10 identical |
+| lane hold at SS / TT / FF (sign-off) | met | +38.7 / +22.9 / +10.0 ps | L11; L6 to L10 identical |
+| top setup, every corner and mode (sign-off) | met | 0.0 ps at every corner, from two paths into scan lockup latches that borrow time; the worst path that borrows nothing, in the flat timing: +11.0 / +115.2 / +167.9 ps in func and +583.5 / +532.6 / +502.7 ps in shift at SS / TT / FF | T19 (sign-off and `make flat-timing`); T17, T18 the same sign-off figures |
+| top hold at SS / TT / FF, func (sign-off) | met | +30.6 / +13.5 / +0.9 ps | T19 (T17, T18 the same) |
+| top hold at SS / TT / FF, shift (sign-off) | met | +30.6 / +13.5 / +0.9 ps (T15: -9.9 ps at FF; T13: -38.5 ps) | T19 |
+| flat hold at TT, both modes | met | +13.5 ps in func and in shift (flat setup met, flat hold at FF +0.9 ps) | T19 with L11 in every lane, `make flat-timing` |
 | skew within a lane | 80 ps (50 budgeted) | 30.6 ps clk_core, 3.9 ps clk_half at SS | L6, own clock report |
-| skew across a domain | 100 ps | 70.3 ps clk_core, 91.0 ps clk_half, 60.7 ps clk_adc at SS | T18, own clock report (SPEF; T17 the same) |
-| insertion at the flops | 600 ps clk_core, 710 ps clk_half, 350 ps clk_adc | 517.1, 542.2 and 231.6 ps at SS | T18, own clock report (T17 the same) |
-| top trunk to the lane pins | at most 330 ps, pins within 10 ps | 287.2 to 296.8 ps at SS; clk_core pins within 9.6 ps (SS), 8.4 (TT), 7.7 (FF); clk_half pins within 10.4 (a miss) / 9.8 / 9.3 ps | T18, own clock report (T17 the same) |
-| clk_half against clk_core at the lane pins | within 30 ps | +4.5 to +18.5 ps at SS | T18, own clock report (T17 the same) |
-| top flops against the lanes' mean arrival | within 20 ps | -19.9 to +50.4 ps clk_core, -53.1 to +38.0 ps clk_half at SS, the latest of each a scan lockup latch (a miss) | T18, own clock report (T17 the same) |
-| SRAM clock tap lead | at most 35 ps | 19.8 to 30.2 ps at SS, the profile SRAM the largest | T18, own clock report (T17 the same) |
-| hold buffers | under 8% of cell area, each level | lane 4.46% (scan 2.24%); top 4.47% (scan 3.27%) | L10, T18 |
-| SLVT share of cells | at most 28% | lane 11.0%; top 17.0% | L10, T18 |
+| skew across a domain | 100 ps | 70.3 ps clk_core, 91.0 ps clk_half, 60.7 ps clk_adc at SS | T19, own clock report (SPEF; T17, T18 the same) |
+| insertion at the flops | 600 ps clk_core, 710 ps clk_half, 350 ps clk_adc | 517.1, 542.2 and 231.6 ps at SS | T19, own clock report (T17, T18 the same) |
+| top trunk to the lane pins | at most 330 ps, pins within 10 ps | 287.2 to 296.8 ps at SS; clk_core pins within 9.6 ps (SS), 8.4 (TT), 7.7 (FF); clk_half pins within 10.4 (a miss) / 9.8 / 9.3 ps | T19, own clock report (T17, T18 the same) |
+| clk_half against clk_core at the lane pins | within 30 ps | +4.5 to +18.5 ps at SS | T19, own clock report (T17, T18 the same) |
+| top flops against the lanes' mean arrival | within 20 ps | -19.9 to +50.4 ps clk_core, -53.1 to +38.0 ps clk_half at SS, the latest of each a scan lockup latch (a miss) | T19, own clock report (T17, T18 the same) |
+| SRAM clock tap lead | at most 35 ps | 19.8 to 30.2 ps at SS, the profile SRAM the largest | T19, own clock report (T17, T18 the same) |
+| hold buffers | under 8% of cell area, each level | lane 4.46% (scan 2.24%); top 4.47% (scan 3.27%) | L11, T19 |
+| SLVT share of cells | at most 28% | lane 11.0%; top 17.0% | L11, T19 |
 | lane outline | 3:2 at 58%, M1 to M6, frozen 10,850 um2 at most | die 126.576 x 85.590 um (10,833.6 um2) | L8 |
-| top outline | channels at most 12 um, M1 to M7, frozen 174,200 um2 at most | L in 223.344 x 779.760 um (174,155 um2), 4.3 um between lanes | T18 |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.40%; top 0.53% on each rail (3.71 mV) | L10; T18 |
-| DRC, LVS | clean | clean at both levels (at the top the command runs the deck on 359 of the die's 1,794 windows) | L10, T18 |
-| mutants | 26 of 30, 14 of 20 in control | lane 30/30 and 20/20; top 29/30 and 20/20, the survivor proven equivalent under the specification's clocks (`formal/`) | L8, T18; proof on 31618c9 |
-| coverage, lines and branches | 90% | lane 100% and 100%; top 99.8% and 99.7% (the RTL is unchanged since; the item passes on T18) | L8, T15; T18 |
-| scan shift through every chain | every chain | lane 2 of 2; top 16 of 16 (T11: chain 0 failed on a lockup latch that opened on its flop's capture edge) | L10, T18, `make scan-shift-top` |
+| top outline | channels at most 12 um, M1 to M7, frozen 174,200 um2 at most | L in 223.344 x 779.760 um (174,155 um2), 4.3 um between lanes | T19 |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.40%; top 0.53% on each rail (3.71 mV) | L11; T19 |
+| DRC, LVS | clean | clean at both levels (at the top the command runs the deck on 359 of the die's 1,794 windows) | L11, T19 |
+| mutants | 26 of 30, 14 of 20 in control | lane 30/30 and 20/20; top 29/30 and 20/20, the survivor proven equivalent under the specification's clocks (`formal/`) | L8, T19; proof on 31618c9 |
+| coverage, lines and branches | 90% | lane 100% and 100%; top 99.8% and 99.7% (the RTL is unchanged since; the item passes on T19) | L8, T15; T19 |
+| scan shift through every chain | every chain | lane 2 of 2; top 16 of 16 (T11: chain 0 failed on a lockup latch that opened on its flop's capture edge) | L11, T19, `make scan-shift-top` |
 | cells | plan: lane about 41,500, top about 41,000 of its own | lane 41,501 synthesized, 44,748 routed; top 41,073 synthesized, 48,443 placed standard cells routed | L8, T18 |
 | CI | about 20 minutes | 938 s with the package install, from an empty HOME | CI of f258125 |
 
 Closed:
-- Both levels from one `make signoff` on a clean checkout (run T18 with L10, commit
-  f258125): SIGNOFF PASS for the lane (27 passed) and the top (29 passed), with
-  `--record`. The lane also passes `--release` on this build (28 passed).
-- The own checks on T18's routed databases, each passed: hold buffers by cause (top 4.47%),
-  cell mix (SLVT 17.0%), flat timing at SS, TT and FF in both modes, the four-state run, the
-  exception proof, the scan shift through 2 lane and 16 top chains. The top's own clock
-  report fails on the figures in `signoff/pending`.
-- The lane's own checks: clock report, hold buffers by cause, cell mix, flat timing of the
-  lane alone, the scan shift through both chains.
-- `make handoff` on T17 ended with status 0: 24 files for both levels (GDS, LEF, Liberty at
-  SS, TT and FF, both netlists, SPEF at each corner, SDC of each mode) with `MANIFEST.txt`
-  (`runs/T17.rst`). T18's databases are byte for byte T17's, but `make handoff` has not run
-  on T18's build. Release 1.0's views came from its clean checkout (`runs/T15.rst`).
+- Release 1.1 (commit 4960778, run T19 with L11): `signoff run --release` gives SIGNOFF
+  PASS for the lane (28 passed) and the top (30 passed), from `make signoff
+  SIGNOFF_RECORD=--release` (`runs/T19.rst`).
+- The own checks on T19's routed databases, each passed: hold buffers by cause (lane 4.46%,
+  top 4.47%), cell mix (SLVT 11.0% and 17.0%), flat timing at SS, TT and FF in both modes,
+  the four-state run, the exception proof, the scan shift through 2 lane and 16 top chains,
+  and the lane's clock report. The top's own clock report fails on the figures in
+  `signoff/pending`.
+- The hand-off of release 1.1 (`make handoff` on T19's build, status 0): for each level GDS,
+  LEF, Liberty at SS, TT and FF, both netlists, SPEF at each corner and a resolved SDC for
+  each mode and corner, which reads without the sign-off install, with `MANIFEST.txt` naming
+  each Liberty file's corner. `make handoff-check` times all twelve cases from the hand-off
+  alone and matches the project's own timing of the routed databases within 0.001 ps at every
+  endpoint. On two bad hand-offs it fails (`make handoff-check-bad`): without the generated
+  clock (1,160 fewer timed endpoints, worst slacks unchanged) and with one output budget
+  50 ps larger.
+- The top's detailed routing took 34 min on this machine with the same violation counts pass
+  for pass as T17 and T18, which took 1 h 49 min. The time was the machine's, not the
+  design's (`runs/T19.rst`).
 - The ingest's surviving mutant is proven equivalent under the specification's clock ratio
   and reset lengths (`make ingest-proof`).
 
 Open:
-- **`signoff run --release` on the top** has not run on T18's build, and no release has
-  been cut since 1.0.
-- **Own clock targets** (`signoff/pending`, `top_clock_tree`), on T18 at SS (T17's figures):
+- **Own clock targets** (`signoff/pending`, `top_clock_tree`), on T19 at SS (T17's and
+  T18's figures):
   - the clk_half lane pins stand within 10.4 ps, against 10;
   - the top's flops against the lanes' mean arrival come -19.9 to +50.4 ps (clk_core) and
     -53.1 to +38.0 ps (clk_half), against 20.
@@ -118,24 +130,28 @@ Open:
   taps' trees, and padding a tap's root moves only its mean (`runs/T17.rst`). Three attempts
   (T14, T15, T16/T17) missed these two figures. The domain skews that the specification
   requires pass at every corner.
-- **Hold at FF has 0.9 ps of margin** (sign-off, both modes). The ECO stage would mend a
-  miss there. Its route step now takes the clock nets' non-default rule off and routes
-  again past DRT-1231 (`runs/eco_route.rst`). On a scratch copy of the lane with 26 ECO
-  buffers it ended with no violation in 53 min on 3 threads. It has not run on the top,
-  where each of the router's passes over the whole block would take about as long as a
-  routing pass.
-- **Detailed routing of the top takes 1 h 49 to 1 h 51 min** (T17, T18; run T14 took 42 min). Most of it
-  goes to the first two passes, 17,985 and 3,018 violations. Where those passes spend their
-  time was not measured.
+- **Hold at FF has 0.9 ps of margin** (sign-off, both modes), on the scan connection from
+  `u_commutator/br_data[117]` into `dft_in_data[125]`. The ECO stage would mend a miss
+  there. Its route step has run on a scratch copy of the lane only (`runs/eco_route.rst`),
+  never on the top.
+- **No spare cells** are in the block, so a metal-only change has nothing to connect.
+- **Power at the top counts the SRAMs twice**: the kit's SRAM views already carry 5.4 mW
+  (skew line) and 2.7 mW (profile) of internal power, and the sign-off configuration adds the
+  specification's 2.0 and 0.8 mW on top (`make power-breakdown-top` on T19's build). The
+  sign-off workload also is not full traffic: on its valid window the lane draws 28.7 mW
+  against 27.2, the top 337.5 against 319.8. Neither has been changed.
 - The sign-off command's first lane run in T16 failed the mutants item with "Text file busy"
   when it started a bench script it had just written; run again, it passed. This is a fault
   of the command, seen once; nothing works round it.
-- The hand-off SDC files source the sign-off install's `sdc.tcl`, which sets the port
-  budgets against the layout's mean clock arrival; no resolved standalone SDC is written.
 - The lane's clk_half reaches its flops 20 to 27 ps after clk_core (tree-stage wire
   estimates, run L7); the lane's own timing covers it.
 - The correction latency meets its bound of 20 cycles with no margin at rates of 0x8000 and
   above.
+- `make signoff` ran its stages from 435b22a's checkout; the release commit's `make` found
+  them up to date (`runs/T19.rst`).
+- The top's final report writes `6_final.def` again after the GDS merge, for its layout
+  picture, so the next `make` pass through the top merges its GDS once more; the hand-off's
+  top GDS differs from the signed-off one only in its header dates (`runs/T19.rst`).
 
 ## Using it
 
@@ -156,6 +172,7 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make own-checks-bad` | each own check on a bad input, where it must fail |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and a resolved SDC per mode and corner of both levels in `build/handoff`, with `MANIFEST.txt`; then `make handoff-check` |
 | `make handoff-check`, `make handoff-check-bad` | times each level, mode and corner from the hand-off folder and the kit's Liberty alone and compares with the project's timing of the routed database (`build/reports/handoff_check.txt`); and the same check on two bad hand-offs, where it must fail |
+| `make power-breakdown-lane`, `make power-breakdown-top`, `make power-breakdown-bad` | each level's sign-off power at TT by group (clock network, register clock pins, register data, logic by unit, SRAMs, leakage by threshold class) on the sign-off command's activity, with a full-traffic column from a power run on the workload's valid window (`build/reports/LEVEL/power_breakdown.txt`); after a sign-off run; and the script failing on a run folder without its activity |
 
 The sign-off command `signoff` is the project's sign-off; only its SIGNOFF PASS signs a level
 off. The own checks cover what it does not measure, and none of them repeats one of its checks.
