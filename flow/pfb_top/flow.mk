@@ -52,7 +52,7 @@ top-place: top-floorplan
 	$(TOP_ORFS) place
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pfb_top/place_report.tcl) \
 	  RUN_LOG_NAME_STEM=3_place_report
-	klayout -zz -rd def_file=$(TOP_RESULTS)/3_place.def -rd png=$(TOP_BUILD)/place.png \
+	klayout -zz -rd def_file=$(TOP_BUILD)/3_place.def -rd png=$(TOP_BUILD)/place.png \
 	  -rd block_lefs=$(abspath $(if $(wildcard $(LANE_ABSTRACT_LEF)),$(LANE_ABSTRACT_LEF),$(TOP_LANE_PLAN))) \
 	  -rd width=800 -rd height=1600 -r flow/common/layout_picture.py
 
@@ -89,7 +89,7 @@ top-final: top-grt
 	$(TOP_ORFS) finish SKIP_INCREMENTAL_REPAIR=1 NUM_CORES=$(TOP_ROUTE_THREADS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pfb_top/place_report.tcl) \
 	  RUN_LOG_NAME_STEM=6_final_report REPORT_ODB=6_final.odb
-	klayout -zz -rd def_file=$(TOP_RESULTS)/6_final.def -rd png=$(TOP_BUILD)/final.png \
+	klayout -zz -rd def_file=$(TOP_BUILD)/6_final.def -rd png=$(TOP_BUILD)/final.png \
 	  -rd block_lefs=$(abspath $(LANE_ABSTRACT_LEF)) -rd width=400 -rd height=1400 \
 	  -rd outlines=1 -rd overlay=$(TOP_BUILD)/6_final_trunk.txt -r flow/common/layout_picture.py
 

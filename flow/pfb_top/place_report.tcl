@@ -71,7 +71,8 @@ report_checks -path_delay max -scenes WC -group_path_count 3 -fields {slew cap f
   -format full_clock_expanded >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-write_def $::env(RESULTS_DIR)/$stage.def
+# The picture's DEF stays out of the results, whose 6_final.def the GDS merge reads.
+write_def $::env(PFB_TOP_BUILD)/$stage.def
 
 # CLOCK TRUNK
 # The trunk's buffers as lines from each driver to its loads, for the layout picture.
