@@ -117,8 +117,10 @@ Three attempts at the release commit
   GDS once more, at 18:39: the top's final report writes ``6_final.def`` after the merge, for
   its layout picture, so the next pass finds the DEF newer. The hand-off's top GDS and the
   one that the sign-off judged are the same record by record apart from the header dates,
-  and the lane's GDS was not touched. The report step still writes that DEF; moving it to a
-  name of its own is left open.
+  and the lane's GDS was not touched. After the release, the report writes the picture's DEF
+  into ``build/pfb_top`` instead. On a copy of this build a first ``make top-final`` with that
+  change merged the top's GDS once (the old DEF was newer), a second merged nothing, and the
+  picture came out byte for byte the release run's.
 
 The sign-off command
 --------------------

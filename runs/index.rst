@@ -323,6 +323,17 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - 0
      - 0 (sign-off)
      - as L8
+   * - T19 (attempt)
+     - top
+     - T19's build; sign-off at def6da6
+     - sign-off, SIGNOFF FAIL on levels and record (a lane GDS merged again after the lane's
+       run; power 102.04 mW without the lanes); led to the GDS merge fix
+     - 0.0 (sign-off)
+     - 0
+     - +0.9 at FF (sign-off)
+     - 0
+     - DRC clean
+     - as T17
    * - T19
      - top
      - 435b22a, clean checkout (``make top-final``), views of L11; sign-off and hand-off at

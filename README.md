@@ -149,9 +149,11 @@ Open:
   above.
 - `make signoff` ran its stages from 435b22a's checkout; the release commit's `make` found
   them up to date (`runs/T19.rst`).
-- The top's final report writes `6_final.def` again after the GDS merge, for its layout
-  picture, so the next `make` pass through the top merges its GDS once more; the hand-off's
-  top GDS differs from the signed-off one only in its header dates (`runs/T19.rst`).
+- In release 1.1 the top's final report writes `6_final.def` again after the GDS merge, for
+  its layout picture, so `make handoff` merged the top's GDS once more; the hand-off's top GDS
+  differs from the signed-off one only in its header dates (`runs/T19.rst`). The commit after
+  the release writes the picture's DEF beside the picture instead; on a copy of T19's build a
+  second `make top-final` then merged nothing, with the same picture.
 
 ## Using it
 
