@@ -46,7 +46,7 @@ proc mean_pin_arrival {pin_names clock corner} {
   return [expr {$total / [llength $pin_names]}]
 }
 
-# The sinks of a tap's net, through the buffers and inverters of its tree.
+# The sinks of a tap's net, through the buffers, inverters and clock gates of its tree.
 proc tap_pins {net_name} {
   set pins {}
   set net [[ord::get_db_block] findNet $net_name]
@@ -55,7 +55,7 @@ proc tap_pins {net_name} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
       foreach pin [$inst getITerms] {
         if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
           lappend pins {*}[tap_pins [[$pin getNet] getName]]

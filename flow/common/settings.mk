@@ -42,3 +42,13 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+
+# The tree builder's own choice was BUFx24 at every level, 331 of them in a lane, which
+# drew 5.9 of the lane's 27.2 mW (run L11). Small buffers with clusters of up to 30 sinks
+# within 50 um gave 200 buffers (172 BUFx4f at the leaves) and cut the tree's power on the
+# placement estimate from 6.2 to 2.3 mW, with the lane's insertion unchanged (180.3 against
+# 181.8 ps at SS) and its skew from 27.0 to 20.5 ps (study P1). The top's tap trees take
+# the same settings (clock_trunk.tcl), since they stand in for the lanes' trees.
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 50

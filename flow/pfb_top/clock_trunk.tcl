@@ -124,6 +124,34 @@ if {[llength $lanes] != 8 || [llength $srams] != 9} {
 }
 set ::lane_west [expr {double([[[lindex $lanes 0] getBBox] xMin]) / [$block getDbUnitsPerMicron]}]
 
+# Each skew-line SRAM takes its clock through a clock gate in its wrapper. The gate's clock
+# pin is that SRAM's sink on its tap, and the gate's output reaches only the SRAM.
+set ::sram_gates {}
+foreach sram $srams {
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend ::sram_gates [[$driver getInst] getName]
+    }
+  }
+}
+set ::sram_gates [lsort -unique $::sram_gates]
+foreach gate $::sram_gates {
+  foreach iterm [[$block findInst $gate] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load ne $iterm && ![[[$load getInst] getMaster] isBlock]} {
+          error "clock trunk: the SRAM clock gate $gate also drives [[$load getInst] getName]"
+        }
+      }
+    }
+  }
+}
+puts "Clock trunk: [llength $::sram_gates] SRAM clock gates"
+
 proc pin_y {inst pin} {
   lassign [[$inst findITerm $pin] getAvgXY] found x y
   if {!$found} {
@@ -224,7 +252,7 @@ proc tap_group {iterm} {
     return ""
   }
   lassign [$iterm getAvgXY] found x y
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [$inst getName] in $::sram_gates} {
     return sram_[clock_region $y]
   }
   return [clock_branch $x $y]
@@ -481,5 +509,8 @@ set_dont_touch [get_nets $::trunk_nets]
 puts "Clock trunk: [llength $::trunk_insts] trunk cells, tree nets $::clock_tree_nets"
 
 # The tree builder's list is known only now, so the stage's CTS_ARGS are set here. Its clock
-# net repair would buffer the trunk, which is final, so it is left out.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $::clock_tree_nets]]
+# net repair would buffer the trunk, which is final, so it is left out. CTS_ARGS replaces the
+# flow's buffer and cluster settings, so they are given again as flags.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $::clock_tree_nets] \
+  -buf_list $::env(CTS_BUF_LIST) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]

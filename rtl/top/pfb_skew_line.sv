@@ -127,13 +127,18 @@ module pfb_skew_line (
   end
 
   // SRAM
+  // Both ports act only on a valid word, so the macro's clock runs only in those cycles, and
+  // in reset, where its model sees the idle edge that starts its collision check.
   logic        read_enable;
   logic [63:0] read_data;
+  logic        ram_clock_enable;
 
-  assign read_enable = word_valid && read_on;
+  assign read_enable      = word_valid && read_on;
+  assign ram_clock_enable = word_valid || !rst_n;
 
   pfb_skew_ram u_skew_ram (
     .clk           (clk),
+    .clock_enable  (ram_clock_enable),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data),
