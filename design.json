@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/pfb_clock_gate.sv",
     "rtl/common/pfb_clock_mux.sv",
+    "rtl/common/pfb_macro_clock_gate.sv",
     "rtl/common/pfb_sync.sv",
     "rtl/lane/pfb_lane.sv",
     "rtl/lane/pfb_lane_booth_encoder.sv",

@@ -5,8 +5,11 @@ Design review
 The plan was checked before any design work by working concrete cases through it, and its
 budgets were recomputed. The first pass gave DR-1 to DR-10. A second pass over the changed
 plan gave R2-1 to R2-5. A third pass, over the top's clock structure after its routed runs,
-gave R3-1 to R3-3. Every finding below changed the plan, and the specification holds the
-result.
+gave R3-1 to R3-3. A fourth pass, over the clock gates that the power work put in front of
+the skew-line SRAMs, gave R4-1 to R4-3; it worked the gated line through Icarus against the
+ungated one (three seeds of 200,000 cycles with random traffic, delay writes and resets, no
+mismatch) and the gate's loads through the kit's Liberty in OpenSTA. Every finding below
+changed the plan, and the specification holds the result.
 
 Tests are runs of the top testbench (``tb/pfb_top_tb.sv``) and the lane testbench
 (``tb/pfb_lane_tb.sv``), selected by ``+test=``. Runs of the flow are named as planned.
@@ -219,3 +222,29 @@ Tests are runs of the top testbench (``tb/pfb_top_tb.sv``) and the lane testbenc
      - The first session on global routes removes the hold buffers ahead of every input
        port's first fanout; the fast-corner sessions then put back what hold needs.
      - run T16 (global routes and sign-off)
+   * - R4-1
+     - The kit's smallest clock gate (``ICGx1``) drives both clock pins of a skew-line SRAM,
+       50 fF against its 46 fF limit: 335 ps of delay and a 709 ps edge at SS, longer than the
+       500 ps high phase, and nothing in the flow resizes a clock gate. With it the top's SRAM
+       taps came 190 ps after their targets (study P2), which pads cannot take back. Put into
+       release 1.1's routed top by a netlist edit, it left 529 SRAM inputs missing hold at SS
+       (worst -110.7 ps) and 337 at FF (-32.8 ps).
+     - high
+     - The wrapper takes the kit's strongest gate (``ICGx8DC``, about 62 ps and a 93 ps edge
+       at SS for 50 fF), so that the tap's balance keeps the SRAM's lead.
+     - run T20: the own clock report (SRAM lead), sign-off hold and electrical
+   * - R4-2
+     - The tap balance only prints a tap that comes after its target, and the own clock report
+       bounds only the largest SRAM lead, so an SRAM clocked after its input registers passed
+       both.
+     - medium
+     - The balance stops the stage when an SRAM tap is more than half a pad late, and the
+       clock report holds the smallest SRAM lead to at least 0 ps.
+     - study P2's database, on which the clock report fails (run record of T20)
+   * - R4-3
+     - The saving is quoted on the sign-off workload, where a valid word comes in 62% of the
+       cycles. At full traffic one cycle in eight is idle, so the gates save about 5.4 mW there
+       against about 16 mW on the workload.
+     - low
+     - The run record and the README give both, from the breakdown's traffic column.
+     - power breakdown of run T20

@@ -333,7 +333,8 @@ Scan
 
 In test ``scan_mode`` is 1 and static, and ``scan_en`` selects shift. In shift ``scan_clk``
 drives every tree through the muxes at their roots, the divider and the reset synchronizers
-are bypassed, and ``scan_en`` opens the clock gates. Capture is not timed as a mode of its
+are bypassed. No register of a chain stands behind a clock gate: the skew-line SRAMs' gates,
+whose test enable is held low, clock only the SRAMs. Capture is not timed as a mode of its
 own, and no test patterns beyond the shift test have been generated.
 
 Chain k enters at ``scan_in[k]``, runs through chain k mod 2 of lane floor(k/2) (2,368 flops,

@@ -209,7 +209,7 @@ active low.
      - 1
      - static per mode
      -
-     - test enable of the clock gates, chain shift
+     - chain shift: selects the scan input of every flop
    * - ``scan_in[1:0]``
      - in
      - 2

@@ -178,6 +178,15 @@ and an odd d uses one 32-bit realignment register. This makes every setting from
 reachable. The read data reach the lane's ``sk_data`` input through at most two mux levels
 with registered selects and no register on the way.
 
+The SRAM takes its clock through a clock gate in its wrapper (``u_skew_ram.u_clock_gate``),
+whose enable is high in every cycle with a valid word and while the line is in reset. Both
+ports act only on a valid word, so the gate passes every edge that a port uses. The
+SRAM's view books its internal power on each edge of its two clock pins, used or not: 5.4 mW
+of clock power a line at 1 GHz, which the gate cuts in the cycles without a valid word. It
+opens in reset so that the SRAM model's collision check, which starts on an edge with both
+ports idle, still starts. The gate's test enable is held low, since the SRAM is in no scan
+chain.
+
 Farrow interpolator and rate accumulator
 ----------------------------------------
 
@@ -542,8 +551,9 @@ timed as a mode of its own.
 
 In shift mode ``scan_clk`` at 100 MHz drives every tree through the ``pfb_clock_mux`` wrappers
 at the roots of ``clk_core``, ``clk_half`` and ``clk_adc``. The divider is bypassed, the reset
-synchronizers are bypassed so that the internal resets are inactive, and the clock gates are
-opened by their test enable, which is ``scan_en``.
+synchronizers are bypassed so that the internal resets are inactive. No register of a chain
+is behind a clock gate: the divider's gate is bypassed by the half-clock mux, and the
+skew-line SRAMs' gates, whose test enable is held low, clock only the SRAMs.
 
 Each lane has two chains (``scan_in[1:0]``, ``scan_out[1:0]``). The top has sixteen. Top chain
 k enters at ``scan_in[k]``, runs through chain k mod 2 of lane floor(k/2), returns to the top
@@ -833,7 +843,7 @@ builds its own trees, and the top builds a trunk to the lane pins and its own le
      - within 20 ps
    * - top
      - SRAM clock tap against the top's register tree
-     - a lead of at most 35 ps
+     - a lead of at most 35 ps, and no SRAM pin after the register tree
    * - top
      - ``clk_half`` against ``clk_core`` at each lane pin
      - within 30 ps at every corner
@@ -899,7 +909,7 @@ builder:
      - the eight lanes' ``clk_core`` pins
    * -
      - ``clock_core_sram``
-     - the seventeen clock pins of the nine SRAMs
+     - the clock gates of the eight skew-line SRAMs and the profile SRAM's clock pin
    * -
      - (none)
      - the divider's clock gate, which stays on the root
@@ -996,8 +1006,14 @@ run on the top.
 SRAM clock tap
 --------------
 
-The nine SRAM clock pins hang on their own tap, taken from the top's register tree ahead of
-its leaves, so that the SRAM input hold of 50 ps needs fewer delay cells. The lead counts
+The SRAMs' clocks hang on their own tap, taken from the top's register tree ahead of its
+leaves, so that the SRAM input hold of 50 ps needs fewer delay cells. The eight skew-line
+SRAMs take theirs through the clock gate in their wrapper, the profile SRAM at its pin. The
+gate is the kit's strongest (``ICGx8DC``): the smallest one, loaded with both clock pins
+(50 fF against its 46 fF), took 335 ps at SS with a 709 ps edge, and the SRAM pins came
+190 ps after their target (study P2), which no pad can take back. The tap's balance measures
+the arrival at the SRAM pins, behind the gate, and stops the stage when an SRAM tap comes
+more than half a pad after its target. The lead counts
 inside the domain skew. The earliest SRAM pin can arrive the lead plus 20 ps ahead of the
 lanes' mean, and the latest lane flop 45 ps after it, so::
 

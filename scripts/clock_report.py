@@ -317,7 +317,10 @@ if args.level == "pfb_top":
         lead, pin = max(leads)
         row("-", "largest SRAM clock lead", lead, f"<= {targets['sram_lead_ps']:.0f}", lead <= targets["sram_lead_ps"])
         table.append(f"{'':<10} {'  at ' + pin}")
-        row("-", "smallest SRAM clock lead", min(leads)[0])
+        lead, pin = min(leads)
+        row("-", "smallest SRAM clock lead", lead, f">= {targets['sram_lead_min_ps']:.0f}",
+            lead >= targets["sram_lead_min_ps"])
+        table.append(f"{'':<10} {'  at ' + pin}")
 
 lines += table
 lines.append("")

@@ -44,11 +44,13 @@ export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # The tree builder's own choice was BUFx24 at every level, 331 of them in a lane, which
-# drew 5.9 of the lane's 27.2 mW (run L11). Small buffers with clusters of up to 30 sinks
-# within 50 um gave 200 buffers (172 BUFx4f at the leaves) and cut the tree's power on the
-# placement estimate from 6.2 to 2.3 mW, with the lane's insertion unchanged (180.3 against
-# 181.8 ps at SS) and its skew from 27.0 to 20.5 ps (study P1). The top's tap trees take
-# the same settings (clock_trunk.tcl), since they stand in for the lanes' trees.
+# drew 5.9 of the lane's 27.2 mW (run L11). Small buffers in clusters of up to 30 sinks
+# within 50 um gave 200 buffers and cut the tree's power on the placement estimate from 6.2
+# to 2.3 mW (study P1); routed, the lane drew 23.4 mW, but three clock pins had a 60.4 ps
+# edge at TT against the 60 ps limit (run L12). Clusters of up to 24 sinks gave 238
+# buffers, 2.4 mW and a worst edge of 45 ps at TT on the estimate, against 57.5 ps with
+# 30 (study P1). The top's tap trees take the same settings (clock_trunk.tcl), since they
+# stand in for the lanes' trees.
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 50

@@ -96,3 +96,18 @@ dict for {name given} $::clock_tap_sinks {
 lassign [pad_released $::trunk_insts $::trunk_nets {pad_clock_roots $entries $pad_cell 25.0}] pads pad_nets
 lappend ::trunk_insts {*}$pads
 lappend ::trunk_nets {*}$pad_nets
+
+# Pads only add delay, so an SRAM tap that comes later than its target stays late, and the
+# SRAM's inputs then lose hold margin to the registers ahead of them. With the smallest clock
+# gate in the skew-line wrapper the SRAM pins came 190 ps after their target at SS, and the
+# balance went on without a word (study P2). A tap more than half a pad late stops the stage.
+foreach entry $entries {
+  lassign $entry name measure tap_target
+  if {[string match clock_core_sram_* $name]} {
+    set arrival [{*}$measure]
+    if {$arrival > $tap_target + 12.5} {
+      error [format "clock balance: %s arrives at %.1f ps, %.1f ps after its target" $name $arrival \
+        [expr {$arrival - $tap_target}]]
+    }
+  }
+}

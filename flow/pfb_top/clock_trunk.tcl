@@ -459,8 +459,9 @@ foreach {net expected} [list $core_root 2 $half_root 1 $adc_root 1] {
   }
 }
 
-# Every clock pin must now be on a trunk, a tap or the adc net. The tree builder gets the
-# taps' nets alone, and the post-tree check holds it to every sink given here.
+# Every clock pin must now be on a trunk, a tap, the adc net or an SRAM's clock gate. The
+# tree builder gets the taps' nets alone, and the post-tree check holds it to every sink
+# given here.
 set ::clock_tree_nets {}
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(core|half|adc)_(region|east)_\d+$} [$inst getName]]} {
@@ -482,7 +483,7 @@ foreach inst [$block getInsts] {
       error "clock trunk: [$inst getName]/[[$iterm getMTerm] getName] has no driver"
     }
     set source [[$driver getInst] getName]
-    if {![string match clock_* $source] && $source ni [list $core_mux $half_mux $adc_mux $::half_gate]} {
+    if {![string match clock_* $source] && $source ni [list $core_mux $half_mux $adc_mux $::half_gate {*}$::sram_gates]} {
       error "clock trunk: [$inst getName]/[[$iterm getMTerm] getName] is driven by $source"
     }
   }

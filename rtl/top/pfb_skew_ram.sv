@@ -17,7 +17,7 @@ module pfb_skew_ram (
   // enable stays low.
   logic ram_clk;
 
-  pfb_clock_gate u_clock_gate (
+  pfb_macro_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (clock_enable),
     .test_enable (1'b0),
