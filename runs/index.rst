@@ -345,12 +345,42 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - 0
      - 0 violations (router, 34 min); sign-off DRC clean
      - as T17
+   * - P1
+     - lane
+     - d8b8cd2, L11's placement; the clock tree stage alone, twelve variants
+     - clock tree (study)
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - tree power 6.23 mW (L11) to 2.27 to 2.45 mW on the estimate
+   * - L12
+     - lane
+     - 6b581a8, small-buffer tree in clusters of 30
+     - sign-off, SIGNOFF FAIL on clocks (three clock pins 60.352 ps at TT) and record
+     - +23.9 (sign-off)
+     - 0
+     - +11.0 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 6,287, 44,292; power 23.379 mW
+   * - P2
+     - top
+     - 6b581a8 and 24fb645's gate, views of L11; to the clock tree stage
+     - clock tree (study)
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - SRAM taps 185 to 192 ps late with ``ICGx1``, within 7.5 ps with ``ICGx8DC``
 
 Run T3 (commit 87b50d4) was stopped in global placement once the configuration input buffer
 of commit 97cab12 was ready, since T4 carries both fixes.
 
 Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``, ``T4.rst``, ``L4.rst``,
-``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), ``T16.rst`` (with L9), ``T17.rst``, ``T18.rst`` (with L10), ``T19.rst`` (with L11), and
+``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), ``T16.rst`` (with L9), ``T17.rst``, ``T18.rst`` (with L10), ``T19.rst`` (with L11), ``P1.rst``, ``L12.rst``, ``P2.rst``, and
 ``ir_grid.rst`` for the top's power grid, ``eco_route.rst`` for the ECO stage's route step on
 a copy of the lane. The sign-off command's recorded figures are
 in ``signoff.csv``.

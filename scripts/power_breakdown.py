@@ -449,20 +449,28 @@ clock_cells = defaultdict(set)
 gates = defaultdict(set)
 fanout = defaultdict(set)
 lane_pins = set()
+# Clock pins that the trace reaches, by kind, each under the nearest clock gate ahead of it
+# (None where no gate stands on its way). A gate whose output is the root of another clock
+# ends the trace, as every such cell does, so nothing is counted behind it.
+sinks_behind = defaultdict(Counter)
 for clock, driver, root in roots.values():
     if driver in cells and driver not in sequential:
         clock_cells[driver].add(clock)
-    stack = [(driver, root)]
+    stack = [(driver, root, None)]
     seen = set()
     while stack:
-        parent, net = stack.pop()
+        parent, net, gate = stack.pop()
         for iterm in loads(net):
             name = iterm.getInst().getName()
             if name in macros:
                 if parent and cells[name].getMaster().getName() == "pfb_lane":
                     lane_pins.add(parent)
+                    sinks_behind[gate]["lane clock pins"] += 1
+                else:
+                    sinks_behind[gate]["SRAM clock pins"] += 1
                 continue
             if name in sequential and not is_gate(cells[name]):
+                sinks_behind[gate]["register and latch clock pins"] += 1
                 continue
             outputs = list(driven_nets(cells[name]))
             if any(output.getName() in roots for output in outputs):
@@ -472,7 +480,7 @@ for clock, driver, root in roots.values():
                 fanout[parent].add(name)
             if name not in seen:
                 seen.add(name)
-                stack += [(name, output) for output in outputs]
+                stack += [(name, output, name if is_gate(cells[name]) else gate) for output in outputs]
 if not clock_cells:
     fail("no cell on any clock network")
 
@@ -794,6 +802,19 @@ lines.append(f"belong to: {100 * ways['name'] / logic_total:.1f}% of the logic p
 lines.append(f"{100 * ways['shared'] / logic_total:.1f}% feeds several and goes to the largest, "
              f"{100 * ways['none'] / logic_total:.1f}% feeds nothing that has a unit.")
 lines.append(f"Hold buffers take {holds:.4f} mW ({100 * holds / total:.2f}%) of the logic rows.")
+lines.append("")
+
+# GATED SHARE
+# The clock pins that each clock's trace reaches, and how many of them stand behind a clock
+# gate, from the trace of the functional clocks above.
+kinds = ("register and latch clock pins", "SRAM clock pins", "lane clock pins")
+reached = {kind: sum(counter[kind] for counter in sinks_behind.values()) for kind in kinds}
+gated = {kind: sum(counter[kind] for gate, counter in sinks_behind.items() if gate) for kind in kinds}
+lines.append(f"Clock gating: {len(gates)} clock gates on the functional clocks. Behind a gate stand "
+             + ", ".join(f"{gated[kind]} of {reached[kind]} {kind}" for kind in kinds if reached[kind]) + ".")
+for gate in sorted(gates):
+    behind = ", ".join(f"{sinks_behind[gate][kind]} {kind}" for kind in kinds if sinks_behind[gate][kind])
+    lines.append(f"  {gate}: {behind or 'its output is the root of another clock, counted under that clock'}")
 lines.append("")
 
 lines.append("Workload")
