@@ -240,7 +240,8 @@ Tests are runs of the top testbench (``tb/pfb_top_tb.sv``) and the lane testbenc
      - medium
      - The balance stops the stage when an SRAM tap is more than half a pad late, and the
        clock report holds the smallest SRAM lead to at least 0 ps.
-     - study P2's database, on which the clock report fails (run record of T20)
+     - study P2's database, on which the clock report fails (-170.6 ps); on T20 it fails at FF
+       on the profile SRAM, which has no gate (-7.4 ps)
    * - R4-3
      - The saving is quoted on the sign-off workload, where a valid word comes in 62% of the
        cycles. At full traffic one cycle in eight is idle, so the gates save about 5.4 mW there

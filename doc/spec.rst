@@ -1353,6 +1353,9 @@ scripts measure the rest.
      - ``samples_per_valid_cycle`` of 2.0 at both levels
    * - correction latency
      - at most 20 core cycles, ports included
+   * - power at TT on the sign-off command's workload
+     - at most 24.5 mW for a lane and 287.8 mW for the top, 10% below release 1.1's
+       27.2 and 319.8 mW
 
 
 References

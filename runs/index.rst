@@ -375,12 +375,33 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - not routed
      - not routed
      - SRAM taps 185 to 192 ps late with ``ICGx1``, within 7.5 ps with ``ICGx8DC``
+   * - L13
+     - lane
+     - 24fb645, clean clone (``make signoff``); sign-off with ``--record``
+     - sign-off, SIGNOFF PASS (26 passed); power 23.500 mW
+     - +20.1 (sign-off)
+     - 0
+     - +12.0 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 6,307; 238 clock buffers
+   * - T20
+     - top
+     - 24fb645, clean clone (``make signoff``), views of L13; sign-off with ``--record``
+     - sign-off, SIGNOFF FAIL on slack (setup -119.45 ps at SS from ``cfg_out_ready``) and
+       clocks (slew 83.5 ps at TT, 37 pins); power 267.76 mW
+     - -119.4 (sign-off)
+     - -9,989 (sign-off, 171 endpoints)
+     - +1.9 at FF (sign-off)
+     - 0
+     - 0 violations (router, 37 min); sign-off DRC clean
+     - 7,083; 49,307 placed cells
 
 Run T3 (commit 87b50d4) was stopped in global placement once the configuration input buffer
 of commit 97cab12 was ready, since T4 carries both fixes.
 
 Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``, ``T4.rst``, ``L4.rst``,
-``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), ``T16.rst`` (with L9), ``T17.rst``, ``T18.rst`` (with L10), ``T19.rst`` (with L11), ``P1.rst``, ``L12.rst``, ``P2.rst``, and
+``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), ``T16.rst`` (with L9), ``T17.rst``, ``T18.rst`` (with L10), ``T19.rst`` (with L11), ``P1.rst``, ``L12.rst``, ``P2.rst``, ``L13.rst``, ``T20.rst``, and
 ``ir_grid.rst`` for the top's power grid, ``eco_route.rst`` for the ECO stage's route step on
 a copy of the lane. The sign-off command's recorded figures are
 in ``signoff.csv``.

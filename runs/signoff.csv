@@ -1,18 +1,18 @@
 name,figure,value
 pfb_lane,bench_lane_corr_latency_cycles,16
 pfb_lane,bench_samples_per_valid_cycle,2
-pfb_lane,cell_area_um2,6441.78
+pfb_lane,cell_area_um2,6306.65
 pfb_lane,core_area_um2,10416.1
 pfb_lane,die_area_um2,10833.6
 pfb_lane,excepted_endpoints,0
 pfb_lane,exceptions,2
-pfb_lane,hold_slack_ns,0.010019
+pfb_lane,hold_slack_ns,0.01204
 pfb_lane,period_ns,1
-pfb_lane,power_mw,27.2159
-pfb_lane,setup_slack_ns,0.012649
+pfb_lane,power_mw,23.5002
+pfb_lane,setup_slack_ns,0.02008
 pfb_lane,synth_cells,41501
 pfb_lane,timed_endpoints,19364
-pfb_lane,wire_length_um,170371
+pfb_lane,wire_length_um,169817
 pfb_top,bench_corr_latency_cycles,20
 pfb_top,bench_samples_per_valid_cycle,2
 pfb_top,cell_area_um2,7264.14

@@ -20,6 +20,17 @@ runs L7 to L11 rebuilt it identically), 126.6 x 85.6 um.*
 
 ## Status
 
+**Power recovery (release 1.2) is not released: the lane is signed off at 23.50 mW, the top
+fails setup and clock slew.** Commit 24fb645 gates the skew-line SRAMs' clocks and builds
+the clock trees from small buffers in clusters (`runs/P1.rst`, `runs/P2.rst`). One `make
+signoff` from a clean clone of 24fb645 built lane run L13 and top run T20; the sign-off command
+then refused `--release` with `--record` in one run, and the `--record` runs on that build gave
+`SIGNOFF PASS pfb_lane` at 23.500 mW (target 24.5, release 1.1 27.216) and `SIGNOFF FAIL
+pfb_top` at 267.76 mW (target 287.8, release 1.1 319.77), with setup at SS -119.45 ps from
+`cfg_out_ready` through a fast-corner hold buffer on its wire and 37 clock pins over the 60 ps
+edge at TT (`runs/L13.rst`, `runs/T20.rst`). The figures below are release 1.1's unless a row
+names L13 or T20.
+
 **Release 1.1 is commit 4960778: both levels pass the sign-off command with `--release`**
 (run T19 with lane run L11, `runs/T19.rst`). `signoff run --release` gave `SIGNOFF PASS
 pfb_lane: 28 passed` and `SIGNOFF PASS pfb_top: 30 passed`, from `make signoff
@@ -40,7 +51,8 @@ otherwise pass.
 Hold at FF has only 0.9 ps to spare beyond the 10 ps hold uncertainty, on a scan path into
 the DFT input register.
 
-RTL freeze: the RTL is frozen as of commit db5d534 and has not changed since.
+RTL freeze: the RTL was frozen at commit db5d534. Since then only the skew-line SRAM's wrapper
+has changed (commits 6b581a8 and 24fb645: its clock gate); both benches pass unchanged on it.
 
 ## Releases
 
@@ -48,6 +60,7 @@ RTL freeze: the RTL is frozen as of commit db5d534 and has not changed since.
 |---|---|---|---|
 | 1.0 | a86d609 | L8, T15 | lane signed off; top SIGNOFF OPEN on setup (-14.9 ps at SS), hold (-9.9 ps at FF), slew (73 pins) and its own clock targets |
 | 1.1 | 4960778 | L11, T19 | both levels SIGNOFF PASS with `--release`; top open against two of its own clock targets |
+| 1.2 | not made | L13, T20 at 24fb645 | lane SIGNOFF PASS at 23.50 mW; top SIGNOFF FAIL on setup (-119.45 ps at SS) and clock slew (83.5 ps at TT), 267.76 mW |
 
 From 1.0 to 1.1, each change with its run record:
 - the scan clock into the `clk_adc` tree from the `clk_core` trunk, east-strip `clk_half`
@@ -68,7 +81,9 @@ From 1.0 to 1.1, each change with its run record:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| samples per valid cycle, each lane | 2.0 | 2.0 at both levels | sign-off bench, L11 and T19 |
+| samples per valid cycle, each lane | 2.0 | 2.0 at both levels | sign-off bench, L11 and T19; L13 and T20 the same |
+| lane power on the sign-off workload, TT | at most 24.5 mW | 23.500 mW (release 1.1: 27.216) | L13, sign-off, 24fb645 |
+| top power on the sign-off workload, TT | at most 287.8 mW | 267.76 mW (release 1.1: 319.77), from a run that fails setup and clock slew | T20, sign-off power item, 24fb645 |
 | correction latency at the ports | at most 20 core cycles | 20 at rate 0xFFFF, 18 at rate 0 | top bench `latency`, 22ea13e; sign-off bench T19: 20 |
 | lane setup at SS (sign-off) | met | +12.6 ps func, +3,241 ps shift | L11 (`--release`); L6 to L10 identical |
 | lane hold at SS / TT / FF (sign-off) | met | +38.7 / +22.9 / +10.0 ps | L11; L6 to L10 identical |
@@ -96,6 +111,16 @@ From 1.0 to 1.1, each change with its run record:
 | CI | about 20 minutes | 938 s with the package install, from an empty HOME | CI of f258125 |
 
 Closed:
+- Lane power at 23.500 mW on the sign-off workload (target 24.5 mW, release 1.1 27.216): L13
+  at 24fb645 gives `SIGNOFF PASS pfb_lane` (`--record`), setup +20.1 ps, hold +12.0 ps, hold
+  buffers 4.62%, SLVT 10.9%, scan shift 2 of 2 chains (`runs/L13.rst`). The lane's clock tree
+  went from 5.93 to 2.23 mW; the cause was the tree builder's own choice of `BUFx24` at every
+  level (`runs/P1.rst`).
+- The skew-line SRAMs' clock gates (commit 24fb645) were reviewed before the build (design
+  review R4-1 to R4-3): the gated and ungated lines ran side by side in Icarus, three seeds of
+  200,000 cycles, without a mismatch; the first gate (`ICGx1`) was too weak for the SRAM's
+  50 fF and was replaced by `ICGx8DC` (`runs/P2.rst`). On T20 the eight skew-line SRAMs drew
+  28.27 mW against 44.22 mW on T19.
 - Release 1.1 (commit 4960778, run T19 with L11): `signoff run --release` gives SIGNOFF
   PASS for the lane (28 passed) and the top (30 passed), from `make signoff
   SIGNOFF_RECORD=--release` (`runs/T19.rst`).
@@ -119,6 +144,29 @@ Closed:
   and reset lengths (`make ingest-proof`).
 
 Open:
+- **Release 1.2 (power), run T20 at 24fb645** (`runs/T20.rst`): the top fails sign-off on
+  setup at SS (-119.45 ps, 171 endpoints, all from `cfg_out_ready` into `u_config` registers of
+  the north arm, through a 126 ps hold buffer that the fast-corner hold session on global
+  routes put on the port's wire; the flow's own check after the ECO stage read -119.4 ps), on
+  output setup (-23.5 ps, `port_open` to `cfg_in_ready`) and on clock slew (37 of 7,947 pins
+  up to 83.5 ps at TT, against 60, on the top's small-buffer tap trees). Release 1.1 stays the
+  current release. Not yet traced: why hold from that port needed that delay with the new
+  trees.
+- On L13 the lane's own clock report misses one figure: `clk_half`'s insertion mean at SS,
+  203.3 ps against 185.9 +- 15 (the target from L12's views, fixed before L13; the views that
+  the top reads give 199.1 ps).
+- On T20 the top's own clock report also misses the new lower bound on the SRAM lead at FF:
+  the profile SRAM, which has no gate, comes 7.4 ps after the register tree (design review
+  R4-2). The flat timing fails setup at SS in func by 126.9 ps on the same `cfg_out_ready`
+  paths; flat hold is +2.6 ps at FF in both modes.
+- The sign-off command refuses `--release` together with `--record`. A release whose figures
+  move needs a `--record` run, its `runs/signoff.csv` committed, and then the release run from
+  that commit. `runs/signoff.csv` holds L13's lane figures and still T19's top figures.
+- Flow clean-ups not done: `pad_clock_root` still takes its first step as the caller's
+  25 ps estimate, not from the pad cell's delay, and `flow/common/repair.tcl` still repeats
+  the flow helper's repair arguments to add a wire limit. (The east taps' use of the clock
+  structure's lane boxes and the one procedure that releases, pads and holds the clock roots
+  came with commit bda5fdd.)
 - **Own clock targets** (`signoff/pending`, `top_clock_tree`), on T19 at SS (T17's and
   T18's figures):
   - the clk_half lane pins stand within 10.4 ps, against 10;
@@ -139,7 +187,10 @@ Open:
   (skew line) and 2.7 mW (profile) of internal power, and the sign-off configuration adds the
   specification's 2.0 and 0.8 mW on top (`make power-breakdown-top` on T19's build). The
   sign-off workload also is not full traffic: on its valid window the lane draws 28.7 mW
-  against 27.2, the top 337.5 against 319.8. Neither has been changed.
+  against 27.2, the top 337.5 against 319.8 (release 1.1); on L13 and T20 24.98 against
+  23.50 mW and 295.9 against 267.8 mW, where the SRAM gates save 5.7 mW instead of 15.9
+  (`runs/T20.rst`). Neither the count nor the workload has been changed; both are the
+  sign-off configuration's and the bench's, which are locked.
 - The sign-off command's first lane run in T16 failed the mutants item with "Text file busy"
   when it started a bench script it had just written; run again, it passed. This is a fault
   of the command, seen once; nothing works round it.
