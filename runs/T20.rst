@@ -54,10 +54,18 @@ functional hold session on global routes (``5_1_hold_BC``; the new hold buffers 
 sessions on global routes number 132 = 33 + 15 + 84, and its name is the 34th). That session
 loads only the fast corner, so it cannot see the setup cost at SS, and the flow's own check
 after the ECO stage read the miss already (``ECO WC pfb_top_func check setup worst -119.4 ps``).
-Why hold from that port needed so much more delay than in T19 has not been traced: the north
-arm's tap is padded to the lanes' mean flop arrival, which the new lane trees lowered (views
-170.4 against 175.3 ps at SS), and the input's budget counts from a register's latency; this is
-the first thing to read.
+A probe on the final database at FF in func (the flow's own session setup: the mode's SDC read
+after the extraction, one corner loaded) shows why the buffer went in. The port's minimum
+budget counts from the reference register ``u_dft/g_frame[1].even_i[2][1]`` (region 3, early
+clock arrival 262.3 ps at FF), and the ``u_config`` state registers that ``cfg_out_ready`` reaches
+stand on the north arm's tap (region 8) at 312.1 ps, 50 ps later. With ``hold16558`` removed,
+hold from the port is met at FF by +7.9 ps (``u_config/state[6]``, then +9.4, +11.4, +13.4 and
++14.6 ps), under the flow's 15 ps hold margin; the repair closed the 7 ps with a delay cell of
+44 ps at FF, which is 126 ps at SS, on the port's wire ahead of every path from it, setup-critical
+ones included. The removal in the probe left the net's wires to the placement estimate where
+the extraction lacks them. Not yet read: why the north arm's registers come 50 ps after the
+reference register at FF, where T19's stood closer (this run's clock report: top flops against
+the lanes' mean up to +20.6 ps at FF for ``clk_core``).
 
 **Clock slew.** 37 top clock pins have edges up to 83.5 ps at TT. The worst is a scan lockup
 latch; with T19's trees (``BUFx24``) no pin was over. The top's tap trees take the lanes'
