@@ -19,7 +19,7 @@ Sign-off::
     figures: ... cell_area_um2=6306.7 wire_length_um=1.6982e+05 power_mw=23.5 period_ns=1 setup_slack_ns=0.02008 hold_slack_ns=0.01204 timed_endpoints=19364 exceptions=2 excepted_endpoints=0
     SIGNOFF PASS pfb_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
 
-(``lock`` was not applicable because the clone has no ``../shared`` beside it.) Against L11
+(``lock`` was not applicable: the clone has no locked originals beside it to compare.) Against L11
 (release 1.1)::
 
     figure                    L11                      L13

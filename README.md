@@ -164,7 +164,7 @@ Open:
   that commit. `runs/signoff.csv` holds L13's lane figures and still T19's top figures.
 - Flow clean-ups not done: `pad_clock_root` still takes its first step as the caller's
   25 ps estimate, not from the pad cell's delay, and `flow/common/repair.tcl` still repeats
-  the flow helper's repair arguments to add a wire limit. (The east taps' use of the clock
+  the flow's own repair arguments to add a wire limit. (The east taps' use of the clock
   structure's lane boxes and the one procedure that releases, pads and holds the clock roots
   came with commit bda5fdd.)
 - **Own clock targets** (`signoff/pending`, `top_clock_tree`), on T19 at SS (T17's and
