@@ -93,7 +93,8 @@ dict for {name given} $::clock_tap_sinks {
 }
 # The trunk is held against the resizer, and released while its roots are padded; the pads
 # are part of the trunk from here on.
-lassign [pad_released $::trunk_insts $::trunk_nets {pad_clock_roots $entries $pad_cell 25.0}] pads pad_nets
+set pad_step 25.0
+lassign [pad_released $::trunk_insts $::trunk_nets {pad_clock_roots $entries $pad_cell $pad_step}] pads pad_nets
 lappend ::trunk_insts {*}$pads
 lappend ::trunk_nets {*}$pad_nets
 
@@ -105,7 +106,7 @@ foreach entry $entries {
   lassign $entry name measure tap_target
   if {[string match clock_core_sram_* $name]} {
     set arrival [{*}$measure]
-    if {$arrival > $tap_target + 12.5} {
+    if {$arrival > $tap_target + $pad_step / 2} {
       error [format "clock balance: %s arrives at %.1f ps, %.1f ps after its target" $name $arrival \
         [expr {$arrival - $tap_target}]]
     }
