@@ -40,3 +40,8 @@ Own checks on L13 (inside ``make signoff``):
   time; with clusters of 24 the pads came out one step later than with 30. The views that
   the top reads give 199.14 ps, so the top was built against the lane as it is; the miss is
   against a target fixed from L12 before this run.
+
+The routed lane, as ``make lane-final`` draws it:
+
+.. image:: ../doc/images/pfb_lane_L13_routed.png
+   :width: 330

@@ -169,3 +169,12 @@ Detailed routing
     4 to 6    4, 4, 0
 
 37 min on twelve threads (T19: 17,985 / 3,018 / 1,993 / 37 / 7 / 6 / 6 / 0 in 34 min).
+
+Layout
+------
+
+The routed top, as ``make top-final`` draws it (cell outlines with the clock trunks over
+them: ``clk_core`` red, ``clk_half`` blue, ``clk_adc`` yellow); the structure is T19's:
+
+.. image:: ../doc/images/pfb_top_T20_routed.png
+   :width: 120
