@@ -94,7 +94,14 @@ switch $step {
     set args {-hold -verbose}
     append_env_var args HOLD_SLACK_MARGIN -hold_margin 1
     append_env_var args SETUP_SLACK_MARGIN -setup_margin 1
+    set held_nets {}
+    if {[info exists ::env(SETUP_CRITICAL_IN)]} {
+      set held_nets [hold_setup_critical_nets $::env(SETUP_CRITICAL_IN)]
+    }
     repair_timing {*}$args
+    foreach net $held_nets {
+      $net setDoNotTouch 0
+    }
     detailed_placement
     foreach inst $unlocked {
       $inst setPlacementStatus PLACED
@@ -119,6 +126,9 @@ switch $step {
   check {
     eco_read_spef
     array set slack [worst_slacks ECO $tag]
+    if {[info exists ::env(SETUP_CRITICAL_OUT)]} {
+      write_setup_critical_nets $::env(SETUP_CRITICAL_OUT) $::env(SETUP_CRITICAL_PS)
+    }
     # The first check of a corner and mode keeps its setup slack; a later one fails where
     # setup has fallen below the lesser of that and zero by more than 1 ps.
     set baseline_file $::env(RESULTS_DIR)/6_eco_setup_[join $tag _].txt

@@ -35,6 +35,71 @@ proc port_hold_buffers {} {
   return $found
 }
 
+# SETUP-CRITICAL NETS
+# A session of the fast corner alone cannot see setup at the slow corner, and its hold cells
+# (HB4xp67: 44 ps at FF, 126 ps at SS) can land on a net that setup-critical paths share.
+# On run T20 the last sessions on the global routes, at FF, put one on cfg_out_ready's wire
+# and one behind u_reset_ctrl/port_open, and setup at SS then missed by 119.5 and 23.5 ps,
+# with no slow-corner session after them. A slow-corner session with SETUP_CRITICAL_OUT
+# therefore writes every net whose worst setup slack is under SETUP_CRITICAL_PS (ps); a
+# fast-corner session with SETUP_CRITICAL_IN (one or more such files) holds those nets
+# against the resizer while it repairs hold, and releases them after. A hold cell then
+# goes only on a net whose every path had at least that much setup slack at SS, so it cannot
+# break setup there as long as its own delay at SS stays under the figure. A hold miss whose
+# every net is held stays for the ECO on the routed database, whose setup check stops the
+# stage if a hold cell costs setup.
+# Slacks come in the kit's time unit, ps.
+proc write_setup_critical_nets {file_name threshold_ps} {
+  set count 0
+  set out [open $file_name w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set slack ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [sta::find_pin [$iterm getName /]]
+        if {$pin ne "NULL"} {
+          set slack [get_property $pin slack_max]
+        }
+      }
+    }
+    if {$slack eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set slack [get_property [get_ports [$bterm getName]] slack_max]
+        }
+      }
+    }
+    if {$slack ne "" && $slack < $threshold_ps} {
+      puts $out [$net getName]
+      incr count
+    }
+  }
+  close $out
+  puts "Setup-critical nets: $count under $threshold_ps ps at [lindex $::env(CORNERS) 0], in $file_name"
+}
+
+# Holds the nets that the files name, where they still exist; returns the nets held.
+proc hold_setup_critical_nets {file_names} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach file_name $file_names {
+    set in [open $file_name]
+    foreach name [split [string trim [read $in]] "\n"] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    close $in
+  }
+  puts "Setup-critical nets held during hold repair: [llength $held]"
+  return $held
+}
+
 # The SDC read between two estimates: the reference register is chosen with the parasitics
 # in place, and the loads that the SDC sets are timed with them.
 proc read_sdc_with_parasitics {sdc parasitics} {
@@ -107,11 +172,18 @@ proc repair_and_legalize {kind {parasitics placement}} {
     }
     read_sdc_with_parasitics $::env(FLOW_SDC) $parasitics
   }
+  set held_nets {}
+  if {[info exists ::env(SETUP_CRITICAL_IN)]} {
+    set held_nets [hold_setup_critical_nets $::env(SETUP_CRITICAL_IN)]
+  }
   switch $kind {
     setup {repair_timing_helper -setup}
     hold {repair_timing_helper -hold}
     both {repair_timing_helper}
     default {error "repair: unknown kind $kind"}
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
   }
   detailed_placement
   if {$parasitics eq "global_routing"} {
@@ -119,4 +191,8 @@ proc repair_and_legalize {kind {parasitics placement}} {
   }
   check_placement -verbose
   global_connect
+  if {[info exists ::env(SETUP_CRITICAL_OUT)]} {
+    estimate_parasitics -$parasitics
+    write_setup_critical_nets $::env(SETUP_CRITICAL_OUT) $::env(SETUP_CRITICAL_PS)
+  }
 }

@@ -272,7 +272,16 @@ proc centre {iterms} {
 }
 
 # The taps of one root, each a buffer at x and the height that y_of gives for its region, or
-# at the centre of its sinks where x is "centre".
+# at the centre of its sinks where x is "centre". A group of fewer than clock_tap_few_sinks
+# sinks also stands at their centre, the SRAM taps among them: the tree builder gives so few
+# sinks no buffer, so the tap and the pads behind it would drive the whole wire from the
+# trunk's column. On run T20 the one scan lockup latch of clk_half in region 6 stood 128 um
+# from it, and its clock edge took 83.5 ps at TT behind the last pad (limit 60); the profile
+# SRAM's clock pin, 48 um from its pads, took 84 ps, and the wire's delay, which does not
+# scale with the corner, left that SRAM 7.4 ps after the register tree at FF. At the centre
+# (study S1, on T20's placement) the SRAM pin's edge took 45 ps at FF on the estimate, and
+# its lead there rose from -5.8 to +1.6 ps.
+set ::clock_tap_few_sinks 4
 proc build_taps {clock root tap_master leaf_net_of x y_of} {
   set groups [dict create]
   foreach iterm [$root getITerms] {
@@ -285,7 +294,7 @@ proc build_taps {clock root tap_master leaf_net_of x y_of} {
   }
   dict for {group iterms} $groups {
     regexp {_(\d+)$} $group -> region
-    if {$x eq "centre"} {
+    if {$x eq "centre" || ([llength $iterms] < $::clock_tap_few_sinks)} {
       lassign [centre $iterms] tap_x tap_y
     } else {
       set tap_x $x
@@ -511,7 +520,12 @@ puts "Clock trunk: [llength $::trunk_insts] trunk cells, tree nets $::clock_tree
 
 # The tree builder's list is known only now, so the stage's CTS_ARGS are set here. Its clock
 # net repair would buffer the trunk, which is final, so it is left out. CTS_ARGS replaces the
-# flow's buffer and cluster settings, so they are given again as flags.
+# flow's buffer and cluster settings, so they are given again as flags. The taps' trees take
+# the lanes' cluster settings and buffers of their own (TOP_CTS_BUF_LIST): the top's flops
+# stand far sparser than a lane's, and from BUFx4f and BUFx6f the builder took BUFx4f, whose
+# leaves drove 24 sinks over up to 61 um; on run T20, 36 flops' clock edges took 61 to 80 ps
+# at TT (limit 60). From BUFx6f and BUFx12f it takes BUFx12f, and on T20's placement the
+# worst flop edge fell from 68 to 42 ps on the estimate (study S1).
 set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $::clock_tree_nets] \
-  -buf_list $::env(CTS_BUF_LIST) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -buf_list $::env(TOP_CTS_BUF_LIST) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]

@@ -82,6 +82,7 @@ export SKIP_REPORT_METRICS   = 1
 # nets alone, and the balance after it pads the trunks and taps to the lanes' insertion from
 # their views (clock_balance.tcl).
 export PRE_CTS_TCL       = $(PFB_TOP_FLOW)/clock_trunk.tcl
+export TOP_CTS_BUF_LIST  = BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_BALANCE_TCL = $(PFB_TOP_FLOW)/clock_balance.tcl
 export POST_CTS_REPAIR   = setup
 export REPAIR_DESIGN_AFTER_CTS = 1

@@ -133,11 +133,18 @@ TOP_GRT_REPAIR = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/repair_session
 # input ports' wires, ahead of their first fanout, which delay every path from the port (run
 # T16: two on cfg_out_ready, 33 ps at SS, with 21 ps of hold slack left at FF, and setup from
 # it -16.7 ps at SS); the fast-corner sessions then put back what hold needs.
+# No slow-corner session follows the fast-corner ones here, so the first writes the nets with
+# under 160 ps of setup slack at SS, and the fast-corner sessions hold those nets while they
+# repair (flow/common/repair.tcl): 160 ps is the hold cell's 126 ps at SS on run T20, where
+# two of them on such nets cost 119.5 and 23.5 ps of setup, and the 30 ps setup margin.
+TOP_SETUP_CRITICAL = $(abspath $(TOP_RESULTS))/5_1_setup_critical.txt
 $(TOP_RESULTS)/5_1_repaired.stamp: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_repair_WC CORNERS=WC REPAIR_KIND=both STRIP_PORT_HOLD=1
-	$(TOP_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_hold_BC CORNERS=BC REPAIR_KIND=hold
+	$(TOP_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_repair_WC CORNERS=WC REPAIR_KIND=both STRIP_PORT_HOLD=1 \
+	  SETUP_CRITICAL_OUT=$(TOP_SETUP_CRITICAL) SETUP_CRITICAL_PS=160
+	$(TOP_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_hold_BC CORNERS=BC REPAIR_KIND=hold \
+	  SETUP_CRITICAL_IN=$(TOP_SETUP_CRITICAL)
 	$(TOP_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_hold_BC_shift CORNERS=BC REPAIR_KIND=hold \
-	  FLOW_SDC=$(abspath constraints/pfb_top_shift.sdc)
+	  FLOW_SDC=$(abspath constraints/pfb_top_shift.sdc) SETUP_CRITICAL_IN=$(TOP_SETUP_CRITICAL)
 	touch $@
 
 # ECO ON THE ROUTED DATABASE
@@ -155,16 +162,20 @@ TOP_ECO = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) ECO_LIST=6_e
   HOLD_SLACK_MARGIN=0
 TOP_ECO_CHECK = for mode in func shift; do \
 	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_check_$$1_WC_$$mode ECO_STEP=check CORNERS=WC ECO_IN=$$2 \
-	    FLOW_SDC=$(abspath constraints/pfb_top_$$mode.sdc) || exit 1; \
+	    FLOW_SDC=$(abspath constraints/pfb_top_$$mode.sdc) \
+	    SETUP_CRITICAL_OUT=$(abspath $(TOP_RESULTS))/6_eco_setup_critical_$$mode.txt SETUP_CRITICAL_PS=160 || exit 1; \
 	done
+# The hold steps hold the nets that the last checks found setup-critical at SS, as the
+# sessions on the global routes do.
+TOP_ECO_CRITICAL = SETUP_CRITICAL_IN="$(foreach mode,func shift,$(abspath $(TOP_RESULTS))/6_eco_setup_critical_$(mode).txt)"
 
 $(TOP_RESULTS)/6_eco.stamp: $(TOP_RESULTS)/5_route.odb
 	rm -f $(TOP_RESULTS)/6_eco_cells.txt $(TOP_RESULTS)/6_eco_setup_*.txt $(TOP_RESULTS)/6_eco.odb
 	set -- 0 6_1_fill.odb; $(TOP_ECO_CHECK)
-	$(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_hold_BC_func ECO_STEP=hold CORNERS=BC \
+	$(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_hold_BC_func ECO_STEP=hold CORNERS=BC $(TOP_ECO_CRITICAL) \
 	  ECO_IN=6_1_fill.odb ECO_OUT=6_eco.odb FLOW_SDC=$(abspath constraints/pfb_top_func.sdc)
 	set -- 1 6_eco.odb; $(TOP_ECO_CHECK)
-	$(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_hold_BC_shift ECO_STEP=hold CORNERS=BC \
+	$(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_hold_BC_shift ECO_STEP=hold CORNERS=BC $(TOP_ECO_CRITICAL) \
 	  ECO_IN=6_eco.odb ECO_OUT=6_eco.odb FLOW_SDC=$(abspath constraints/pfb_top_shift.sdc)
 	set -- 2 6_eco.odb; $(TOP_ECO_CHECK)
 	$(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_route ECO_STEP=route CORNERS=WC ECO_IN=6_eco.odb \
