@@ -273,14 +273,16 @@ proc centre {iterms} {
 
 # The taps of one root, each a buffer at x and the height that y_of gives for its region, or
 # at the centre of its sinks where x is "centre". A group of fewer than clock_tap_few_sinks
-# sinks also stands at their centre, the SRAM taps among them: the tree builder gives so few
-# sinks no buffer, so the tap and the pads behind it would drive the whole wire from the
-# trunk's column. On run T20 the one scan lockup latch of clk_half in region 6 stood 128 um
-# from it, and its clock edge took 83.5 ps at TT behind the last pad (limit 60); the profile
-# SRAM's clock pin, 48 um from its pads, took 84 ps, and the wire's delay, which does not
-# scale with the corner, left that SRAM 7.4 ps after the register tree at FF. At the centre
-# (study S1, on T20's placement) the SRAM pin's edge took 45 ps at FF on the estimate, and
-# its lead there rose from -5.8 to +1.6 ps.
+# sinks, the SRAM taps among them, has its tap at the centre of its sinks and a feed buffer
+# (TAP_feed, part of the trunk) at x: the tree builder gives so few sinks no buffer, so a tap
+# at x and the pads behind it would drive the whole wire from the trunk's column. On run T20
+# the one scan lockup latch of clk_half in region 6 stood 128 um from it, and its clock edge
+# took 83.5 ps at TT behind the last pad (limit 60); the profile SRAM's clock pin, 48 um from
+# its pads, took 84 ps, and the wire's delay, which does not scale with the corner, left that
+# SRAM 7.4 ps after the register tree at FF. With the tap at the centre (study S1, on T20's
+# placement) the SRAM pin's edge took 45 ps at FF on the estimate, and its lead there rose
+# from -5.8 to +1.6 ps; but without the feed buffer the long wire hung on the trunk's leaf,
+# and lane 6's clk_half pin came 35 ps after the other lanes' at SS on the global routes.
 set ::clock_tap_few_sinks 4
 proc build_taps {clock root tap_master leaf_net_of x y_of} {
   set groups [dict create]
@@ -294,13 +296,19 @@ proc build_taps {clock root tap_master leaf_net_of x y_of} {
   }
   dict for {group iterms} $groups {
     regexp {_(\d+)$} $group -> region
-    if {$x eq "centre" || ([llength $iterms] < $::clock_tap_few_sinks)} {
+    set input [{*}$leaf_net_of $region]
+    if {$x eq "centre"} {
       lassign [centre $iterms] tap_x tap_y
     } else {
       set tap_x $x
       set tap_y [{*}$y_of $region]
+      if {[llength $iterms] < $::clock_tap_few_sinks} {
+        set input [add_buffer clock_${clock}_${group}_feed $tap_master $tap_x $tap_y $input]
+        lappend ::trunk_insts clock_${clock}_${group}_feed
+        lassign [centre $iterms] tap_x tap_y
+      }
     }
-    set net [add_buffer clock_${clock}_$group $tap_master $tap_x $tap_y [{*}$leaf_net_of $region]]
+    set net [add_buffer clock_${clock}_$group $tap_master $tap_x $tap_y $input]
     foreach iterm $iterms {
       move_to $iterm $net
     }
