@@ -396,12 +396,42 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - 0
      - 0 violations (router, 37 min); sign-off DRC clean
      - 7,083; 49,307 placed cells
+   * - S1
+     - top
+     - T20's databases, 24fb645's build; tree stages of 78b946b and 17cd7f5 on T20's placement
+     - probes and clock tree stages (study)
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - worst flop clock edge 67.7 to 42.5 ps at TT (estimate) with ``BUFx12f`` taps; profile SRAM lead at FF -16.4 to +6.3 ps
+   * - L14
+     - lane
+     - 17cd7f5, clean clone; sign-off with ``--record``
+     - sign-off, SIGNOFF PASS (26 passed); power 23.500 mW, L13's figures to the last digit
+     - +20.1 (sign-off)
+     - 0
+     - +12.0 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 6,307 (as L13)
+   * - T21
+     - top
+     - 17cd7f5, clean clone, views of L14; sign-off with ``--record`` (commit 6a34be4)
+     - sign-off, SIGNOFF PASS (28 passed); power 269.64 mW; clock slew 52.8 ps at TT
+     - 0 (sign-off, lockup borrowing); flat -2.0 at SS func
+     - 0 (sign-off)
+     - +1.2 at FF (sign-off)
+     - 0
+     - 0 violations (router, 50.8 min); sign-off DRC clean
+     - 7,175
 
 Run T3 (commit 87b50d4) was stopped in global placement once the configuration input buffer
 of commit 97cab12 was ready, since T4 carries both fixes.
 
 Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``, ``T4.rst``, ``L4.rst``,
-``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), ``T16.rst`` (with L9), ``T17.rst``, ``T18.rst`` (with L10), ``T19.rst`` (with L11), ``P1.rst``, ``L12.rst``, ``P2.rst``, ``L13.rst``, ``T20.rst``, and
+``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), ``T16.rst`` (with L9), ``T17.rst``, ``T18.rst`` (with L10), ``T19.rst`` (with L11), ``P1.rst``, ``L12.rst``, ``P2.rst``, ``L13.rst``, ``T20.rst``, ``S1.rst``, ``T21.rst`` (with L14), and
 ``ir_grid.rst`` for the top's power grid, ``eco_route.rst`` for the ECO stage's route step on
 a copy of the lane. The sign-off command's recorded figures are
 in ``signoff.csv``.
