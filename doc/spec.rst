@@ -937,6 +937,17 @@ placement cloned the ``clk_adc`` mux onto part of its net, so the split first re
 loads of any clone of a root mux to the original and removes the clone. The other corners follow from the same
 trees, and the own clock report checks every budget at SS, TT and FF.
 
+The lanes' trees are built from ``BUFx4f`` and ``BUFx6f`` in clusters of up to 24 sinks; the
+top's tap trees from ``BUFx6f`` and ``BUFx12f``, since the top's flip-flops stand far sparser
+and ``BUFx4f`` leaves gave clock edges up to 80 ps at TT there (run T20; the limit is 60). A
+tap of fewer than four sinks, each SRAM's among them, stands at the centre of its sinks,
+behind a feed buffer at the trunk's column: the tree builder gives so few sinks no buffer, and
+a tap at the column would drive the whole wire to them (runs T20 and T21). After global
+routing the fast-corner hold repair keeps off every net with under 160 ps of setup slack at SS,
+which the slow-corner session before it lists, and so does the hold step of the ECO on the
+routed database: a hold cell of 126 ps at SS on such a net cost 119.5 ps of setup at SS in
+run T20.
+
 Scan clock of the ``clk_adc`` tree
 ----------------------------------
 
