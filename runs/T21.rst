@@ -45,6 +45,22 @@ Top::
     figures: ... synth_cells=41885 cell_area_um2=7174.7 wire_length_um=5.7331e+05 power_mw=269.64 period_ns=1 setup_slack_ns=0 hold_slack_ns=0.001237 timed_endpoints=37517 exceptions=16 excepted_endpoints=380 max_delays_ns=1.5
     SIGNOFF PASS pfb_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
+Release run
+-----------
+
+Commit 6a34be4 adds T21's and L14's figures to ``runs/signoff.csv`` and nothing else. The clean
+clone was moved to it once its build was done, and ``make signoff SIGNOFF_RECORD=--release``
+ran there (05:41 to 06:27): it rebuilt no stage, both levels passed with the record item
+comparing every figure::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pfb_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pfb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+and ``make`` ended with status 2, since the own checks miss flat setup at SS (-2.0 ps) and the
+top's own clock targets, as in the ``--record`` run.
+
 Against T20's three misses::
 
     item                         T20                              T21
@@ -62,9 +78,20 @@ Power on the sign-off workload (TT)::
     T20                 267.76 mW
     T21                 269.64 mW   (-15.7% on T19; target 287.8 mW)
 
-The 1.9 mW over T20 is the top's tap trees of ``BUFx12f`` in place of ``BUFx4f`` (437
-buffers on T20's placement in study S1); the breakdown by group was not run on this build,
-and the table of ``runs/T20.rst`` stands for every group but the top's taps.
+``make power-breakdown-top`` on this build after the release run (total equal to the sign-off
+figure), the groups that moved against T20 and T19 (``runs/T20.rst`` holds every group)::
+
+    top, mW at TT          T19      T20      T21     full traffic T21
+    clock taps clk_core   10.034    4.285    5.956    5.957
+    clock taps clk_half    0.480    0.398    0.474    0.478
+    clock tree clk_adc     1.550    0.678    1.007    1.007
+    register clock pins    8.973    9.153    8.975    8.958
+    SRAM skew lines       60.218   44.269   44.269   54.629
+    lanes                217.727  188.002  188.002  199.856
+    total                319.772  267.758  269.643  297.732
+
+The 1.9 mW over T20 is the top's tap trees of ``BUFx12f`` in place of ``BUFx4f``; the flops'
+clock pins draw 0.18 mW less on the sharper edges.
 
 Own checks (``make own-checks``, T21's build)
 ---------------------------------------------

@@ -8,10 +8,10 @@ equalizer at 500 MHz. It is built in ASAP7 at 1.0 GHz as a top level (`pfb_top`,
 eight hardened lane partitions (`pfb_lane`), eight 128x64 skew-line SRAMs and one 256x32 profile
 SRAM.
 
-<img src="doc/images/pfb_top_routed.png" width="120" alt="routed top level, run T17">
+<img src="doc/images/pfb_top_T21_routed.png" width="120" alt="routed top level, run T21">
 <img src="doc/images/pfb_lane_routed.png" width="330" alt="routed lane, run L6">
 
-*Left, the top routed on its L (run T17; runs T18 and T19 gave the same layout), drawn as cell outlines with its clock trunks over
+*Left, the top routed on its L (run T21, commit 17cd7f5, release 1.2), drawn as cell outlines with its clock trunks over
 them: clk_core red, clk_half blue, clk_adc yellow. The lane column stands on the east edge,
 lane 0 north, the spine with the skew-line SRAMs west of it, the notch at the south-west.
 The trunks' branch points stand in the spine at the lane pins' heights, and the clk_half
@@ -20,18 +20,24 @@ runs L7 to L11 rebuilt it identically), 126.6 x 85.6 um.*
 
 ## Status
 
-**Power recovery (release 1.2) is not released: the lane is signed off at 23.50 mW, the top
-fails setup and clock slew.** Commit 24fb645 gates the skew-line SRAMs' clocks and builds
-the clock trees from small buffers in clusters (`runs/P1.rst`, `runs/P2.rst`). One `make
-signoff` from a clean clone of 24fb645 built lane run L13 and top run T20; the sign-off command
-then refused `--release` with `--record` in one run, and the `--record` runs on that build gave
-`SIGNOFF PASS pfb_lane` at 23.500 mW (target 24.5, release 1.1 27.216) and `SIGNOFF FAIL
-pfb_top` at 267.76 mW (target 287.8, release 1.1 319.77), with setup at SS -119.45 ps from
-`cfg_out_ready` through a fast-corner hold buffer on its wire and 37 clock pins over the 60 ps
-edge at TT (`runs/L13.rst`, `runs/T20.rst`). The figures below are release 1.1's unless a row
-names L13 or T20.
+**Release 1.2 (power recovery) is commit 6a34be4: both levels pass the sign-off command with
+`--release`** (`SIGNOFF PASS pfb_lane: 27 passed`, `SIGNOFF PASS pfb_top: 29 passed`, the
+record item comparing every figure with `runs/signoff.csv`), from `make signoff
+SIGNOFF_RECORD=--release` on a clean clone moved to 6a34be4 once its build was done; that
+`make` rebuilt no stage, and it ended with status 2 because two own checks miss (below).
+Lane run L14 and top run T21 were built from an empty `build/` folder on a clean clone of 17cd7f5; `signoff run
+--record` on that build gave `SIGNOFF PASS pfb_lane` (26 passed) at 23.500 mW (target 24.5,
+release 1.1 27.216) and `SIGNOFF PASS pfb_top` (28 passed) at 269.64 mW (target 287.8,
+release 1.1 319.77), and commit 6a34be4 records those figures in `runs/signoff.csv`
+(`runs/T21.rst`). Against run T20 the top's tap trees take `BUFx6f`/`BUFx12f`, taps of
+under four sinks stand at their sinks with a feed buffer at the trunk, and the fast-corner
+hold repair after global routing keeps off nets with under 160 ps of setup slack at SS
+(`runs/S1.rst`): setup at SS went from -119.45 ps to met, output setup from -23.5 to +110.4 ps,
+and the worst clock edge at TT from 83.5 to 52.8 ps. Two own checks miss on T21: flat setup at
+SS in func by 2.0 ps at one endpoint, and the top's own clock targets (`signoff/pending`). The
+figures below are T21's and L14's unless a row names another run.
 
-**Release 1.1 is commit 4960778: both levels pass the sign-off command with `--release`**
+**Release 1.1 is commit 4960778: both levels passed the sign-off command with `--release`**
 (run T19 with lane run L11, `runs/T19.rst`). `signoff run --release` gave `SIGNOFF PASS
 pfb_lane: 28 passed` and `SIGNOFF PASS pfb_top: 30 passed`, from `make signoff
 SIGNOFF_RECORD=--release` on a checkout of 4960778. The build below it ran from an empty
@@ -44,12 +50,11 @@ gave, since detailed routing repeated their counts pass for pass and the ECO sta
 found nothing to mend.
 
 **The top is not signed off against its own clock targets.** The own clock report misses
-two of them (`signoff/pending`, `top_clock_tree`), and three attempts (T14, T15, T16/T17)
-have not met them. The domain skews that the specification requires pass. The own checks
-otherwise pass.
+two of them (`signoff/pending`, `top_clock_tree`), and four attempts (T14, T15, T16/T17, and
+T21's trees) have not met them. The domain skews that the specification requires pass.
 
-Hold at FF has only 0.9 ps to spare beyond the 10 ps hold uncertainty, on a scan path into
-the DFT input register.
+Hold at FF has 1.2 ps to spare beyond the 10 ps hold uncertainty (T21, shift mode, an ingest
+path; 1.7 ps in func on a DFT register pair).
 
 RTL freeze: the RTL was frozen at commit db5d534. Since then only the skew-line SRAM's wrapper
 has changed (commits 6b581a8 and 24fb645: its clock gate); both benches pass unchanged on it.
@@ -60,7 +65,7 @@ has changed (commits 6b581a8 and 24fb645: its clock gate); both benches pass unc
 |---|---|---|---|
 | 1.0 | a86d609 | L8, T15 | lane signed off; top SIGNOFF OPEN on setup (-14.9 ps at SS), hold (-9.9 ps at FF), slew (73 pins) and its own clock targets |
 | 1.1 | 4960778 | L11, T19 | both levels SIGNOFF PASS with `--release`; top open against two of its own clock targets |
-| 1.2 | not made | L13, T20 at 24fb645 | lane SIGNOFF PASS at 23.50 mW; top SIGNOFF FAIL on setup (-119.45 ps at SS) and clock slew (83.5 ps at TT), 267.76 mW |
+| 1.2 | 6a34be4 | L14, T21 (built at 17cd7f5) | both levels SIGNOFF PASS with `--release`; lane 23.500 mW, top 269.64 mW on the sign-off workload; top open against two of its own clock targets and its flat setup at SS (-2.0 ps) |
 
 From 1.0 to 1.1, each change with its run record:
 - the scan clock into the `clk_adc` tree from the `clk_core` trunk, east-strip `clk_half`
@@ -77,50 +82,73 @@ From 1.0 to 1.1, each change with its run record:
 - the GDS merged only when its inputs change, so a later `make` pass no longer rewrites a
   GDS that the sign-off judged (`runs/T19.rst`).
 
+From 1.1 to 1.2, each change with its run record:
+- the power breakdown by group (`make power-breakdown-lane`, `-top`; `runs/T20.rst`);
+- clock trees from `BUFx4f`/`BUFx6f` in clusters of up to 24 sinks (`runs/P1.rst`,
+  `runs/L12.rst`, `runs/L13.rst`);
+- a clock gate (`ICGx8DC`) in each skew-line SRAM's wrapper, open on a valid word and in reset
+  (`runs/P2.rst`, design review R4-1 to R4-3);
+- the top's tap trees from `BUFx6f`/`BUFx12f`, small taps at their sinks with a feed buffer,
+  and hold repair after global routing kept off setup-critical nets (`runs/S1.rst`,
+  `runs/T21.rst`).
+
+Power on the sign-off workload at TT, before and after, by group: `runs/T20.rst` (release 1.1
+against T20, every group) and `runs/T21.rst` (the groups that moved in T21: the top's
+`clk_core` taps 10.03 mW in release 1.1, 4.29 in T20, 5.96 in T21; total 319.77, 267.76 and
+269.64 mW; 297.7 mW at full traffic on T21).
+
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| samples per valid cycle, each lane | 2.0 | 2.0 at both levels | sign-off bench, L11 and T19; L13 and T20 the same |
-| lane power on the sign-off workload, TT | at most 24.5 mW | 23.500 mW (release 1.1: 27.216) | L13, sign-off, 24fb645 |
-| top power on the sign-off workload, TT | at most 287.8 mW | 267.76 mW (release 1.1: 319.77), from a run that fails setup and clock slew | T20, sign-off power item, 24fb645 |
-| correction latency at the ports | at most 20 core cycles | 20 at rate 0xFFFF, 18 at rate 0 | top bench `latency`, 22ea13e; sign-off bench T19: 20 |
-| lane setup at SS (sign-off) | met | +12.6 ps func, +3,241 ps shift | L11 (`--release`); L6 to L10 identical |
-| lane hold at SS / TT / FF (sign-off) | met | +38.7 / +22.9 / +10.0 ps | L11; L6 to L10 identical |
-| top setup, every corner and mode (sign-off) | met | 0.0 ps at every corner, from two paths into scan lockup latches that borrow time; the worst path that borrows nothing, in the flat timing: +11.0 / +115.2 / +167.9 ps in func and +583.5 / +532.6 / +502.7 ps in shift at SS / TT / FF | T19 (sign-off and `make flat-timing`); T17, T18 the same sign-off figures |
-| top hold at SS / TT / FF, func (sign-off) | met | +30.6 / +13.5 / +0.9 ps | T19 (T17, T18 the same) |
-| top hold at SS / TT / FF, shift (sign-off) | met | +30.6 / +13.5 / +0.9 ps (T15: -9.9 ps at FF; T13: -38.5 ps) | T19 |
-| flat hold at TT, both modes | met | +13.5 ps in func and in shift (flat setup met, flat hold at FF +0.9 ps) | T19 with L11 in every lane, `make flat-timing` |
+| samples per valid cycle, each lane | 2.0 | 2.0 at both levels | sign-off bench, L14 and T21 |
+| lane power on the sign-off workload, TT | at most 24.5 mW | 23.500 mW (release 1.1: 27.216) | L14 (as L13), sign-off, 17cd7f5 |
+| top power on the sign-off workload, TT | at most 287.8 mW | 269.64 mW (release 1.1: 319.77) | T21, sign-off, 17cd7f5 |
+| correction latency at the ports | at most 20 core cycles | 20 at rate 0xFFFF, 18 at rate 0 | top bench `latency`, 22ea13e; sign-off bench T21: 20 |
+| lane setup at SS (sign-off) | met | +20.1 ps | L14 (as L13) |
+| lane hold, worst corner (sign-off) | met | +12.0 ps at FF | L14 (as L13) |
+| top setup, every corner and mode (sign-off) | met | 0.0 ps at every corner, from paths into scan lockup latches that borrow time; output setup at SS +110.4 ps; flat timing at SS in func **-2.0 ps** at `u_config/cfg_out_data[27]` from `cfg_out_ready` (a miss of the own check), every other flat corner and mode met | T21 (sign-off and `make flat-timing`) |
+| top hold at SS / TT / FF, func (sign-off) | met | +24.8 / +12.6 / +1.7 ps | T21 |
+| top hold at SS / TT / FF, shift (sign-off) | met | +26.0 / +12.6 / +1.2 ps (T15: -9.9 ps at FF) | T21 |
+| flat hold at TT, both modes | met | +12.6 ps in func and in shift (flat hold at FF +1.7 / +1.2 ps) | T21 with L14 in every lane, `make flat-timing` |
 | skew within a lane | 80 ps (50 budgeted) | 30.6 ps clk_core, 3.9 ps clk_half at SS | L6, own clock report |
-| skew across a domain | 100 ps | 70.3 ps clk_core, 91.0 ps clk_half, 60.7 ps clk_adc at SS | T19, own clock report (SPEF; T17, T18 the same) |
-| insertion at the flops | 600 ps clk_core, 710 ps clk_half, 350 ps clk_adc | 517.1, 542.2 and 231.6 ps at SS | T19, own clock report (T17, T18 the same) |
-| top trunk to the lane pins | at most 330 ps, pins within 10 ps | 287.2 to 296.8 ps at SS; clk_core pins within 9.6 ps (SS), 8.4 (TT), 7.7 (FF); clk_half pins within 10.4 (a miss) / 9.8 / 9.3 ps | T19, own clock report (T17, T18 the same) |
-| clk_half against clk_core at the lane pins | within 30 ps | +4.5 to +18.5 ps at SS | T19, own clock report (T17, T18 the same) |
-| top flops against the lanes' mean arrival | within 20 ps | -19.9 to +50.4 ps clk_core, -53.1 to +38.0 ps clk_half at SS, the latest of each a scan lockup latch (a miss) | T19, own clock report (T17, T18 the same) |
-| SRAM clock tap lead | at most 35 ps | 19.8 to 30.2 ps at SS, the profile SRAM the largest | T19, own clock report (T17, T18 the same) |
-| hold buffers | under 8% of cell area, each level | lane 4.46% (scan 2.24%); top 4.47% (scan 3.27%) | L11, T19 |
-| SLVT share of cells | at most 28% | lane 11.0%; top 17.0% | L11, T19 |
+| skew across a domain | 100 ps | 69.3 ps clk_core, 83.4 ps clk_half at SS | T21, own clock report (SPEF) |
+| insertion at the flops | 600 ps clk_core, 710 ps clk_half, 350 ps clk_adc | 513.8, 551.2 and 218.2 ps at SS | T21, own clock report |
+| top trunk to the lane pins | at most 330 ps, pins within 10 ps | 293.9 to 300.0 ps at SS (clk_core); clk_core pins within 6.1 ps (SS), 5.6 (TT), 5.3 (FF); clk_half pins within 10.6 (a miss) / 9.7 / 9.2 ps | T21, own clock report |
+| clk_half against clk_core at the lane pins | within 30 ps | +6.4 to +12.0 ps at SS | T21, own clock report |
+| top flops against the lanes' mean arrival | within 20 ps | -20.3 to +49.0 ps clk_core, -41.8 to +41.5 ps clk_half at SS, the latest of each a scan lockup latch (a miss) | T21, own clock report |
+| SRAM clock tap lead | at most 35 ps, and no SRAM after its registers | 21.6 to 32.2 ps at SS, 17.9 to 29.4 ps at FF | T21, own clock report |
+| hold buffers | under 8% of cell area, each level | lane 4.62%; top 4.69% (scan 3.32%) | L14, T21 |
+| SLVT share of cells | at most 28% | lane 10.9%; top 14.8% | L14, T21 |
 | lane outline | 3:2 at 58%, M1 to M6, frozen 10,850 um2 at most | die 126.576 x 85.590 um (10,833.6 um2) | L8 |
 | top outline | channels at most 12 um, M1 to M7, frozen 174,200 um2 at most | L in 223.344 x 779.760 um (174,155 um2), 4.3 um between lanes | T19 |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.40%; top 0.53% on each rail (3.71 mV) | L11; T19 |
-| DRC, LVS | clean | clean at both levels (at the top the command runs the deck on 359 of the die's 1,794 windows) | L11, T19 |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.40% (L11); top 0.458% on each rail (3.21 mV) | L11; T21 |
+| DRC, LVS | clean | clean at both levels | L14, T21 |
 | mutants | 26 of 30, 14 of 20 in control | lane 30/30 and 20/20; top 29/30 and 20/20, the survivor proven equivalent under the specification's clocks (`formal/`) | L8, T19; proof on 31618c9 |
 | coverage, lines and branches | 90% | lane 100% and 100%; top 99.8% and 99.7% (the RTL is unchanged since; the item passes on T19) | L8, T15; T19 |
-| scan shift through every chain | every chain | lane 2 of 2; top 16 of 16 (T11: chain 0 failed on a lockup latch that opened on its flop's capture edge) | L11, T19, `make scan-shift-top` |
-| cells | plan: lane about 41,500, top about 41,000 of its own | lane 41,501 synthesized, 44,748 routed; top 41,073 synthesized, 48,443 placed standard cells routed | L8, T18 |
+| scan shift through every chain | every chain | lane 2 of 2; top 16 of 16 (T11: chain 0 failed on a lockup latch that opened on its flop's capture edge) | L14, T21, `make scan-shift-top` |
+| cells | plan: lane about 41,500, top about 41,000 of its own | lane 41,501 synthesized, 44,748 routed; top 41,885 synthesized (T21; 41,073 in T18), 48,443 placed standard cells routed (T18) | L8, T18, T21 |
 | CI | about 20 minutes | 938 s with the package install, from an empty HOME | CI of f258125 |
 
 Closed:
-- Lane power at 23.500 mW on the sign-off workload (target 24.5 mW, release 1.1 27.216): L13
-  at 24fb645 gives `SIGNOFF PASS pfb_lane` (`--record`), setup +20.1 ps, hold +12.0 ps, hold
-  buffers 4.62%, SLVT 10.9%, scan shift 2 of 2 chains (`runs/L13.rst`). The lane's clock tree
-  went from 5.93 to 2.23 mW; the cause was the tree builder's own choice of `BUFx24` at every
-  level (`runs/P1.rst`).
+- Power recovery at both levels on the sign-off workload: lane 23.500 mW (target 24.5,
+  release 1.1 27.216), top 269.64 mW (target 287.8, release 1.1 319.77), with `SIGNOFF PASS`
+  at both levels on T21 and L14 (`--record`, commit 6a34be4), hold buffers 4.62% and 4.69%,
+  SLVT 10.9% and 14.8%, throughput 2.0 and correction latency 20 (`runs/T21.rst`). The
+  causes and their fixes: the tree builder's own choice of `BUFx24` at every level
+  (`runs/P1.rst`), the skew-line SRAMs clocked on every cycle (`runs/P2.rst`), then on the top
+  the weak tap trees, long single-sink tap wires and hold cells on setup-critical nets that
+  T20 showed (`runs/T20.rst`, `runs/S1.rst`).
 - The skew-line SRAMs' clock gates (commit 24fb645) were reviewed before the build (design
   review R4-1 to R4-3): the gated and ungated lines ran side by side in Icarus, three seeds of
   200,000 cycles, without a mismatch; the first gate (`ICGx1`) was too weak for the SRAM's
   50 fF and was replaced by `ICGx8DC` (`runs/P2.rst`). On T20 the eight skew-line SRAMs drew
   28.27 mW against 44.22 mW on T19.
+- The lane's own clock report passes on L14: its insertion targets now come from L13's views
+  (commit 78b946b), after L13 missed the targets taken from L12 (clk_half 203.3 ps at SS
+  against 185.9 +- 15).
+- The ECO stage's route step has now run on the top: on T21 it routed three shift-mode hold
+  buffers and ended with no violation.
 - Release 1.1 (commit 4960778, run T19 with L11): `signoff run --release` gives SIGNOFF
   PASS for the lane (28 passed) and the top (30 passed), from `make signoff
   SIGNOFF_RECORD=--release` (`runs/T19.rst`).
@@ -144,44 +172,33 @@ Closed:
   and reset lengths (`make ingest-proof`).
 
 Open:
-- **Release 1.2 (power), run T20 at 24fb645** (`runs/T20.rst`): the top fails sign-off on
-  setup at SS (-119.45 ps, 171 endpoints, all from `cfg_out_ready` into `u_config` registers of
-  the north arm, through a 126 ps hold buffer that the fast-corner hold session on global
-  routes put on the port's wire; the flow's own check after the ECO stage read -119.4 ps), on
-  output setup (-23.5 ps, `port_open` to `cfg_in_ready`) and on clock slew (37 of 7,947 pins
-  up to 83.5 ps at TT, against 60, on the top's small-buffer tap trees). Release 1.1 stays the
-  current release. Not yet traced: why hold from that port needed that delay with the new
-  trees.
-- On L13 the lane's own clock report misses one figure: `clk_half`'s insertion mean at SS,
-  203.3 ps against 185.9 +- 15 (the target from L12's views, fixed before L13; the views that
-  the top reads give 199.1 ps).
-- On T20 the top's own clock report also misses the new lower bound on the SRAM lead at FF:
-  the profile SRAM, which has no gate, comes 7.4 ps after the register tree (design review
-  R4-2). The flat timing fails setup at SS in func by 126.9 ps on the same `cfg_out_ready`
-  paths; flat hold is +2.6 ps at FF in both modes.
-- The sign-off command refuses `--release` together with `--record`. A release whose figures
-  move needs a `--record` run, its `runs/signoff.csv` committed, and then the release run from
-  that commit. `runs/signoff.csv` holds L13's lane figures and still T19's top figures.
+- **Flat setup at SS in func misses by 2.0 ps** on T21, at one endpoint
+  (`u_config/cfg_out_data[27]`, from `cfg_out_ready`), in the own flat timing that reads the
+  lanes' netlists and extractions; the sign-off command, which times the top on the lanes'
+  views, meets it. The same port paths carried T20's miss; the hold cells now keep off them.
+- The flow's own repair and ECO sessions load the database without the flow's list of cells
+  not to use, so their repairs may use `HB4xp67` (3,141 in T20's top) and other barred cells
+  (two `NAND2x1p5` in T20's top); sign-off passes them (`runs/S1.rst`).
+- The sign-off command refuses `--release` together with `--record`: a release whose figures
+  move needs a `--record` run, its `runs/signoff.csv` committed, and then the release run.
+- Two detailed routings of the top do not fit side by side in this machine's memory (one ECO
+  route was killed at 25 GB beside another routing; `runs/T21.rst`).
 - Flow clean-ups not done: `pad_clock_root` still takes its first step as the caller's
   25 ps estimate, not from the pad cell's delay, and `flow/common/repair.tcl` still repeats
   the flow's own repair arguments to add a wire limit. (The east taps' use of the clock
   structure's lane boxes and the one procedure that releases, pads and holds the clock roots
   came with commit bda5fdd.)
-- **Own clock targets** (`signoff/pending`, `top_clock_tree`), on T19 at SS (T17's and
-  T18's figures):
-  - the clk_half lane pins stand within 10.4 ps, against 10;
-  - the top's flops against the lanes' mean arrival come -19.9 to +50.4 ps (clk_core) and
-    -53.1 to +38.0 ps (clk_half), against 20.
+- **Own clock targets** (`signoff/pending`, `top_clock_tree`), on T21 at SS:
+  - the clk_half lane pins stand within 10.6 ps, against 10 (9.7 and 9.2 ps at TT and FF);
+  - the top's flops against the lanes' mean arrival come -20.3 to +49.0 ps (clk_core) and
+    -41.8 to +41.5 ps (clk_half), against 20.
 
-  The latest sink of each clock is a scan lockup latch (`scan_lockup_5_18`,
-  `scan_lockup_8_25`, the second alone on its leaf). Both sit on the far leaves of small
-  taps' trees, and padding a tap's root moves only its mean (`runs/T17.rst`). Three attempts
-  (T14, T15, T16/T17) missed these two figures. The domain skews that the specification
-  requires pass at every corner.
-- **Hold at FF has 0.9 ps of margin** (sign-off, both modes), on the scan connection from
-  `u_commutator/br_data[117]` into `dft_in_data[125]`. The ECO stage would mend a miss
-  there. Its route step has run on a scratch copy of the lane only (`runs/eco_route.rst`),
-  never on the top.
+  The latest sink of each clock is a scan lockup latch (`scan_lockup_15_44`,
+  `scan_lockup_5_17`). Padding a tap's root moves only its mean (`runs/T17.rst`). Four
+  attempts (T14, T15, T16/T17, T21's trees) missed these two figures. The domain skews that
+  the specification requires pass at every corner.
+- **Hold at FF has 1.2 ps of margin** (sign-off, shift mode, `u_ingest/store[6][128]` into
+  `u_ingest/out_valid`; 1.7 ps in func). The ECO stage mends a miss there.
 - **No spare cells** are in the block, so a metal-only change has nothing to connect.
 - **Power at the top counts the SRAMs twice**: the kit's SRAM views already carry 5.4 mW
   (skew line) and 2.7 mW (profile) of internal power, and the sign-off configuration adds the
@@ -198,8 +215,10 @@ Open:
   estimates, run L7); the lane's own timing covers it.
 - The correction latency meets its bound of 20 cycles with no margin at rates of 0x8000 and
   above.
-- `make signoff` ran its stages from 435b22a's checkout; the release commit's `make` found
-  them up to date (`runs/T19.rst`).
+- Release 1.2's stages ran at 17cd7f5 on a clean clone with an empty `build/` folder; the
+  clone was then moved to the release commit 6a34be4, which adds only `runs/signoff.csv`, and
+  its `make signoff` found every stage up to date (release 1.1 likewise, from 435b22a's
+  checkout, `runs/T19.rst`).
 - In release 1.1 the top's final report writes `6_final.def` again after the GDS merge, for
   its layout picture, so `make handoff` merged the top's GDS once more; the hand-off's top GDS
   differs from the signed-off one only in its header dates (`runs/T19.rst`). The commit after
