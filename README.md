@@ -25,6 +25,9 @@ runs L7 to L11 rebuilt it identically), 126.6 x 85.6 um.*
 record item comparing every figure with `runs/signoff.csv`), from `make signoff
 SIGNOFF_RECORD=--release` on a clean clone moved to 6a34be4 once its build was done; that
 `make` rebuilt no stage, and it ended with status 2 because two own checks miss (below).
+`make handoff` on the same build ended without error, and its check timed all twelve level,
+mode and corner cases from the hand-off alone to the project's own worst slacks (top FF: hold
+1.696 ps in func and 1.237 ps in shift, as the reference).
 Lane run L14 and top run T21 were built from an empty `build/` folder on a clean clone of 17cd7f5; `signoff run
 --record` on that build gave `SIGNOFF PASS pfb_lane` (26 passed) at 23.500 mW (target 24.5,
 release 1.1 27.216) and `SIGNOFF PASS pfb_top` (28 passed) at 269.64 mW (target 287.8,
