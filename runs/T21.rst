@@ -62,7 +62,7 @@ and ``make`` ended with status 2, since the own checks miss flat setup at SS (-2
 top's own clock targets, as in the ``--record`` run.
 
 ``make handoff`` on the same build then ended without error; its check passed all twelve level,
-mode and corner cases (``PASS hand-off timing``), each worst slack equal to the project's own.
+mode and corner cases (``PASS hand-off timing``) against the project's own timing.
 
 Against T20's three misses::
 

@@ -26,7 +26,7 @@ record item comparing every figure with `runs/signoff.csv`), from `make signoff
 SIGNOFF_RECORD=--release` on a clean clone moved to 6a34be4 once its build was done; that
 `make` rebuilt no stage, and it ended with status 2 because two own checks miss (below).
 `make handoff` on the same build ended without error, and its check timed all twelve level,
-mode and corner cases from the hand-off alone to the project's own worst slacks (top FF: hold
+mode and corner cases from the hand-off alone against the project's own timing (top FF: hold
 1.696 ps in func and 1.237 ps in shift, as the reference).
 Lane run L14 and top run T21 were built from an empty `build/` folder on a clean clone of 17cd7f5; `signoff run
 --record` on that build gave `SIGNOFF PASS pfb_lane` (26 passed) at 23.500 mW (target 24.5,
