@@ -405,7 +405,17 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - not judged
      - not routed
      - not routed
-     - worst flop clock edge 67.7 to 42.5 ps at TT (estimate) with ``BUFx12f`` taps; profile SRAM lead at FF -16.4 to +6.3 ps
+     - worst flop clock edge after the lockup latch 68.2 to 42.5 ps at TT (estimate) with ``BUFx12f`` taps; profile SRAM lead at FF -16.4 to +6.3 ps
+   * - T21 working copy
+     - top
+     - working copies of 78b946b, then 17cd7f5, on T20's build from the tree stage on
+     - global routes judged (``make top-judge``); not signed off
+     - 78b946b: lane 6's clk_half pin 35 ps late at SS, run stopped in detailed routing; 17cd7f5: -1.4 at SS (judge)
+     - not judged
+     - 17cd7f5: +1.8 at FF (judge)
+     - not judged
+     - 17cd7f5: detailed routing as T21's counts; the ECO route killed out of memory beside T21's routing
+     - not measured
    * - L14
      - lane
      - 17cd7f5, clean clone; sign-off with ``--record``
