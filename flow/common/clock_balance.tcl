@@ -123,6 +123,43 @@ proc insert_root_buffer {net_name master_name} {
   return $load_net
 }
 
+# Takes out a buffer that insert_root_buffer put behind the driver of net: its loads go back
+# to net, and the buffer and its output net are destroyed.
+proc remove_root_buffer {net_name buffer_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set buffer [$block findInst $buffer_name]
+  set load_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$load_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $load_net
+  set ::clock_pad_buffers [lsearch -all -inline -not -exact $::clock_pad_buffers $buffer_name]
+}
+
+# The delay that one pad cell adds behind the driver of net, in ps, at the session's corner:
+# a buffer goes in, measure (a command that gives an arrival in ps) is taken before and after,
+# and the buffer comes out again. The pads' first step comes from it, in place of a figure
+# for the cell (until run T21, 25 ps at SS, where the pads measured 14.5 to 15.1 ps).
+proc pad_step {net_name master_name measure} {
+  set before [{*}$measure]
+  insert_root_buffer $net_name $master_name
+  estimate_parasitics -placement
+  set after [{*}$measure]
+  remove_root_buffer $net_name [lindex $::clock_pad_buffers end]
+  estimate_parasitics -placement
+  set step [expr {$after - $before}]
+  puts [format "Clock balance: a %s pad adds %.1f ps on %s" $master_name $step $net_name]
+  if {$step < 1.0} {
+    error [format "clock balance: a %s pad adds %.1f ps on %s" $master_name $step $net_name]
+  }
+  return $step
+}
+
 # The same for many roots at once, in rounds: each round first measures every root, so that
 # the timing is updated once a round, then gives each root that is early by more than half
 # its step the buffers that its shortfall needs. The first round assumes first_step ps a
@@ -174,15 +211,19 @@ proc pad_clock_roots {entries master_name first_step} {
 }
 
 # Buffers behind the driver of net until measure, a command that gives an arrival in ps,
-# reaches target within half a buffer's delay. Before the first buffer that delay is
-# first_step, the caller's estimate for the pad cell at the session's corner, so a shortfall
-# under half of it gets no buffer. The first buffer then gives the step, the rest of the
-# estimate goes in at once, and single buffers finish the approach, because every
-# measurement updates the whole timing graph. Returns the buffers added.
-proc pad_clock_root {net_name master_name measure target first_step} {
+# reaches target within half a buffer's delay. Where the root is short of its target, the
+# pad cell's delay is first measured in place (pad_step), so a shortfall under half of it
+# gets no buffer. The first buffer then gives the step, the rest of the estimate goes in at
+# once, and single buffers finish the approach, because every measurement updates the whole
+# timing graph. Returns the buffers added.
+proc pad_clock_root {net_name master_name measure target} {
   set added 0
   set arrival [{*}$measure]
   set step 0.0
+  set first_step 0.0
+  if {$arrival < $target} {
+    set first_step [pad_step $net_name $master_name $measure]
+  }
   while {$arrival < $target - ($added ? $step : $first_step) / 2} {
     if {$added >= 60} {
       error "clock balance: $net_name still at $arrival ps after $added buffers, target $target ps"

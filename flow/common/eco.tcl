@@ -94,13 +94,8 @@ switch $step {
     set args {-hold -verbose}
     append_env_var args HOLD_SLACK_MARGIN -hold_margin 1
     append_env_var args SETUP_SLACK_MARGIN -setup_margin 1
-    set held_nets {}
-    if {[info exists ::env(SETUP_CRITICAL_IN)]} {
-      set held_nets [hold_setup_critical_nets $::env(SETUP_CRITICAL_IN)]
-    }
-    repair_timing {*}$args
-    foreach net $held_nets {
-      $net setDoNotTouch 0
+    with_setup_critical_held {
+      repair_timing {*}$args
     }
     detailed_placement
     foreach inst $unlocked {

@@ -1,6 +1,9 @@
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command line. It is
 # the platform's own list plus DFFHQx4 and DFFLQx4, which have no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+# The kit's hold cells, which the list takes in, stay usable in the flow's own repair and ECO
+# sessions (flow/common/load_mode.tcl).
+export FLOW_HOLD_CELLS := HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must point to the OpenROAD-flow-scripts flow directory)

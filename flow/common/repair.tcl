@@ -13,6 +13,20 @@
 # them before it repairs, and the fast-corner sessions after it put back only what hold then
 # needs. Run T16's global routes had two on cfg_out_ready (33 ps at SS) while its hold paths
 # kept 21 ps of slack at FF, and setup from it missed by 16.7 ps at SS.
+# The walk counts a net's loads, not its pins: counting the driving buffer's own output pin
+# too, it stopped after the first buffer of a chain, and on run T21 the second of two on
+# cfg_out_ready (hold13121, 15.8 ps at SS) stayed, where the flat setup check at SS then
+# missed by 2.0 ps at u_config/cfg_out_data[27].
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 proc port_hold_buffers {} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -20,8 +34,8 @@ proc port_hold_buffers {} {
       continue
     }
     set net [$bterm getNet]
-    while {[llength [$net getITerms]] == 1} {
-      set inst [[lindex [$net getITerms] 0] getInst]
+    while {[llength [set loads [net_loads $net]]] == 1 && [llength [$net getBTerms]] <= 1} {
+      set inst [[lindex $loads 0] getInst]
       if {![regexp {(^|/)hold\d+$} [$inst getName]] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         break
       }
@@ -100,6 +114,23 @@ proc hold_setup_critical_nets {file_names} {
   return $held
 }
 
+# Runs script in the caller's scope with the nets of the files that SETUP_CRITICAL_IN names
+# held, where it is set, and releases them after; the repair sessions and the ECO's hold
+# steps repair through it.
+proc with_setup_critical_held {script} {
+  set held {}
+  if {[info exists ::env(SETUP_CRITICAL_IN)]} {
+    set held [hold_setup_critical_nets $::env(SETUP_CRITICAL_IN)]
+  }
+  try {
+    uplevel 1 $script
+  } finally {
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+  }
+}
+
 # The SDC read between two estimates: the reference register is chosen with the parasitics
 # in place, and the loads that the SDC sets are timed with them.
 proc read_sdc_with_parasitics {sdc parasitics} {
@@ -118,6 +149,22 @@ proc worst_slacks {prefix tag} {
       [dict get $worst $check] [expr {[sta::total_negative_slack_cmd $side] * 1e12}]]
   }
   return $worst
+}
+
+# The command that one of the flow's helpers would run, taken from its call to log_cmd without
+# running it, so that a session adds to the helper's arguments rather than copying them.
+proc helper_command {helper} {
+  rename ::log_cmd ::helper_command_log_cmd
+  proc ::log_cmd {args} {
+    set ::helper_command_words $args
+  }
+  try {
+    $helper
+  } finally {
+    rename ::log_cmd {}
+    rename ::helper_command_log_cmd ::log_cmd
+  }
+  return $::helper_command_words
 }
 
 proc repair_and_legalize {kind {parasitics placement}} {
@@ -157,33 +204,25 @@ proc repair_and_legalize {kind {parasitics placement}} {
         lappend held $inst
       }
     }
-    # The flow's helper with a wire limit (REPAIR_WIRE_LIMIT, um) added. The placement
-    # estimate takes a long bus wire at 0.17 fF/um, where the extraction found 0.27 fF/um
-    # beside its neighbours on M7, so a BUFx2 driving 230 um to a lane pin passed at 242 ps
-    # and came to 417 ps after routing (run T13, place10099 at SS).
-    set args {-verbose}
-    append_env_var args CAP_MARGIN -cap_margin 1
-    append_env_var args SLEW_MARGIN -slew_margin 1
-    append_env_var args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
-    append_env_var args REPAIR_WIRE_LIMIT -max_wire_length 1
-    log_cmd repair_design {*}$args
+    # The flow's helper's command with a wire limit (REPAIR_WIRE_LIMIT, um) added. The
+    # placement estimate takes a long bus wire at 0.17 fF/um, where the extraction found
+    # 0.27 fF/um beside its neighbours on M7, so a BUFx2 driving 230 um to a lane pin passed
+    # at 242 ps and came to 417 ps after routing (run T13, place10099 at SS).
+    set command [helper_command repair_design_helper]
+    append_env_var command REPAIR_WIRE_LIMIT -max_wire_length 1
+    log_cmd {*}$command
     foreach inst $held {
       $inst setDoNotTouch 1
     }
     read_sdc_with_parasitics $::env(FLOW_SDC) $parasitics
   }
-  set held_nets {}
-  if {[info exists ::env(SETUP_CRITICAL_IN)]} {
-    set held_nets [hold_setup_critical_nets $::env(SETUP_CRITICAL_IN)]
-  }
-  switch $kind {
-    setup {repair_timing_helper -setup}
-    hold {repair_timing_helper -hold}
-    both {repair_timing_helper}
-    default {error "repair: unknown kind $kind"}
-  }
-  foreach net $held_nets {
-    $net setDoNotTouch 0
+  with_setup_critical_held {
+    switch $kind {
+      setup {repair_timing_helper -setup}
+      hold {repair_timing_helper -hold}
+      both {repair_timing_helper}
+      default {error "repair: unknown kind $kind"}
+    }
   }
   detailed_placement
   if {$parasitics eq "global_routing"} {

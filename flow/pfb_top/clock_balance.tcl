@@ -92,9 +92,12 @@ dict for {name given} $::clock_tap_sinks {
   }
 }
 # The trunk is held against the resizer, and released while its roots are padded; the pads
-# are part of the trunk from here on.
-set pad_step 25.0
-lassign [pad_released $::trunk_insts $::trunk_nets {pad_clock_roots $entries $pad_cell $pad_step}] pads pad_nets
+# are part of the trunk from here on. The pad cell's delay is measured on the first tap's root.
+set pad_step 0.0
+lassign [pad_released $::trunk_insts $::trunk_nets {
+  set pad_step [pad_step [lindex $entries 0 0] $pad_cell [lindex $entries 0 1]]
+  pad_clock_roots $entries $pad_cell $pad_step
+}] pads pad_nets
 lappend ::trunk_insts {*}$pads
 lappend ::trunk_nets {*}$pad_nets
 

@@ -80,11 +80,16 @@ top-grt: top-place
 	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/5_1_grt.odb SKIP_INCREMENTAL_REPAIR=1
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_1_repaired.stamp
 
+# The detailed router writes its violations after every pass (the flow's default is every
+# fifth), so that scripts/drt_passes.py can say where the first passes spend their time;
+# the other arguments are the ones that the flow gives this level (run T21's log).
+TOP_DRT_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
+
 # The flow does not know that the top's GDS takes in the lane's, so a newer lane GDS drops the
 # merged one.
 top-final: top-grt
 	test $(TOP_RESULTS)/6_1_merged.gds -nt $(LANE_RESULTS)/6_final.gds || rm -f $(TOP_RESULTS)/6_1_merged.gds
-	$(TOP_ORFS) finish SKIP_INCREMENTAL_REPAIR=1 NUM_CORES=$(TOP_ROUTE_THREADS)
+	$(TOP_ORFS) finish SKIP_INCREMENTAL_REPAIR=1 NUM_CORES=$(TOP_ROUTE_THREADS) DETAILED_ROUTE_ARGS="$(TOP_DRT_ARGS)"
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_eco.stamp
 	$(TOP_ORFS) finish SKIP_INCREMENTAL_REPAIR=1 NUM_CORES=$(TOP_ROUTE_THREADS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pfb_top/place_report.tcl) \
@@ -161,12 +166,12 @@ $(TOP_RESULTS)/5_1_repaired.stamp: $(TOP_RESULTS)/5_1_grt.odb
 TOP_ECO = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) ECO_LIST=6_eco_cells.txt \
   HOLD_SLACK_MARGIN=0
 TOP_ECO_CHECK = for mode in func shift; do \
+	  critical=; test $$1 = 2 || critical="SETUP_CRITICAL_OUT=$(abspath $(TOP_RESULTS))/6_eco_setup_critical_$$mode.txt SETUP_CRITICAL_PS=160"; \
 	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_check_$$1_WC_$$mode ECO_STEP=check CORNERS=WC ECO_IN=$$2 \
-	    FLOW_SDC=$(abspath constraints/pfb_top_$$mode.sdc) \
-	    SETUP_CRITICAL_OUT=$(abspath $(TOP_RESULTS))/6_eco_setup_critical_$$mode.txt SETUP_CRITICAL_PS=160 || exit 1; \
+	    FLOW_SDC=$(abspath constraints/pfb_top_$$mode.sdc) $$critical || exit 1; \
 	done
 # The hold steps hold the nets that the last checks found setup-critical at SS, as the
-# sessions on the global routes do.
+# sessions on the global routes do. No hold step follows the third checks, which write no list.
 TOP_ECO_CRITICAL = SETUP_CRITICAL_IN="$(foreach mode,func shift,$(abspath $(TOP_RESULTS))/6_eco_setup_critical_$(mode).txt)"
 
 $(TOP_RESULTS)/6_eco.stamp: $(TOP_RESULTS)/5_route.odb

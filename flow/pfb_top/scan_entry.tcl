@@ -43,7 +43,7 @@ if {$arrival > $target} {
 }
 
 # The mux and the scan branch are held against the resizer, and released while the pad goes
-# in. A pad buffer takes about 25 ps at the slow corner.
+# in.
 pad_released [list $adc_mux] [list $scan_net] {
-  pad_clock_root $scan_net BUFx12f_ASAP7_75t_L [list mean_pin_arrival $adc_pins scan_clk $corner] $target 25.0
+  pad_clock_root $scan_net BUFx12f_ASAP7_75t_L [list mean_pin_arrival $adc_pins scan_clk $corner] $target
 }

@@ -18,16 +18,16 @@ set half_pins [mean_pin_arrival $lane_pins(half) clk_half $corner]
 puts [format "Trunk offset at %s: lane pins clk_core %.1f ps, clk_half %.1f ps" $corner $core_pins $half_pins]
 
 # The root buffers and the nets ahead of them are held against the resizer, and released
-# while a pad goes in. A pad buffer takes about 25 ps at the slow corner.
+# while a pad goes in.
 set roots {clock_core_match_mux clock_core_trunk_0_0 u_clock_unit/u_half_mux/u_mux clock_half_trunk_0_0}
 set root_nets [list clock_core_match [[[[$block findInst u_clock_unit/u_half_mux/u_mux] findITerm Y] getNet] getName]]
 set lead 12.0
 pad_released $roots $root_nets {
   if {$core_pins < $half_pins - $lead} {
     pad_clock_root clock_core_match BUFx12f_ASAP7_75t_L [list mean_pin_arrival $lane_pins(core) clk_core $corner] \
-      [expr {$half_pins - $lead}] 25.0
+      [expr {$half_pins - $lead}]
   } elseif {$half_pins < $core_pins} {
     pad_clock_root [lindex $root_nets 1] BUFx12f_ASAP7_75t_L [list mean_pin_arrival $lane_pins(half) clk_half $corner] \
-      $core_pins 25.0
+      $core_pins
   }
 }
