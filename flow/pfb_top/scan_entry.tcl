@@ -1,7 +1,7 @@
 # SCAN CLOCK ENTRY
 # In shift mode scan_clk drives every tree. The adc mux takes it from the clk_core trunk's
-# root net through a buffer of its own (clock_trunk.tcl), and from there it passes that
-# buffer's wire to the mux, the mux, the clk_adc root, the region taps and their trees,
+# root net through a buffer of its own and a column chain of buffers (clock_trunk.tcl), and
+# from there it passes the chain, the mux, the clk_adc root, the region taps and their trees,
 # where the top's clk_core flops pass the rest of the trunk, their region taps, the taps'
 # pads and their trees. The paths between the ingest's clk_adc and clk_core flops get a hold
 # check in shift mode alone, since the two clocks are asynchronous in func. The adc mux's
@@ -42,8 +42,17 @@ if {$arrival > $target} {
   puts [format "Scan entry: the clk_adc tree is %.1f ps late, no pad" [expr {$arrival - $target}]]
 }
 
-# The mux and the scan branch are held against the resizer, and released while the pad goes
-# in.
-pad_released [list $adc_mux] [list $scan_net] {
+# The mux, the scan branch and the cells that the branch drives (the first buffer of the
+# column chain to the mux, clock_trunk.tcl) are held against the resizer, and released while
+# the pad goes in, which takes those cells' inputs over. With the mux alone released, the
+# first pad to go in, the one that measures the pad cell's delay, stopped on the chain's held
+# buffer (ODB-0370); up to run T21 no pad had been needed here.
+set scan_loads {}
+foreach iterm [[$block findNet $scan_net] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend scan_loads [[$iterm getInst] getName]
+  }
+}
+pad_released [concat [list $adc_mux] $scan_loads] [list $scan_net] {
   pad_clock_root $scan_net BUFx12f_ASAP7_75t_L [list mean_pin_arrival $adc_pins scan_clk $corner] $target
 }
