@@ -141,21 +141,29 @@ proc remove_root_buffer {net_name buffer_name} {
   set ::clock_pad_buffers [lsearch -all -inline -not -exact $::clock_pad_buffers $buffer_name]
 }
 
-# The delay that one pad cell adds behind the driver of net, in ps, at the session's corner:
-# a buffer goes in, measure (a command that gives an arrival in ps) is taken before and after,
-# and the buffer comes out again. The pads' first step comes from it, in place of a figure
-# for the cell (until run T21, 25 ps at SS, where the pads measured 14.5 to 15.1 ps).
+# The delay that one more pad cell adds in a chain behind the driver of net, in ps, at the
+# session's corner: two buffers go in, measure (a command that gives an arrival in ps) is
+# taken after each, and both come out again. The second's delay is the step, since the first
+# also takes the net's load off its driver and can even speed the root up (-3.2 ps on the
+# lane's clk_half port). The pads' first step comes from it, in place of a figure for the cell
+# (until run T21, 25 ps at SS, where the pads measured 14.5 to 15.1 ps).
 proc pad_step {net_name master_name measure} {
-  set before [{*}$measure]
-  insert_root_buffer $net_name $master_name
+  set pads {}
+  set arrivals {}
+  foreach pad {0 1} {
+    insert_root_buffer $net_name $master_name
+    lappend pads [lindex $::clock_pad_buffers end]
+    estimate_parasitics -placement
+    lappend arrivals [{*}$measure]
+  }
+  foreach pad [lreverse $pads] {
+    remove_root_buffer $net_name $pad
+  }
   estimate_parasitics -placement
-  set after [{*}$measure]
-  remove_root_buffer $net_name [lindex $::clock_pad_buffers end]
-  estimate_parasitics -placement
-  set step [expr {$after - $before}]
-  puts [format "Clock balance: a %s pad adds %.1f ps on %s" $master_name $step $net_name]
+  set step [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]
+  puts [format "Clock balance: a %s pad adds %.1f ps in a chain on %s" $master_name $step $net_name]
   if {$step < 1.0} {
-    error [format "clock balance: a %s pad adds %.1f ps on %s" $master_name $step $net_name]
+    error [format "clock balance: a %s pad adds %.1f ps in a chain on %s" $master_name $step $net_name]
   }
   return $step
 }
@@ -212,19 +220,19 @@ proc pad_clock_roots {entries master_name first_step} {
 
 # Buffers behind the driver of net until measure, a command that gives an arrival in ps,
 # reaches target within half a buffer's delay. Where the root is short of its target, the
-# pad cell's delay is first measured in place (pad_step), so a shortfall under half of it
-# gets no buffer. The first buffer then gives the step, the rest of the estimate goes in at
-# once, and single buffers finish the approach, because every measurement updates the whole
-# timing graph. Returns the buffers added.
+# pad cell's step in a chain is first measured in place (pad_step), so a shortfall under half
+# of it gets no buffer. After the first buffer the rest of the estimate goes in at once, and
+# single buffers finish the approach, because every measurement updates the whole timing
+# graph; the step is the larger of the measured one and the last gain per buffer. Returns the
+# buffers added.
 proc pad_clock_root {net_name master_name measure target} {
   set added 0
   set arrival [{*}$measure]
   set step 0.0
-  set first_step 0.0
   if {$arrival < $target} {
-    set first_step [pad_step $net_name $master_name $measure]
+    set step [pad_step $net_name $master_name $measure]
   }
-  while {$arrival < $target - ($added ? $step : $first_step) / 2} {
+  while {$arrival < $target - $step / 2} {
     if {$added >= 60} {
       error "clock balance: $net_name still at $arrival ps after $added buffers, target $target ps"
     }
