@@ -93,6 +93,22 @@ proc write_setup_critical_nets {file_name threshold_ps} {
   }
   close $out
   puts "Setup-critical nets: $count under $threshold_ps ps at [lindex $::env(CORNERS) 0], in $file_name"
+  # The registers' data pins under the same figure, each with its slack, beside the nets.
+  set count 0
+  set out [open [endpoint_file $file_name] w]
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $threshold_ps} {
+      puts $out "[get_full_name $pin] $slack"
+      incr count
+    }
+  }
+  close $out
+  puts "Setup-critical register pins: $count under $threshold_ps ps, in [endpoint_file $file_name]"
+}
+
+proc endpoint_file {file_name} {
+  return [file rootname $file_name]_endpoints.txt
 }
 
 # Holds the nets that the files name, where they still exist; returns the nets held.
@@ -114,9 +130,68 @@ proc hold_setup_critical_nets {file_names} {
   return $held
 }
 
+# HOLD AT HELD ENDPOINTS
+# A hold miss on a path whose every net is held stays after that repair. Where the register
+# pin that misses has at least SETUP_ENDPOINT_PS (ps) of setup slack at SS itself, the net
+# into it is released, and hold is repaired once more with plain buffers only, the hold cells
+# set not to be used: in the kit's Liberty a BUFx2 gives 27 to 30 ps at SS and 12.5 to 17 ps
+# at FF, where HB4xp67 gives 96.5 and 43.2 ps. The resizer puts behind a hold buffer only the
+# loads that miss hold, so the net's other loads keep their paths. On the global routes of
+# commit 76e898d's flow, where the port hold buffers were first stripped whole, two such
+# misses stayed at FF, both from the configuration ports into u_config (state[6] -3.7 ps,
+# buffer_count[0] -3.1 ps), on nets held at 136.5 and 158.0 ps with the pins at 170.7 and
+# 158.0 ps of setup slack at SS.
+proc endpoint_setup_slacks {file_names} {
+  set slacks [dict create]
+  foreach file_name $file_names {
+    set in [open [endpoint_file $file_name]]
+    foreach line [split [string trim [read $in]] "\n"] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line name slack
+      if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+        dict set slacks $name $slack
+      }
+    }
+    close $in
+  }
+  return $slacks
+}
+
+# Releases the held net into each register pin that misses hold by the margin and has the
+# setup slack at SS; returns the nets released.
+proc release_held_endpoint_nets {held slacks threshold_ps} {
+  set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+  set released {}
+  foreach pin [all_registers -data_pins] {
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $hold] || $hold >= $margin} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set setup [expr {[dict exists $slacks $name] ? [format "%.1f ps" [dict get $slacks $name]] : "over the list's figure"}]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || ![$net isDoNotTouch] || [lsearch -exact $held $net] < 0} {
+      continue
+    }
+    if {[dict exists $slacks $name] && [dict get $slacks $name] < $threshold_ps} {
+      puts [format "Hold at held endpoints: %s, hold slack %.1f ps, setup slack at SS %s, left" $name $hold $setup]
+      continue
+    }
+    puts [format "Hold at held endpoints: %s, hold slack %.1f ps, setup slack at SS %s, net %s released" \
+      $name $hold $setup [$net getName]]
+    $net setDoNotTouch 0
+    lappend released $net
+  }
+  return $released
+}
+
 # Runs script in the caller's scope with the nets of the files that SETUP_CRITICAL_IN names
 # held, where it is set, and releases them after; the repair sessions and the ECO's hold
-# steps repair through it.
+# steps repair through it. With SETUP_ENDPOINT_PS, misses left on held nets are repaired once
+# more at their register pins, as above.
 proc with_setup_critical_held {script} {
   set held {}
   if {[info exists ::env(SETUP_CRITICAL_IN)]} {
@@ -124,6 +199,19 @@ proc with_setup_critical_held {script} {
   }
   try {
     uplevel 1 $script
+    if {[llength $held] && [info exists ::env(SETUP_ENDPOINT_PS)]} {
+      set slacks [endpoint_setup_slacks $::env(SETUP_CRITICAL_IN)]
+      set released [release_held_endpoint_nets $held $slacks $::env(SETUP_ENDPOINT_PS)]
+      puts "Hold at held endpoints: [llength $released] nets released"
+      if {[llength $released]} {
+        set_dont_use $::env(FLOW_HOLD_CELLS)
+        try {
+          uplevel 1 $script
+        } finally {
+          unset_dont_use $::env(FLOW_HOLD_CELLS)
+        }
+      }
+    }
   } finally {
     foreach net $held {
       $net setDoNotTouch 0

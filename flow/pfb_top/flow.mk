@@ -143,13 +143,18 @@ TOP_GRT_REPAIR = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/repair_session
 # repair (flow/common/repair.tcl): 160 ps is the hold cell's 126 ps at SS on run T20, where
 # two of them on such nets cost 119.5 and 23.5 ps of setup, and the 30 ps setup margin.
 TOP_SETUP_CRITICAL = $(abspath $(TOP_RESULTS))/5_1_setup_critical.txt
+# A miss left on held nets is repaired at its register pin with a plain buffer where that pin
+# has 80 ps of setup slack at SS (flow/common/repair.tcl): a BUFx2's 30 ps there, the 30 ps
+# margin and 20 ps for the buffer's wire.
+TOP_SETUP_ENDPOINT = SETUP_ENDPOINT_PS=80
 $(TOP_RESULTS)/5_1_repaired.stamp: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_repair_WC CORNERS=WC REPAIR_KIND=both STRIP_PORT_HOLD=1 \
 	  SETUP_CRITICAL_OUT=$(TOP_SETUP_CRITICAL) SETUP_CRITICAL_PS=160
 	$(TOP_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_hold_BC CORNERS=BC REPAIR_KIND=hold \
-	  SETUP_CRITICAL_IN=$(TOP_SETUP_CRITICAL)
+	  SETUP_CRITICAL_IN=$(TOP_SETUP_CRITICAL) $(TOP_SETUP_ENDPOINT)
 	$(TOP_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_hold_BC_shift CORNERS=BC REPAIR_KIND=hold \
-	  FLOW_SDC=$(abspath constraints/pfb_top_shift.sdc) SETUP_CRITICAL_IN=$(TOP_SETUP_CRITICAL)
+	  FLOW_SDC=$(abspath constraints/pfb_top_shift.sdc) SETUP_CRITICAL_IN=$(TOP_SETUP_CRITICAL) \
+	  $(TOP_SETUP_ENDPOINT)
 	touch $@
 
 # ECO ON THE ROUTED DATABASE
@@ -172,7 +177,8 @@ TOP_ECO_CHECK = for mode in func shift; do \
 	done
 # The hold steps hold the nets that the last checks found setup-critical at SS, as the
 # sessions on the global routes do. No hold step follows the third checks, which write no list.
-TOP_ECO_CRITICAL = SETUP_CRITICAL_IN="$(foreach mode,func shift,$(abspath $(TOP_RESULTS))/6_eco_setup_critical_$(mode).txt)"
+TOP_ECO_CRITICAL = SETUP_CRITICAL_IN="$(foreach mode,func shift,$(abspath $(TOP_RESULTS))/6_eco_setup_critical_$(mode).txt)" \
+  $(TOP_SETUP_ENDPOINT)
 
 $(TOP_RESULTS)/6_eco.stamp: $(TOP_RESULTS)/5_route.odb
 	rm -f $(TOP_RESULTS)/6_eco_cells.txt $(TOP_RESULTS)/6_eco_setup_*.txt $(TOP_RESULTS)/6_eco.odb
