@@ -946,7 +946,21 @@ a tap at the column would drive the whole wire to them (runs T20 and T21). After
 routing the fast-corner hold repair keeps off every net with under 160 ps of setup slack at SS,
 which the slow-corner session before it lists, and so does the hold step of the ECO on the
 routed database: a hold cell of 126 ps at SS on such a net cost 119.5 ps of setup at SS in
-run T20.
+run T20. A miss that stays because every net of its path is held is repaired at its register
+pin, where that pin has at least 80 ps of setup slack at SS: the net into the pin is released
+and hold is repaired once more with plain buffers alone (a ``BUFx2`` gives 27 to 30 ps at SS,
+``HB4xp67`` 96.5 ps), and the resizer puts behind such a buffer only the loads that miss hold.
+
+A root is padded with ``BUFx12f`` buffers, and the step that decides whether a shortfall gets
+a pad is measured in place: two pads go in behind the root's driver, the second one's delay
+is the step, and both come out again. The first pad also takes the root's load off its driver
+and can make the root faster (by 3.2 ps on the lane's ``clk_half`` port), so its own delay is
+no step. The measured steps are 15.7 and 15.8 ps at SS (run T22), where a fixed 25 ps had
+been assumed up to run T21.
+
+The flow's own repair and ECO sessions set the same cells not to be used as the flow's stages,
+except the kit's hold cells ``HB1xp67`` to ``HB4xp67``, which that list's ``*xp*`` pattern
+takes in and which the hold repair places.
 
 Scan clock of the ``clk_adc`` tree
 ----------------------------------
@@ -992,7 +1006,9 @@ them removes the hold buffers that the sessions before routing left on an input 
 ahead of its first fanout: such a buffer delays every path from the port, the longest one
 too, and the fast-corner sessions then put back only what the global routes need (run T16:
 two on ``cfg_out_ready`` took 33 ps from its setup paths at SS while its hold paths kept
-21 ps of slack at FF).
+21 ps of slack at FF). The removal follows a chain of such buffers to its end; up to run T21
+it stopped after the first, and the second of two on ``cfg_out_ready`` stayed (15.8 ps at SS),
+where the own flat timing then missed setup at SS by 2.0 ps.
 
 ECO on the routed database
 --------------------------
