@@ -1,7 +1,8 @@
 """Where the detailed router spends its passes, from its log and its per-pass violation reports.
 
 The top's detailed routing runs with -drc_report_iter_step 1 (flow/pfb_top/flow.mk), so the
-router writes its violations after each pass, to REPORT-N.rpt beside its final REPORT. For
+router writes its violations after each pass from the first on (none after pass 0), to
+REPORT-N.rpt beside its final REPORT. For
 each pass this script gives the elapsed and CPU time and the violation count from the log,
 then counts the violations of each per-pass report by where they stand:
 
@@ -35,6 +36,7 @@ PROGRESS = re.compile(r"^\s*Completing (\d+)% with (\d+) violations\.")
 PROGRESS_TIME = re.compile(r"^\s*elapsed time = (\d+):(\d\d):(\d\d), memory")
 SKIPPED_CELLS = re.compile(r"^(FILLER|TAP_|PHY_EDGE_ROW)")
 GRID_UM = 2.0
+BAND_UM = 60.0
 
 
 def seconds(hours, minutes, secs):
@@ -176,6 +178,7 @@ def read_report(path, macros, grid):
     bbox = re.compile(r"^\s*bbox = \(\s*([\d.-]+),\s*([\d.-]+)\)\s*-\s*\(\s*([\d.-]+),\s*([\d.-]+)\)\s+on Layer (\S+)")
     by_region = collections.Counter()
     by_layer = collections.Counter()
+    by_band = collections.Counter()
     kind = None
     total = 0
     with open(path) as handle:
@@ -193,9 +196,10 @@ def read_report(path, macros, grid):
             x0, y0, x1, y1 = (float(value) for value in found.groups()[0:4])
             by_region[region((x0 + x1) / 2, (y0 + y1) / 2, macros, grid)] += 1
             by_layer[found.group(5)] += 1
+            by_band[int((y0 + y1) / 2 // BAND_UM)] += 1
             total += 1
             kind = None
-    return total, by_region, by_layer
+    return total, by_region, by_layer, by_band
 
 
 def clock(value):
@@ -217,6 +221,9 @@ def main():
     if not sizes:
         raise SystemExit("drt_passes: no MACRO with a SIZE in the LEF files")
     macros, grid = read_def(args.def_file, sizes)
+    cell_counts = collections.Counter()
+    for counter in grid.values():
+        cell_counts.update(counter)
     lines = [f"Detailed routing, from {args.log}", ""]
     for name, (elapsed, cpu) in steps.items():
         lines.append(f"{name}: {clock(elapsed)} elapsed, {clock(cpu)} cpu")
@@ -240,15 +247,23 @@ def main():
             for span, percent, count in sorted(spans, reverse=True)[:4]:
                 lines.append(f"  {percent - 10:>3}-{percent:<3}%  {clock(span)}  ({count} violations so far)")
     for entry in passes[:args.passes]:
-        # The report after pass N is written as -(N+1).rpt.
-        path = f"{args.report}-{entry['index'] + 1}.rpt"
+        # The report after pass N is REPORT-N.rpt; the router writes none after pass 0.
+        if entry["index"] == 0:
+            lines += ["", "pass 0: the router writes no violation report after it"]
+            continue
+        path = f"{args.report}-{entry['index']}.rpt"
         if not os.path.exists(path):
             raise SystemExit(f"drt_passes: no report {path} for pass {entry['index']}")
-        total, by_region, by_layer = read_report(path, macros, grid)
-        lines += ["", f"pass {entry['index']}: {total} violations in {path} (log: {entry['violations']})"]
+        total, by_region, by_layer, by_band = read_report(path, macros, grid)
+        lines += ["", f"pass {entry['index']}: {total} violations in {path} (log: {entry['violations']})",
+                  f"  {'where':<36} {'violations':>10}  {'share':>6}  {'cells':>7}  {'per 1000 cells':>14}"]
         for name, count in by_region.most_common(12):
-            lines.append(f"  {name:<28} {count:>7}  {100.0 * count / max(total, 1):5.1f}%")
+            cells = cell_counts.get(name, 0)
+            density = f"{1000.0 * count / cells:14.1f}" if cells else f"{'':>14}"
+            lines.append(f"  {name:<36} {count:>10}  {100.0 * count / max(total, 1):5.1f}%  {cells:>7}  {density}")
         lines.append("  by layer: " + ", ".join(f"{layer} {count}" for layer, count in sorted(by_layer.items())))
+        lines.append(f"  by height ({BAND_UM:.0f} um bands, the most first): " + ", ".join(
+            f"{band * BAND_UM:.0f}-{(band + 1) * BAND_UM:.0f} um {count}" for band, count in by_band.most_common(6)))
     text = "\n".join(lines) + "\n"
     if args.out:
         with open(args.out, "w") as handle:

@@ -156,3 +156,15 @@ flat-timing-bad:
 	grep -q 'clk_core -period 100 ' $(REPORTS)/bad/pfb_lane_func_fast.sdc
 	! $(call flat_timing,pfb_lane,SS,func,setup,$(REPORTS)/bad/pfb_lane_func_fast.sdc,$(REPORTS)/bad/flat_SS_func)
 	grep -q '^FAIL flat setup SS func' $(REPORTS)/bad/flat_SS_func.txt
+
+# DETAILED ROUTING BY PASS
+# The top's detailed router's time, violations and memory by pass, and where each pass's
+# violations stand (scripts/drt_passes.py), from the routing log and the per-pass reports.
+TOP_DRT_LOG = $(TOP_BUILD)/logs/asap7/pfb_top/base/5_2_route.log
+TOP_DRT_RPT = $(TOP_BUILD)/reports/asap7/pfb_top/base/5_route_drc.rpt
+.PHONY: drt-passes-top
+drt-passes-top:
+	mkdir -p $(REPORTS)/pfb_top
+	python3 scripts/drt_passes.py --log $(TOP_DRT_LOG) --report $(TOP_DRT_RPT) --def $(TOP_BUILD)/6_final.def \
+	  --lef $(LANE_ABSTRACT_LEF) $(foreach lef,fakeregfile_128x64 fakeram7_256x32,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef) \
+	  --passes 3 --out $(REPORTS)/pfb_top/drt_passes.txt
