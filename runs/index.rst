@@ -436,12 +436,42 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - 0
      - 0 violations (router, 50.8 min); sign-off DRC clean
      - 7,175
+   * - T22 working copy
+     - top
+     - working copy of 76e898d, then with hold at held endpoints (832dce2), on T21's build from the tree stage on
+     - global routes judged (``make top-judge``); not routed
+     - 0 at SS (lockup borrowing), ``cfg_out_data[27]`` +13.8 (judge)
+     - not judged
+     - 76e898d: -3.7 (func) and -1.4 (shift) at FF; 832dce2: +5.5 and +5.1 at FF (judge)
+     - not judged
+     - not routed
+     - not measured
+   * - L15
+     - lane
+     - clean clone, 7079099 to a497b79 (inputs as L14); sign-off with ``--record``
+     - sign-off, SIGNOFF PASS (26 passed); L14's netlist, views and figures
+     - +20.1 (sign-off)
+     - 0
+     - +12.0 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 6,307 (as L13)
+   * - T22
+     - top
+     - clean clone, a497b79 to 832dce2 (stage by stage, ``runs/T22.rst``), views of L15; sign-off with ``--record``
+     - sign-off, SIGNOFF PASS (28 passed); power 269.63 mW; own flat timing met at every corner
+     - 0 (sign-off, lockup borrowing); flat +10.3 at SS func without borrowing
+     - 0 (sign-off)
+     - +2.3 at FF (sign-off)
+     - 0
+     - 0 violations (router, 34.2 min); sign-off DRC clean
+     - 7,178
 
 Run T3 (commit 87b50d4) was stopped in global placement once the configuration input buffer
 of commit 97cab12 was ready, since T4 carries both fixes.
 
 Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``, ``T4.rst``, ``L4.rst``,
-``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), ``T16.rst`` (with L9), ``T17.rst``, ``T18.rst`` (with L10), ``T19.rst`` (with L11), ``P1.rst``, ``L12.rst``, ``P2.rst``, ``L13.rst``, ``T20.rst``, ``S1.rst``, ``T21.rst`` (with L14), and
+``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), ``T16.rst`` (with L9), ``T17.rst``, ``T18.rst`` (with L10), ``T19.rst`` (with L11), ``P1.rst``, ``L12.rst``, ``P2.rst``, ``L13.rst``, ``T20.rst``, ``S1.rst``, ``T21.rst`` (with L14), ``T22.rst`` (with L15), and
 ``ir_grid.rst`` for the top's power grid, ``eco_route.rst`` for the ECO stage's route step on
 a copy of the lane. The sign-off command's recorded figures are
 in ``signoff.csv``.
