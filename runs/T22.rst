@@ -81,6 +81,22 @@ The worst hold at FF is a DFT register into a skew-line data register in func an
 ingest shift path as T21 in shift. The commit that adds this record also records these
 figures in ``runs/signoff.csv``.
 
+Release run (release 1.3)
+-------------------------
+
+Commit df2db5c adds this record's figures to ``runs/signoff.csv``. The clone was moved to it
+once its build was done, and ``make signoff SIGNOFF_RECORD=--release`` ran there (10:03 to
+10:37): it rebuilt no stage, and both levels passed with the record item comparing every
+figure::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pfb_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pfb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``make`` ended with status 2, from the top's own clock report alone. ``make handoff`` was not
+run on this build.
+
 Own checks (``make own-checks``, T22's build)
 ---------------------------------------------
 

@@ -8,17 +8,29 @@ equalizer at 500 MHz. It is built in ASAP7 at 1.0 GHz as a top level (`pfb_top`,
 eight hardened lane partitions (`pfb_lane`), eight 128x64 skew-line SRAMs and one 256x32 profile
 SRAM.
 
-<img src="doc/images/pfb_top_T21_routed.png" width="120" alt="routed top level, run T21">
+<img src="doc/images/pfb_top_T22_routed.png" width="120" alt="routed top level, run T22">
 <img src="doc/images/pfb_lane_routed.png" width="330" alt="routed lane, run L6">
 
-*Left, the top routed on its L (run T21, commit 17cd7f5, release 1.2), drawn as cell outlines with its clock trunks over
-them: clk_core red, clk_half blue, clk_adc yellow. The lane column stands on the east edge,
+*Left, the top routed on its L (run T22, built from a497b79 to 832dce2), drawn as cell outlines
+with its clock trunks over them: clk_core red, clk_half blue, clk_adc yellow. The lane column stands on the east edge,
 lane 0 north, the spine with the skew-line SRAMs west of it, the notch at the south-west.
 The trunks' branch points stand in the spine at the lane pins' heights, and the clk_half
 leaves cross the lanes to the east strip. Right, one lane routed (run L6, commit 0f566fe;
 runs L7 to L11 rebuilt it identically), 126.6 x 85.6 um.*
 
 ## Status
+
+**Release 1.3 (flow clean-ups) is commit df2db5c: both levels pass the sign-off command with
+`--release`** (`SIGNOFF PASS pfb_lane: 27 passed`, `SIGNOFF PASS pfb_top: 29 passed`, the
+record item comparing every figure with `runs/signoff.csv`), from `make signoff
+SIGNOFF_RECORD=--release` on the clone that built runs L15 and T22, moved to df2db5c once its
+build was done; that `make` rebuilt no stage and ended with status 2, from the top's own
+clock report alone (`signoff/pending`). That clone started empty and moved forward while it
+built, from 7079099 to 832dce2, each stage reading one commit's files (`runs/T22.rst`).
+`make handoff` has not been run on release 1.3. On T22 every own check passes but the top's
+own clock targets: the flat timing now meets setup at SS (+10.3 ps, T21 -2.0 ps), and hold at
+FF has 2.3 ps (T21 1.2 ps). The figures below are T22's and L15's unless a row names another
+run; T22 gave 269.63 mW at the top and L15 23.500 mW at the lane.
 
 **Release 1.2 (power recovery) is commit 6a34be4: both levels pass the sign-off command with
 `--release`** (`SIGNOFF PASS pfb_lane: 27 passed`, `SIGNOFF PASS pfb_top: 29 passed`, the
@@ -68,6 +80,7 @@ has changed (commits 6b581a8 and 24fb645: its clock gate); both benches pass unc
 |---|---|---|---|
 | 1.0 | a86d609 | L8, T15 | lane signed off; top SIGNOFF OPEN on setup (-14.9 ps at SS), hold (-9.9 ps at FF), slew (73 pins) and its own clock targets |
 | 1.1 | 4960778 | L11, T19 | both levels SIGNOFF PASS with `--release`; top open against two of its own clock targets |
+| 1.3 | df2db5c | L15, T22 (built from 7079099 to 832dce2) | both levels SIGNOFF PASS with `--release`; lane 23.500 mW, top 269.63 mW; own flat timing met; top open against two of its own clock targets; hand-off not run |
 | 1.2 | 6a34be4 | L14, T21 (built at 17cd7f5) | both levels SIGNOFF PASS with `--release`; lane 23.500 mW, top 269.64 mW on the sign-off workload; top open against two of its own clock targets and its flat setup at SS (-2.0 ps) |
 
 From 1.0 to 1.1, each change with its run record:
@@ -95,6 +108,12 @@ From 1.1 to 1.2, each change with its run record:
   and hold repair after global routing kept off setup-critical nets (`runs/S1.rst`,
   `runs/T21.rst`).
 
+From 1.2 to 1.3 (`runs/T22.rst`): port hold buffers stripped along whole chains after global
+routing, hold at held endpoints repaired with plain buffers, the flow's dont-use list in its
+own repair and ECO sessions, root pads from a step measured in place, `repair_design`'s
+command from the flow's helper, one procedure for the held nets, and the detailed router's
+violations after every pass with `make drt-passes-top`.
+
 Power on the sign-off workload at TT, before and after, by group: `runs/T20.rst` (release 1.1
 against T20, every group) and `runs/T21.rst` (the groups that moved in T21: the top's
 `clk_core` taps 10.03 mW in release 1.1, 4.29 in T20, 5.96 in T21; total 319.77, 267.76 and
@@ -104,36 +123,53 @@ against T20, every group) and `runs/T21.rst` (the groups that moved in T21: the 
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| samples per valid cycle, each lane | 2.0 | 2.0 at both levels | sign-off bench, L14 and T21 |
-| lane power on the sign-off workload, TT | at most 24.5 mW | 23.500 mW (release 1.1: 27.216) | L14 (as L13), sign-off, 17cd7f5 |
-| top power on the sign-off workload, TT | at most 287.8 mW | 269.64 mW (release 1.1: 319.77) | T21, sign-off, 17cd7f5 |
-| correction latency at the ports | at most 20 core cycles | 20 at rate 0xFFFF, 18 at rate 0 | top bench `latency`, 22ea13e; sign-off bench T21: 20 |
-| lane setup at SS (sign-off) | met | +20.1 ps | L14 (as L13) |
-| lane hold, worst corner (sign-off) | met | +12.0 ps at FF | L14 (as L13) |
-| top setup, every corner and mode (sign-off) | met | 0.0 ps at every corner, from paths into scan lockup latches that borrow time; output setup at SS +110.4 ps; flat timing at SS in func **-2.0 ps** at `u_config/cfg_out_data[27]` from `cfg_out_ready` (a miss of the own check), every other flat corner and mode met | T21 (sign-off and `make flat-timing`) |
-| top hold at SS / TT / FF, func (sign-off) | met | +24.8 / +12.6 / +1.7 ps | T21 |
-| top hold at SS / TT / FF, shift (sign-off) | met | +26.0 / +12.6 / +1.2 ps (T15: -9.9 ps at FF) | T21 |
-| flat hold at TT, both modes | met | +12.6 ps in func and in shift (flat hold at FF +1.7 / +1.2 ps) | T21 with L14 in every lane, `make flat-timing` |
+| samples per valid cycle, each lane | 2.0 | 2.0 at both levels | sign-off bench, L15 and T22 |
+| lane power on the sign-off workload, TT | at most 24.5 mW | 23.500 mW (release 1.1: 27.216) | L15 (as L13 and L14), sign-off |
+| top power on the sign-off workload, TT | at most 287.8 mW | 269.63 mW (release 1.1: 319.77; T21 269.64) | T22, sign-off |
+| correction latency at the ports | at most 20 core cycles | 20 at rate 0xFFFF, 18 at rate 0 | top bench `latency`, 22ea13e; sign-off bench T22: 20 |
+| lane setup at SS (sign-off) | met | +20.1 ps | L15 (as L13) |
+| lane hold, worst corner (sign-off) | met | +12.0 ps at FF | L15 (as L13) |
+| top setup, every corner and mode (sign-off) | met | 0.0 ps at every corner, from paths into scan lockup latches that borrow time; output setup at SS +101.1 ps; flat timing met at every corner and mode, at SS in func +10.3 ps without borrowing at `u_config/cfg_out_data[28]` (T21: -2.0 ps, a miss) | T22 (sign-off and `make flat-timing`) |
+| top hold at SS / TT / FF, func (sign-off) | met | +24.5 / +14.4 / +2.4 ps | T22 |
+| top hold at SS / TT / FF, shift (sign-off) | met | +25.8 / +14.4 / +2.3 ps (T15: -9.9 ps at FF) | T22 |
+| flat hold at TT, both modes | met | +12.7 ps in func, +14.4 ps in shift (flat hold at FF +2.4 / +2.3 ps) | T22 with L15 in every lane, `make flat-timing` |
 | skew within a lane | 80 ps (50 budgeted) | 30.6 ps clk_core, 3.9 ps clk_half at SS | L6, own clock report |
-| skew across a domain | 100 ps | 69.3 ps clk_core, 83.4 ps clk_half at SS | T21, own clock report (SPEF) |
-| insertion at the flops | 600 ps clk_core, 710 ps clk_half, 350 ps clk_adc | 513.8, 551.2 and 218.2 ps at SS | T21, own clock report |
-| top trunk to the lane pins | at most 330 ps, pins within 10 ps | 293.9 to 300.0 ps at SS (clk_core); clk_core pins within 6.1 ps (SS), 5.6 (TT), 5.3 (FF); clk_half pins within 10.6 (a miss) / 9.7 / 9.2 ps | T21, own clock report |
-| clk_half against clk_core at the lane pins | within 30 ps | +6.4 to +12.0 ps at SS | T21, own clock report |
-| top flops against the lanes' mean arrival | within 20 ps | -20.3 to +49.0 ps clk_core, -41.8 to +41.5 ps clk_half at SS, the latest of each a scan lockup latch (a miss) | T21, own clock report |
-| SRAM clock tap lead | at most 35 ps, and no SRAM after its registers | 21.6 to 32.2 ps at SS, 17.9 to 29.4 ps at FF | T21, own clock report |
-| hold buffers | under 8% of cell area, each level | lane 4.62%; top 4.69% (scan 3.32%) | L14, T21 |
-| SLVT share of cells | at most 28% | lane 10.9%; top 14.8% | L14, T21 |
+| skew across a domain | 100 ps | 71.9 ps clk_core, 88.9 ps clk_half at SS | T22, own clock report (SPEF) |
+| insertion at the flops | 600 ps clk_core, 710 ps clk_half, 350 ps clk_adc | 516.2, 555.4 and 218.5 ps at SS | T22, own clock report |
+| top trunk to the lane pins | at most 330 ps, pins within 10 ps | 294.2 to 300.2 ps at SS (clk_core); clk_core pins within 6.0 ps (SS), 5.6 (TT), 5.3 (FF); clk_half pins within 10.7 (a miss) / 9.6 / 9.1 ps | T22, own clock report |
+| clk_half against clk_core at the lane pins | within 30 ps | +6.1 to +12.5 ps at SS | T22, own clock report |
+| top flops against the lanes' mean arrival | within 20 ps | -20.5 to +51.4 ps clk_core, -43.8 to +45.1 ps clk_half at SS, the latest of each a scan lockup latch (a miss) | T22, own clock report |
+| SRAM clock tap lead | at most 35 ps, and no SRAM after its registers | 22.0 to 31.8 ps at SS, 17.3 to 28.4 ps at FF | T22, own clock report |
+| hold buffers | under 8% of cell area, each level | lane 4.62%; top 4.68% (scan 3.31%) | L15, T22 |
+| SLVT share of cells | at most 28% | lane 10.9%; top 14.7% | L15, T22 |
 | lane outline | 3:2 at 58%, M1 to M6, frozen 10,850 um2 at most | die 126.576 x 85.590 um (10,833.6 um2) | L8 |
 | top outline | channels at most 12 um, M1 to M7, frozen 174,200 um2 at most | L in 223.344 x 779.760 um (174,155 um2), 4.3 um between lanes | T19 |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.40% (L11); top 0.458% on each rail (3.21 mV) | L11; T21 |
-| DRC, LVS | clean | clean at both levels | L14, T21 |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.40% (L11); top 0.458% on each rail (3.21 mV) | L11; T22 |
+| DRC, LVS | clean | clean at both levels | L15, T22 |
 | mutants | 26 of 30, 14 of 20 in control | lane 30/30 and 20/20; top 29/30 and 20/20, the survivor proven equivalent under the specification's clocks (`formal/`) | L8, T19; proof on 31618c9 |
 | coverage, lines and branches | 90% | lane 100% and 100%; top 99.8% and 99.7% (the RTL is unchanged since; the item passes on T19) | L8, T15; T19 |
-| scan shift through every chain | every chain | lane 2 of 2; top 16 of 16 (T11: chain 0 failed on a lockup latch that opened on its flop's capture edge) | L14, T21, `make scan-shift-top` |
-| cells | plan: lane about 41,500, top about 41,000 of its own | lane 41,501 synthesized, 44,748 routed; top 41,885 synthesized (T21; 41,073 in T18), 48,443 placed standard cells routed (T18) | L8, T18, T21 |
+| scan shift through every chain | every chain | lane 2 of 2; top 16 of 16 (T11: chain 0 failed on a lockup latch that opened on its flop's capture edge) | L15, T22, `make scan-shift-top` |
+| cells | plan: lane about 41,500, top about 41,000 of its own | lane 41,501 synthesized, 44,748 routed; top 41,885 synthesized (T21 and T22; 41,073 in T18), 48,443 placed standard cells routed (T18) | L8, T18, T21 |
 | CI | about 20 minutes | 938 s with the package install, from an empty HOME | CI of f258125 |
 
 Closed:
+- The own flat timing passes at every corner in both modes on T22: setup at SS in func
+  +10.3 ps without time borrowing (T21: -2.0 ps at `u_config/cfg_out_data[27]`), hold at FF
+  +2.4 ps (func) and +2.3 ps (shift). The cause of T21's miss was a hold buffer left on
+  `cfg_out_ready`'s wire: the strip of port hold buffers after global routing stopped after
+  the first buffer of a chain. It now follows the chain, and a hold miss left on held nets is
+  repaired at its register pin with plain buffers (`runs/T22.rst`).
+- The flow clean-ups: the root pads' first step is measured in place from the pad cell (15.7
+  and 15.8 ps at SS, not an assumed 25); `repair_design`'s command comes from the flow's
+  helper with the wire limit added; one procedure holds the setup-critical nets around each
+  hold repair; the last ECO checks write no unread list; the flow's own repair and ECO
+  sessions set the flow's dont-use list, its hold cells excepted (T22's top: no `NAND2x1p5`,
+  no scan flop resized; commits 7079099 to 832dce2, `runs/T22.rst`).
+- The top's detailed routing read pass by pass (`make drt-passes-top` on T22): 34 min 10 s, of
+  which passes 0 and 1 take 20 min 44 s; each tenth of a pass takes 1 to 2.6 min, and the
+  violations of passes 1 and 2 stand in the spine beside lanes 2 to 4, densest among the
+  commutator's cells, the top-level buffers and the skew lines. No cause in the design or the
+  flow stands out; the 1 h 49 min of T17 and T18 was the machine's load (`runs/T19.rst`).
 - Power recovery at both levels on the sign-off workload: lane 23.500 mW (target 24.5,
   release 1.1 27.216), top 269.64 mW (target 287.8, release 1.1 319.77), with `SIGNOFF PASS`
   at both levels on T21 and L14 (`--record`, commit 6a34be4), hold buffers 4.62% and 4.69%,
@@ -175,33 +211,28 @@ Closed:
   and reset lengths (`make ingest-proof`).
 
 Open:
-- **Flat setup at SS in func misses by 2.0 ps** on T21, at one endpoint
-  (`u_config/cfg_out_data[27]`, from `cfg_out_ready`), in the own flat timing that reads the
-  lanes' netlists and extractions; the sign-off command, which times the top on the lanes'
-  views, meets it. The same port paths carried T20's miss; the hold cells now keep off them.
-- The flow's own repair and ECO sessions load the database without the flow's list of cells
-  not to use, so their repairs may use `HB4xp67` (3,141 in T20's top) and other barred cells
-  (two `NAND2x1p5` in T20's top); sign-off passes them (`runs/S1.rst`).
+- The fast-corner hold sessions before global routing (4_3) still repair without the held
+  setup-critical nets; the slow-corner session after each pair repairs setup, and the port
+  strip after global routing takes out what they put on the ports' wires.
+- Hold at held endpoints takes 80 ps of setup slack at SS at the register pin as enough for
+  a plain buffer: the kit's `BUFx2` gives 27 to 30 ps there, with the 30 ps margin and 20 ps
+  for wire. On T22 it released four nets and inserted four buffers; no run has yet shown what
+  it does where the pin has less.
 - The sign-off command refuses `--release` together with `--record`: a release whose figures
   move needs a `--record` run, its `runs/signoff.csv` committed, and then the release run.
 - Two detailed routings of the top do not fit side by side in this machine's memory (one ECO
   route was killed at 25 GB beside another routing; `runs/T21.rst`).
-- Flow clean-ups not done: `pad_clock_root` still takes its first step as the caller's
-  25 ps estimate, not from the pad cell's delay, and `flow/common/repair.tcl` still repeats
-  the flow's own repair arguments to add a wire limit. (The east taps' use of the clock
-  structure's lane boxes and the one procedure that releases, pads and holds the clock roots
-  came with commit bda5fdd.)
-- **Own clock targets** (`signoff/pending`, `top_clock_tree`), on T21 at SS:
-  - the clk_half lane pins stand within 10.6 ps, against 10 (9.7 and 9.2 ps at TT and FF);
-  - the top's flops against the lanes' mean arrival come -20.3 to +49.0 ps (clk_core) and
-    -41.8 to +41.5 ps (clk_half), against 20.
+- **Own clock targets** (`signoff/pending`, `top_clock_tree`), on T22 at SS (T21 alike):
+  - the clk_half lane pins stand within 10.7 ps, against 10 (9.6 and 9.1 ps at TT and FF);
+  - the top's flops against the lanes' mean arrival come -20.5 to +51.4 ps (clk_core) and
+    -43.8 to +45.1 ps (clk_half), against 20.
 
   The latest sink of each clock is a scan lockup latch (`scan_lockup_15_44`,
   `scan_lockup_5_17`). Padding a tap's root moves only its mean (`runs/T17.rst`). Four
   attempts (T14, T15, T16/T17, T21's trees) missed these two figures. The domain skews that
   the specification requires pass at every corner.
-- **Hold at FF has 1.2 ps of margin** (sign-off, shift mode, `u_ingest/store[6][128]` into
-  `u_ingest/out_valid`; 1.7 ps in func). The ECO stage mends a miss there.
+- **Hold at FF has 2.3 ps of margin** (T22, sign-off, shift mode, `u_ingest/store[6][128]`
+  into `u_ingest/out_valid`; 2.4 ps in func). The ECO stage mends a miss there.
 - **No spare cells** are in the block, so a metal-only change has nothing to connect.
 - **Power at the top counts the SRAMs twice**: the kit's SRAM views already carry 5.4 mW
   (skew line) and 2.7 mW (profile) of internal power, and the sign-off configuration adds the
