@@ -40,7 +40,7 @@ What changed against T21
   since the trial pad goes in ahead of it. Every pad count came out as in T21 (the lane's
   ``clk_half`` 5 buffers to 214.0 ps against 206.8; ``clock_core_match`` and the scan entry
   none). (commits 7079099, 76e898d, a497b79)
-- ``repair_design``'s command is taken from the flow's helper with the wire limit added, one
+- ``repair_design``'s command is taken from the flow's ``repair_design_helper`` with the wire limit added, one
   procedure holds the setup-critical nets around each hold repair, and the last ECO checks
   write no list that nothing reads. (commit 7079099)
 - The top's detailed router writes its violations after every pass, and ``make

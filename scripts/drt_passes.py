@@ -2,9 +2,9 @@
 
 The top's detailed routing runs with -drc_report_iter_step 1 (flow/pfb_top/flow.mk), so the
 router writes its violations after each pass from the first on (none after pass 0), to
-REPORT-N.rpt beside its final REPORT. For
-each pass this script gives the elapsed and CPU time and the violation count from the log,
-then counts the violations of each per-pass report by where they stand:
+REPORT-N.rpt beside its final REPORT. For each pass this script gives the elapsed and CPU
+time and the violation count from the log, then counts the violations of each per-pass
+report by where they stand:
 
 - on a hard macro's footprint (a lane or an SRAM, from the DEF's placement and the LEF's
   size), by the macro's instance name;

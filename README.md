@@ -12,7 +12,8 @@ SRAM.
 <img src="doc/images/pfb_lane_routed.png" width="330" alt="routed lane, run L6">
 
 *Left, the top routed on its L (run T22, built from a497b79 to 832dce2), drawn as cell outlines
-with its clock trunks over them: clk_core red, clk_half blue, clk_adc yellow. The lane column stands on the east edge,
+with its clock trunks over them: clk_core red, clk_half blue, clk_adc yellow. The lane column
+stands on the east edge,
 lane 0 north, the spine with the skew-line SRAMs west of it, the notch at the south-west.
 The trunks' branch points stand in the spine at the lane pins' heights, and the clk_half
 leaves cross the lanes to the east strip. Right, one lane routed (run L6, commit 0f566fe;
@@ -49,8 +50,7 @@ under four sinks stand at their sinks with a feed buffer at the trunk, and the f
 hold repair after global routing keeps off nets with under 160 ps of setup slack at SS
 (`runs/S1.rst`): setup at SS went from -119.45 ps to met, output setup from -23.5 to +110.4 ps,
 and the worst clock edge at TT from 83.5 to 52.8 ps. Two own checks miss on T21: flat setup at
-SS in func by 2.0 ps at one endpoint, and the top's own clock targets (`signoff/pending`). The
-figures below are T21's and L14's unless a row names another run.
+SS in func by 2.0 ps at one endpoint, and the top's own clock targets (`signoff/pending`).
 
 **Release 1.1 is commit 4960778: both levels passed the sign-off command with `--release`**
 (run T19 with lane run L11, `runs/T19.rst`). `signoff run --release` gave `SIGNOFF PASS
@@ -68,8 +68,8 @@ found nothing to mend.
 two of them (`signoff/pending`, `top_clock_tree`), and four attempts (T14, T15, T16/T17, and
 T21's trees) have not met them. The domain skews that the specification requires pass.
 
-Hold at FF has 1.2 ps to spare beyond the 10 ps hold uncertainty (T21, shift mode, an ingest
-path; 1.7 ps in func on a DFT register pair).
+Hold at FF has 2.3 ps to spare beyond the 10 ps hold uncertainty (T22, shift mode, an ingest
+path; 2.4 ps in func on a DFT register into a skew-line register; T21: 1.2 and 1.7 ps).
 
 RTL freeze: the RTL was frozen at commit db5d534. Since then only the skew-line SRAM's wrapper
 has changed (commits 6b581a8 and 24fb645: its clock gate); both benches pass unchanged on it.
@@ -111,7 +111,7 @@ From 1.1 to 1.2, each change with its run record:
 From 1.2 to 1.3 (`runs/T22.rst`): port hold buffers stripped along whole chains after global
 routing, hold at held endpoints repaired with plain buffers, the flow's dont-use list in its
 own repair and ECO sessions, root pads from a step measured in place, `repair_design`'s
-command from the flow's helper, one procedure for the held nets, and the detailed router's
+command from the flow's `repair_design_helper`, one procedure for the held nets, and the detailed router's
 violations after every pass with `make drt-passes-top`.
 
 Power on the sign-off workload at TT, before and after, by group: `runs/T20.rst` (release 1.1
@@ -161,7 +161,7 @@ Closed:
   repaired at its register pin with plain buffers (`runs/T22.rst`).
 - The flow clean-ups: the root pads' first step is measured in place from the pad cell (15.7
   and 15.8 ps at SS, not an assumed 25); `repair_design`'s command comes from the flow's
-  helper with the wire limit added; one procedure holds the setup-critical nets around each
+  `repair_design_helper` with the wire limit added; one procedure holds the setup-critical nets around each
   hold repair; the last ECO checks write no unread list; the flow's own repair and ECO
   sessions set the flow's dont-use list, its hold cells excepted (T22's top: no `NAND2x1p5`,
   no scan flop resized; commits 7079099 to 832dce2, `runs/T22.rst`).
