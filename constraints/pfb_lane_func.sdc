@@ -1,6 +1,8 @@
 # CLOCKS
 create_clock -name clk_core -period 1000 [get_ports clk_core]
-create_clock -name clk_half -period 2000 [get_ports clk_half]
+# clk_half is high for the first half of every other clk_core cycle, as the top's divider
+# gate passes it.
+create_clock -name clk_half -period 2000 -waveform {0 500} [get_ports clk_half]
 
 # clk_half is divided at the top and reaches this pin within 30 ps of clk_core at every
 # corner. The on-chip variation of the two trunks after the divider adds about 35 ps, so an

@@ -2,9 +2,10 @@
 create_clock -name clk_core -period 1000 [get_ports clk_core]
 create_clock -name clk_adc -period 1142.8 [get_ports clk_adc]
 
-# clk_half is the divider register's output, defined on the gate after the
-# register so that the tree builder can start from it.
-create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 2 \
+# clk_half is the divider's clock gate on clk_core, defined on the half-clock mux's output,
+# so that the tree builder can start from it. The gate passes one clk_core high phase every
+# other cycle: edges 1, 2 and 5 of clk_core, high for 500 ps in 2000 ps.
+create_generated_clock -name clk_half -source [get_ports clk_core] -edges {1 2 5} \
   [get_pins u_clock_unit/u_half_mux/u_mux/Y]
 
 set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_adc}]
