@@ -275,8 +275,8 @@ spare at SS / TT / FF (``eq2_valid`` the closest), so the equalizers' clock may 
 block's mean ``clk_half`` arrival by up to that much. Of all outputs, ``scan_out[15]`` has the
 least hold margin in functional mode, 41 ps at FF.
 
-``half_sync`` is high in the ``clk_core`` cycle before each of the equalizers' ``clk_half``
-rising edges. After a core reset the block's divider waits, with ``clk_half`` stopped, for
+The equalizers drive ``half_sync`` so that it is sampled 1 at the ``clk_core`` edge before each
+of their ``clk_half`` rising edges. After a core reset the block's divider waits, with ``clk_half`` stopped, for
 the first ``half_sync`` of 1 and starts in that phase. Later pulses that agree are ignored.
 A pulse that disagrees sets ``HALF_PHASE_ERROR`` and does not move the divider, and only a
 core reset realigns it. The equalizers must therefore pulse ``half_sync`` before the block
@@ -310,9 +310,11 @@ A core reset alone does the following:
 
 - It closes the ports first. ``cfg_in_ready`` and ``cfg_out_valid`` fall 3 to 5 ``clk_core``
   edges after the pin falls, without a transfer if one was offered, and ``eqK_valid`` falls at
-  the next ``clk_half`` edge. A configuration packet in flight is lost and gets no response.
-- It returns every register to 0, empties the pipelines and the FIFO, restarts the skew lines
-  and the rate accumulators and stops ``clk_half``. The profile SRAM keeps its content.
+  the next ``clk_half`` edge, 4 to 6 edges after the pin falls, power-up included. A
+  configuration packet in flight is lost and gets no response.
+- It returns every register to 0, empties the pipelines and the FIFO, and restarts the skew
+  lines and the rate accumulators. ``clk_half`` runs while the pin is held and stops in the
+  hold after the release. The profile SRAM keeps its content.
 - It ends with the divider restarted on ``half_sync``. The ports open 23 to 32 ``clk_core``
   edges after the pin rises, when ``half_sync`` pulses every other cycle.
 

@@ -397,8 +397,8 @@ computed with a new value reaches the equalizer within 20 ``clk_core`` cycles, c
 equalizer's ``clk_half`` edge that launches it to the ``clk_half`` edge that captures the word
 holding that sample.
 
-The equalizers drive ``half_sync`` high in the ``clk_core`` cycle before each of their
-``clk_half`` rising edges. The block uses only the first 1 after a core reset to start its
+The equalizers drive ``half_sync`` so that it is sampled 1 at the ``clk_core`` edge before each
+of their ``clk_half`` rising edges. The block uses only the first 1 after a core reset to start its
 divider. Later ones that agree are ignored, and one that disagrees sets ``HALF_PHASE_ERROR``.
 
 
@@ -604,7 +604,8 @@ An access is one cycle with ``reg_valid`` high, ``reg_write`` selecting a write 
 ``reg_addr`` and ``reg_wdata``. At most one access is on a lane's bus in a cycle. A read answers with
 ``reg_rdata`` and ``reg_rvalid`` high exactly 2 ``clk_core`` cycles after the cycle with
 ``reg_valid`` high at the lane's pins. A write to ``FRAC_DELAY`` or ``RATE`` takes effect from the
-next ``clk_core`` cycle. A lane address of 18 to 31 reads 0 and ignores writes, although the
+next ``clk_core`` cycle. A pair with ``br_in_swap`` copies every ``SHADOW_COEF`` write that reached
+the lane's pins in an earlier cycle, and none from its own cycle. A lane address of 18 to 31 reads 0 and ignores writes, although the
 top never sends one.
 
 
@@ -646,9 +647,11 @@ Where requests meet
        reports an error if it occurs
    * - skew line
      - a ``SKEW_DELAY_k`` write during traffic
-     - the line restarts. Sample index 0 is the next sample written and no word leaves until
-       2j >= d. The lane does not restart and continues its own input stream with the words
-       that follow
+     - the line restarts. Its word 0 is the word that meets the write at the line, or the next
+       word if none does, and no word leaves until 2j >= d. Every word leaves through the old
+       line or the new one, so a write of 0 over 0 loses no sample. Which word meets the write
+       depends on the bus and the traffic. The lane does not restart and continues its own
+       input stream with the words that follow
    * - ``FRAC_DELAY``, ``RATE``
      - a write and the samples in flight
      - order free. The value applies from the next ``clk_core`` cycle after the lane takes it,
@@ -678,9 +681,9 @@ Where requests meet
      - the word is dropped, and ``FIFO_OVERFLOW`` is set
    * - configuration stream
      - a core reset during a packet
-     - the packet is lost and gets no response. ``PROFILE[n]`` words already written stay in
-       the SRAM, every register returns to 0, and the rest of the packet, sent without sop,
-       is discarded after the reset
+     - the packet is lost and gets no response. Which of its ``PROFILE[n]`` words reach the SRAM
+       is free, and every other word keeps its content. Every register returns to 0, and the
+       rest of the packet, sent without sop, is discarded after the reset
    * - configuration stream
      - a response and a stalled ``cfg_out_ready``
      - the response waits and the engine takes no new header until the response is

@@ -161,9 +161,11 @@ Skew lines
 ----------
 
 Skew line k delays the stream s[i] of subcarrier k by d = ``SKEW_DELAY_k`` samples, 0 to 256.
-Sample index i = 0 is the first sample written after the line (re)starts, and the line
-restarts after reset and whenever ``SKEW_DELAY_k`` is written. Input word j carries samples
-2j and 2j + 1. An output word is produced for input word j only when 2j >= d, that is from
+The line restarts after reset and whenever ``SKEW_DELAY_k`` is written, and sample index i = 0
+is the first sample of word 0 of the new line. After a write, word 0 is the word that reaches
+the line in the same ``clk_core`` cycle as the write, or the next word if that cycle has none.
+Every word therefore leaves through the old line or the new one, and a write of 0 over 0
+leaves the stream unbroken. Input word j carries samples 2j and 2j + 1. An output word is produced for input word j only when 2j >= d, that is from
 j = ceil(d/2) onwards, and then for every input word::
 
     output word j = ( s[2j - d], s[2j + 1 - d] )       for j >= ceil(d / 2)
@@ -171,8 +173,9 @@ j = ceil(d/2) onwards, and then for every input word::
 Earlier input words give no output (``sk_valid`` low). Note that for an odd d the first
 output word is j = (d + 1) / 2, whose first sample is s[1], so s[0] is never delivered.
 
-The SRAM holds 128 words of one pair each and is written at address j mod 128 for every
-valid word. It is never read and written at one address in one cycle, so its read distance
+The SRAM holds 128 words of one pair each and takes every valid word at the next address
+mod 128. A restart leaves the write address where it stands and sets the read address behind
+it. It is never read and written at one address in one cycle, so its read distance
 stays within 1 to 127 words. Word delays q = floor(d/2) of 0 and 128 are served by registers,
 and an odd d uses one 32-bit realignment register. This makes every setting from 0 to 256
 reachable. The read data reach the lane's ``sk_data`` input through at most two mux levels
@@ -201,6 +204,8 @@ k has a base b_k and a phase phi_k::
     carry     = 1 if t >= 65536, else 0
     phi_(k+1) = t mod 65536
     b_(k+1)   = b_k + 1 + carry
+
+t uses the r in effect in the cycle of the step that emits sample k.
 
 Word j of the stream is the current word of accumulator step j. The outputs of step j are
 exactly those k with b_k equal to 2j or 2j + 1, so a step gives two outputs, or one on a carry,
@@ -411,8 +416,9 @@ on their own clock before that logic enters reset and open after it has left.
 
 A core reset alone does the following:
 
-- It returns every configuration and lane register to 0, empties the pipelines, restarts the
-  skew lines and the accumulators and stops ``clk_half``. The profile SRAM keeps its content.
+- It returns every configuration and lane register to 0, empties the pipelines and restarts the
+  skew lines and the accumulators. ``clk_half`` runs while the pin is held and stops in the hold
+  after the release. The profile SRAM keeps its content.
 - It empties the ingest FIFO. The read side clears its pointer at once. The write side sees
   the core reset through a synchronizer, drops ADC words and clears its pointer as described
   below, so both sides restart empty.
@@ -480,14 +486,13 @@ within.
      - C2 to C3
    * - ``cfg_in_ready`` low, ``cfg_out_valid`` low (without a transfer if one was offered)
      - C3 to C5
+   * - divider started, if it was stopped, and kept running while the pin is held
+     - C3 to C4
    * - ``eqK_valid`` port gates closed, at the next ``clk_half`` rising edge
-     - C3 to C7
+     - C4 to C6
    * - internal resets asserted (top core logic, ``clk_half`` domain, FIFO read side, lanes'
        ``rst_n`` and ``rst_half_n`` through their pipeline)
      - C5 to C10
-   * - divider stopped, after the ``clk_half`` domain has seen its reset on at least one
-       ``clk_half`` rising edge
-     - C7 to C16
 
 .. list-table:: Core reset exit
    :header-rows: 1
@@ -497,6 +502,10 @@ within.
      - edge
    * - synchronizer output releases
      - C2 to C3
+   * - divider restarted from a known phase
+     - C5 to C6
+   * - divider stopped
+     - C17 to C18
    * - internal reset held for at least 16 further cycles
      - ends C18 to C20
    * - divider starts at the first ``half_sync`` of 1 sampled after the hold, first
@@ -510,11 +519,12 @@ within.
        ``clk_half`` edge
      - C23 to C32
 
-While the internal reset is held (C5 to C17 after the release), the divider runs on its own
-phase for a few cycles and stops again, so that the ``clk_half`` domain and the port gates take
-their synchronous reset on real ``clk_half`` edges also after power-up, when the divider was
-already stopped. No port is open during that run. The exit counts assume that ``half_sync``
-pulses every other cycle, as the equalizers drive it.
+The divider runs while the pin is held, so that the ``clk_half`` domain and the port gates take
+their synchronous reset on real ``clk_half`` edges, power-up included. It restarts from a known
+phase early in the hold after the release, since its phase from power-up is unknown in a
+four-state simulation, and stops before the hold ends so that it can start in the equalizers'
+phase. No port is open while it runs on its own phase. The exit counts assume that
+``half_sync`` pulses every other cycle, as the equalizers drive it.
 The lanes' ``rst_n`` and the FIFO read side leave reset from the same stage, so no lane is in
 reset when the first pair arrives.
 

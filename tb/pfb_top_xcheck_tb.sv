@@ -9,11 +9,13 @@ module pfb_top_xcheck_tb;
   localparam real ADC_DRIVE_NS = 0.2;
 
   // Edges C1, C2, ... count from the pin change, as in the reset tables of the specification.
-  // The eq gates and the clk_half domain only see their reset on the divider's run inside the
-  // hold after the power-up release, so those outputs are checked from the end of that hold.
+  // The divider starts in an unknown phase at power-up, so clk_half is checked from its restart
+  // in the hold after the release. The eq gates take their reset on its edges while the pin is
+  // held, known or not.
   localparam int POWER_UP_CYCLES = 40;
   localparam int CFG_CLOSED_EDGE = 6;        // cfg ports low by C5 after the pin falls
-  localparam int DIVIDER_STOPPED_EDGE = 17;  // divider stopped by C16
+  localparam int EQ_CLOSED_EDGE = 10;        // eq gates closed by C9 after the pin falls
+  localparam int HALF_KNOWN_EDGE = 8;        // divider restarted by C7 after the release
   localparam int HOLD_OVER_EDGE = 21;        // internal reset over by C20 after the release
   localparam int CORE_RESET_CYCLES = 30;
   localparam int ADC_RESET_CYCLES = 30;
@@ -100,7 +102,8 @@ module pfb_top_xcheck_tb;
 
   // X CHECKS
   int unsigned cfg_check_edge = CFG_CLOSED_EDGE;
-  int unsigned half_check_edge = DIVIDER_STOPPED_EDGE;
+  int unsigned half_check_edge = '1;
+  int unsigned eq_check_edge = EQ_CLOSED_EDGE;
   int unsigned port_check_edge = '1;
   int unsigned checked_cycles = 0;
   int unsigned unknown_count = 0;
@@ -137,9 +140,10 @@ module pfb_top_xcheck_tb;
       if (cfg_out_valid === 1'b1 && cfg_out_ready)
         cfg_out_words++;
     end
-    if (core_edge >= port_check_edge) begin
+    if (core_edge >= eq_check_edge)
       for (int lane = 0; lane < 8; lane++)
         expect_known(2 + lane, $isunknown(eq_valid[lane]));
+    if (core_edge >= port_check_edge) begin
       expect_known(10, $isunknown(scan_out));
       if (eq_valid !== '0)
         eq_valid_cycles++;
@@ -215,6 +219,7 @@ module pfb_top_xcheck_tb;
     wait_cycles(POWER_UP_CYCLES);
     rst_core_n = 1'b1;
     rst_adc_n = 1'b1;
+    half_check_edge = core_edge + HALF_KNOWN_EDGE;
     port_check_edge = core_edge + HOLD_OVER_EDGE;
     adc_enable = 1'b1;
 

@@ -5,6 +5,7 @@ module pfb_clock_unit (
   input  logic scan_clk,
   input  logic scan_mode,
   input  logic half_sync,
+  input  logic run_request,       // from the reset controller
   input  logic restart_request,   // from the reset controller
   input  logic stop_request,      // from the reset controller
   input  logic start_enable,      // from the reset controller
@@ -71,7 +72,7 @@ module pfb_clock_unit (
       running_d = 1'b1;
       divider_d = 1'b1;
     end else begin
-      running_d = running_q;
+      running_d = running_q | run_request;
       divider_d = running_q & ~divider_q;
     end
   end

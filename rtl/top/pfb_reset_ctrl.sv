@@ -7,6 +7,7 @@ module pfb_reset_ctrl (
   input  logic       rst_adc_n,
   input  logic       scan_mode,
   input  logic       eq_phase,
+  output logic       run_request,
   output logic       restart_request,
   output logic       stop_request,
   output logic       start_enable,
@@ -17,7 +18,6 @@ module pfb_reset_ctrl (
 );
 
   localparam int HOLD_CYCLES = 16;
-  localparam int ENTRY_STEPS = 10;
 
   // CORE PIN SYNCHRONIZER
   logic core_pin_n;
@@ -46,29 +46,29 @@ module pfb_reset_ctrl (
   assign core_hold = core_pin_reset | (core_release_count != 5'(HOLD_CYCLES));
 
   // ENTRY SEQUENCE
-  // entry_q[i] is set after i + 1 cycles of hold. While the pin is held, the divider runs on
-  // until the clk_half domain has taken its reset and then stops.
-  logic [ENTRY_STEPS-1:0] entry_q;
+  logic entry_q;
 
   always_ff @(posedge clk_core) begin
-    entry_q <= {entry_q[ENTRY_STEPS-2:0], 1'b1} & {ENTRY_STEPS{core_hold}};
+    entry_q <= core_hold;
   end
 
-  // Early in the hold after the release, the divider restarts from a known phase and runs for
-  // six clk_half edges before it stops again. This gives the clk_half domain and the port gates
-  // their reset after power-up or after a reset that found the divider stopped.
+  // DIVIDER DURING THE HOLD
+  // The divider runs while the pin is held, started if it was stopped, so that every clk_half
+  // flop takes its synchronous reset, power-up included. Early in the hold after the release it
+  // restarts from a known phase, and it stops before the hold ends to wait for half_sync.
+  assign run_request     = core_pin_reset;
   assign restart_request = core_release_count == 5'd2;
-  assign stop_request    = (entry_q[ENTRY_STEPS-1] & core_pin_reset) | (core_release_count == 5'd14);
+  assign stop_request    = core_release_count == 5'd14;
 
   // EXIT SEQUENCE
   logic       reset_request_q;
   logic [1:0] half_edge_count;
   logic       release_now;
 
-  assign start_enable = reset_request_q & ~entry_q[0];
+  assign start_enable = reset_request_q & ~entry_q;
 
   always_ff @(posedge clk_core) begin
-    if (entry_q[0])
+    if (entry_q)
       half_edge_count <= '0;
     else if (eq_phase && half_edge_count != 2'd3)
       half_edge_count <= half_edge_count + 2'd1;
@@ -79,7 +79,7 @@ module pfb_reset_ctrl (
   assign release_now = start_enable & eq_phase & (half_edge_count != 2'd0);
 
   always_ff @(posedge clk_core) begin
-    if (entry_q[0])
+    if (entry_q)
       reset_request_q <= 1'b1;
     else if (release_now)
       reset_request_q <= 1'b0;

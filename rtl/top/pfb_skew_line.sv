@@ -80,8 +80,8 @@ module pfb_skew_line (
   end
 
   // POINTERS AND FILL
-  // A write of the delay restarts the line. The word offered in that cycle is
-  // dropped and the next valid word is word 0 of the new stream.
+  // A write of the delay restarts the line. A word offered in the same cycle is word 0 of the
+  // new line, so it is written where the pointers stand and counted with the new setting.
   logic [6:0] write_address;
   logic [6:0] read_address;
   logic [7:0] fill_count;
@@ -101,12 +101,12 @@ module pfb_skew_line (
       out_valid     <= 1'b0;
     end
     else if (setting_write) begin
-      write_address <= 7'd0;
-      read_address  <= 7'd0 - read_distance;
-      fill_count    <= 8'd0;
-      read_on       <= 1'b0;
-      output_on     <= output_start == 8'd0;
-      out_valid     <= 1'b0;
+      write_address <= write_address + {6'd0, word_valid};
+      read_address  <= write_address - read_distance + {6'd0, word_valid};
+      fill_count    <= {7'd0, word_valid && output_start != 8'd0};
+      read_on       <= word_valid && read_distance == 7'd1;
+      output_on     <= output_start == 8'd0 || (word_valid && output_start == 8'd1);
+      out_valid     <= word_valid && output_start == 8'd0;
     end
     else begin
       out_valid <= word_valid && output_on;
@@ -148,15 +148,22 @@ module pfb_skew_line (
   );
 
   // HELD WORD AND REALIGNMENT
+  // In the cycle of a write the held word takes the new setting, for word 0 of the new line.
+  // The realignment register needs no such path, as the first output word of an odd delay
+  // reads it from word 1 on.
   logic [63:0] held_word;
   logic [63:0] source_word;
   logic [31:0] align_sample;
+  logic        hold_input_now;
+  logic        use_held_now;
 
-  assign source_word = use_held_q ? held_word : read_data;
+  assign hold_input_now = setting_write ? hold_input : hold_input_q;
+  assign use_held_now   = setting_write ? use_held   : use_held_q;
+  assign source_word    = use_held_q ? held_word : read_data;
 
   always_ff @(posedge clk) begin
-    if (word_valid && use_held_q) begin
-      held_word <= hold_input_q ? word_data : read_data;
+    if (word_valid && use_held_now) begin
+      held_word <= hold_input_now ? word_data : read_data;
     end
     if (word_valid && realign_q) begin
       align_sample <= source_word[63:32];

@@ -61,6 +61,7 @@ module pfb_top (
   logic       half_clock;
   logic       eq_phase;
   logic       half_phase_error;
+  logic       run_request;
   logic       restart_request;
   logic       stop_request;
   logic       start_enable;
@@ -75,6 +76,7 @@ module pfb_top (
     .scan_clk         (scan_clk),
     .scan_mode        (scan_mode),
     .half_sync        (half_sync),
+    .run_request      (run_request),
     .restart_request  (restart_request),
     .stop_request     (stop_request),
     .start_enable     (start_enable),
@@ -93,6 +95,7 @@ module pfb_top (
     .rst_adc_n       (rst_adc_n),
     .scan_mode       (scan_mode),
     .eq_phase        (eq_phase),
+    .run_request     (run_request),
     .restart_request (restart_request),
     .stop_request    (stop_request),
     .start_enable    (start_enable),
