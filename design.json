@@ -82,6 +82,8 @@
       "+test=config",
       "+test=cfg_reset",
       "+test=half_sync",
+      "+test=power_up",
+      "+test=power_up +half_sync=low",
       "+test=latency"
     ]
   },

@@ -60,7 +60,7 @@ Tests are runs of the top testbench (``tb/pfb_top_tb.sv``) and the lane testbenc
      - Ports close from flip-flops on their own clock before the logic behind them resets
        (replacing the first fix, an asynchronous gate, see R2-2). The lanes' ``rst_n`` and the
        FIFO read side are released from one pipeline stage.
-     - top ``reset_core``, ``cfg_reset``, lane ``reset``
+     - top ``reset_core``, ``cfg_reset``, ``power_up``, lane ``reset``
    * - DR-5
      - A ``clk_half`` interval is even. The first count gave 17 cycles between the top's
        registers, but the worst case was 18 there and 22 from the equalizer's launch of
@@ -109,9 +109,11 @@ Tests are runs of the top testbench (``tb/pfb_top_tb.sv``) and the lane testbenc
        ``clk_half`` has no edge and ``eqK_valid`` stays unknown. Holding it in reset instead
        stops ``clk_half``, and its domain's synchronous resets never act.
      - medium
-     - The divider is held in reset and restarts in a known phase, on ``half_sync``, at least
-       two ``clk_half`` edges before that domain leaves reset.
-     - top ``half_sync``, the four-state Icarus reset simulation of the sign-off scripts
+     - The divider runs while the pin is held, so that the ``clk_half`` domain takes its reset,
+       restarts in a known phase early in the hold after the release, stops, and starts on
+       ``half_sync`` at least two ``clk_half`` edges before that domain leaves reset.
+     - top ``half_sync``, ``power_up`` (with ``half_sync`` pulsing and held low), the four-state
+       Icarus reset simulation of the sign-off scripts
    * - DR-10
      - With a skew setting of 256 a lane still holds 256 samples when the stream stops, so
        10,000 valid cycles give 1.974, and any slip lowers the count. An exact bound of 2.0
@@ -137,7 +139,8 @@ Tests are runs of the top testbench (``tb/pfb_top_tb.sv``) and the lane testbenc
        from a reset pin to a port.
      - high
      - Reset assertion is synchronized, the ports close from flip-flops on their own clock
-       before the logic behind them resets, and the divider stops last.
+       before the logic behind them resets, and the divider runs until the hold after the
+       release.
      - top ``reset_core``, ``cfg_reset``, lane ``reset``
    * - R2-3
      - Shadow writes travel on the register bus pipeline while the swap marker rides on the

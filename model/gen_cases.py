@@ -27,11 +27,20 @@ top_NAME_eq.hex and top_NAME_eq2.hex: the expected Farrow samples, lane 0
    first, then lane 1 and so on; each lane holds the counts of the info file.
    A sample is Q in bits 31:16 and I in bits 15:0. eq2 holds the second
    segment after a core reset, or in the latency case the same samples
-   computed with correction B.
+   computed with correction B, and in the skew case the subcarrier streams
+   of the rewrite segment as they enter the skew lines.
 
 top_workload_index.hex: for every sample of top_workload_eq.hex, in the same
    order, the index of the valid ADC word (counted from 0 after the core
    reset) whose arrival lets the sample be computed.
+
+top_skew_adc3.hex: the ADC entries of the skew case's rewrite segment, as
+   top_NAME_adc.hex.
+
+top_skew_rewrites.hex: the SKEW_DELAY writes of the rewrite segment, one a
+   line of 64 bits: [63:32] the ADC entry after whose offer the bench waits,
+   [31:16] the core cycles that it then waits before the data word, [15:12]
+   the line, [8:0] the value.
 
 top_NAME_cfg.hex, 256 lines of 32 bits:
    0-63     coefficient set A, lane l tap t at line 8l+t (16 bits); taps at
@@ -47,12 +56,16 @@ top_NAME_cfg.hex, 256 lines of 32 bits:
    176-183  FRAC_DELAY of the carry case's second segment
    184-191  RATE of the carry case's second segment
    192-199  correction of the carry case's second segment
-   200-255  zero
+   200-207  SKEW_DELAY at the start of the skew case's rewrite segment
+   208-255  zero
 
 Case parameters:
    carry      none (the second segment follows a core reset and uses
               coefficient set B and the second settings)
-   skew       none
+   skew       p0 entries in top_skew_adc3.hex, p1 lines in
+              top_skew_rewrites.hex (the rewrite segment follows a core
+              reset and uses coefficient set B with FRAC_DELAY, RATE and
+              corrections of 0)
    swap       none (the swap marker rides on the pair of the first valid word
               of adc2, the bench pauses the ADC between the segments)
    reset_core p0 entry at which rst_core_n falls, p1 entries offered after it
@@ -61,6 +74,7 @@ Case parameters:
               to the first word taken after the release
    half_sync  p0 entry at which the equalizer phase moves one cycle earlier,
               p1 entry at which it moves back
+   power_up   none (traffic after the power-up hold)
    latency    p0 eq edges from the start of traffic to the first correction,
               p1 number of corrections, p2 eq edges between corrections (the
               bench adds 0 to 4 more, so that the launches move against the
@@ -123,7 +137,7 @@ def base_config(generator, limit=12000):
     return {"coefs_a": random_coefs(generator, limit), "coefs_b": random_coefs(generator, limit),
             "skew": [0] * 8, "frac": [0] * 8, "rate": [0] * 8, "corr_a": [0] * 8,
             "corr_b": [0] * 8, "skew2": [0] * 8, "frac2": [0] * 8, "rate2": [0] * 8,
-            "corr2": [0] * 8}
+            "corr2": [0] * 8, "skew3": [0] * 8}
 
 
 def model_config(config, corr=None, swap_at=None):
@@ -161,7 +175,7 @@ def write_case(name, config, adc, adc2=(), eq=None, eq2=None, params=(), word_in
     cfg = []
     for key in ("coefs_a", "coefs_b"):
         cfg += [value & 0xFFFF for lane in config[key] for value in lane]
-    for key in ("skew", "frac", "rate", "corr_a", "corr_b", "skew2", "frac2", "rate2", "corr2"):
+    for key in ("skew", "frac", "rate", "corr_a", "corr_b", "skew2", "frac2", "rate2", "corr2", "skew3"):
         cfg += [value & 0xFFFF for value in config[key]]
     write_hex(prefix + "cfg.hex", cfg + [0] * (256 - len(cfg)), 8)
     if word_index is not None:
@@ -203,7 +217,89 @@ def case_skew():
         delayed += model.skew_line(stream[2 * split:], config["skew2"][lane])
         output = model.farrow(delayed, 0, config["frac"][lane], 0)
         eq.append([sample for sample, _base in output])
-    write_case("skew", config, adc, adc2, eq=eq)
+    adc3, rewrites, streams = rewrite_segment(config)
+    write_case("skew", config, adc, adc2, eq=eq, eq2=streams, params=(len(adc3), len(rewrites)))
+    prefix = os.path.join(CASE_DIR, "top_skew_")
+    write_hex(prefix + "adc3.hex", [(valid << 128) | word for valid, word in adc3], 33)
+    write_hex(prefix + "rewrites.hex", [(entry << 32) | (wait << 16) | (line << 12) | value
+                                        for entry, wait, line, value in rewrites], 16)
+
+
+# Each rewritten line steps through its list of delays. Lines 4 and 7 are
+# never written.
+REWRITE_START = [0, 0, 0, 3, 7, 1, 45, 0]
+REWRITE_DELAYS = {0: [1, 0], 1: [3, 45, 0], 2: [0], 3: [45, 3], 5: [256, 2, 0, 1], 6: [45]}
+REWRITE_LEAD = 80
+REWRITE_SPACING = 16
+STOP_WAITS = list(range(17)) + [120]
+STOP_LINES = [1, 2, 3, 0, 6, 1, 2, 3, 0, 6, 1, 3, 0, 2, 6, 1, 3, 3]
+STOP_BLOCK = 48
+STOP_IDLE = 60
+FINAL_BLOCK = 160
+
+
+def rewrite_segment(config):
+    """SKEW_DELAY writes in traffic and with the ADC stopped.
+
+    In traffic every clk_adc cycle carries a word, and the writes follow an
+    ADC word by 0 to 7 core cycles, so that most of them meet a word at the
+    line and some meet a cycle without one. With the ADC stopped they follow
+    the last word by 0 to 16 cycles, across the cycle in which the last word
+    reaches the line, and once by 120, when no word is left in flight. The
+    junction word depends on the pipeline, so the bench finds it from the
+    output, and the files give only the streams that enter the lines.
+    """
+    config["skew3"] = list(REWRITE_START)
+    turns = {line: 0 for line in REWRITE_DELAYS}
+    entries = []
+    rewrites = []
+
+    def rewrite(line, wait):
+        value = REWRITE_DELAYS[line][turns[line] % len(REWRITE_DELAYS[line])]
+        turns[line] += 1
+        rewrites.append((len(entries) - 1, wait, line, value))
+
+    generator = random.Random(2020)
+    for round_index in range(8):
+        order = [2, 1, 3, 6, 0] + ([5] if round_index % 2 == 0 else [])
+        for turn, line in enumerate(order):
+            entries += entries_from(random_words(generator, REWRITE_SPACING if entries else REWRITE_LEAD))
+            rewrite(line, (round_index + 3 * turn) % 8)
+    for wait, line in zip(STOP_WAITS, STOP_LINES):
+        entries += entries_from(random_words(generator, STOP_BLOCK))
+        rewrite(line, wait)
+        entries += [(0, generator.getrandbits(128)) for _ in range(STOP_IDLE + wait)]
+    entries += entries_from(random_words(generator, FINAL_BLOCK))
+
+    words = valid_words(entries)
+    pairs = model.commutate(words)
+    coefs = [lane[:TAPS] for lane in config["coefs_b"]]
+    transformed = model.dft([model.branch_filter(pairs[p], coefs[p]) for p in range(8)])
+    streams = [[sample for pair in transformed[lane] for sample in pair] for lane in range(8)]
+    valid_before = [0]
+    for valid, _word in entries:
+        valid_before.append(valid_before[-1] + valid)
+
+    for lane, stream in enumerate(streams):
+        if any(model.farrow_sample(stream, index, 0, 0, 0) != stream[index] for index in range(1, len(stream) - 2)):
+            raise RuntimeError("lane %d does not pass its line samples at mu = 0" % lane)
+
+        # A junction skips the old delay's samples, and s[0] of an odd new delay,
+        # so samples that far apart must differ for the bench to place it.
+        delays = [REWRITE_START[lane]] + [value for _entry, _wait, line, value in rewrites if line == lane]
+        for old, new in zip(delays, delays[1:]):
+            skip = old + new % 2
+            if skip and any(stream[index] == stream[index + skip] for index in range(len(stream) - skip)):
+                raise RuntimeError("lane %d has equal samples %d apart" % (lane, skip))
+
+        # The bench counts 2 samples for every word of the stream after each line's
+        # fill, which holds while every line gives a word before the next write.
+        restarts = [(0, REWRITE_START[lane])]
+        restarts += [(valid_before[entry + 1] - TAPS, value) for entry, _wait, line, value in rewrites if line == lane]
+        fills = sum(model.skew_start_word(delay) for _word, delay in restarts)
+        if len(model.skew_line_restarted(stream, restarts)) != len(stream) - 2 * fills:
+            raise RuntimeError("lane %d: a line gives no word before the next write" % lane)
+    return entries, rewrites, streams
 
 
 def boundary_segment(generator, config):
@@ -377,6 +473,17 @@ def case_half_sync():
     write_case("half_sync", config, adc, eq=result["samples"], params=(200, 360))
 
 
+def case_power_up():
+    generator = random.Random(1010)
+    config = base_config(generator)
+    config["skew"] = [0, 1, 0, 2, 0, 5, 0, 0]
+    config["frac"] = [generator.getrandbits(16) for _ in range(8)]
+    config["corr_a"] = [generator.randint(-3000, 3000) for _ in range(8)]
+    adc = entries_from(random_words(generator, 320))
+    result = model.chain(valid_words(adc), model_config(config))
+    write_case("power_up", config, adc, eq=result["samples"])
+
+
 def case_latency():
     # The corrections alternate between A and B, so every sample must be
     # one of two values. The seed is moved on until no sample is equal in
@@ -405,7 +512,7 @@ def case_latency():
 
 
 CASES = [case_workload, case_skew, case_carry, case_swap, case_reset_core, case_reset_adc,
-         case_config, case_cfg_reset, case_half_sync, case_latency]
+         case_config, case_cfg_reset, case_half_sync, case_power_up, case_latency]
 
 
 def main():

@@ -137,6 +137,20 @@ def skew_line(samples, d):
     return output
 
 
+def skew_line_restarted(samples, restarts):
+    """Output samples of a line whose delay is written during traffic.
+
+    restarts lists (word, delay) in order, the first one (0, delay at the start).
+    Input word J of a restart is word 0 of the new line: the old line gives its
+    words up to J - 1, and the new line starts filling from sample 2J.
+    """
+    ends = [word for word, _delay in restarts[1:]] + [len(samples) // 2]
+    output = []
+    for (start, delay), end in zip(restarts, ends):
+        output += skew_line(samples[2 * start:2 * end], delay)
+    return output
+
+
 # FARROW INTERPOLATOR
 
 def rate_schedule(rate, words):
@@ -408,6 +422,13 @@ def self_test():
         check(delayed[:20] == stream[offset:offset + 20], "skew delay %d content" % delay)
         check(len(delayed) == 600 - 2 * start, "skew delay %d count" % delay)
     check(skew_line(stream, 300) == skew_line(stream, 256), "skew delay above 256 is not clamped")
+
+    # delay writes in traffic
+    check(skew_line_restarted(stream, [(0, 0), (37, 0), (38, 0)]) == stream, "a write of 0 over 0 breaks the stream")
+    check(skew_line_restarted(stream, [(0, 0), (40, 3)]) == stream[:80] + stream[81:597],
+          "a write of 3 over 0 does not restart the line at the word that meets it")
+    moved = skew_line_restarted(stream, [(0, 3), (40, 45), (150, 256)])
+    check(moved == stream[1:77] + stream[81:255] + stream[300:344], "writes of 45 over 3 and 256 over 45")
 
     # rate 0 gives two outputs per step, mu 0 returns the sample below 2^14
     schedule = rate_schedule(0, 40)

@@ -25,6 +25,18 @@ module pfb_top_tb;
   localparam int CFG_RESET_WORDS = 40;
   localparam int SCAN_WORDS = 64;
   localparam int SCAN_CYCLES = 160;
+  localparam int REWRITE_DEPTH = 64;
+  // A SKEW_DELAY write reaches its line after every ADC word offered this many
+  // cycles before it, and before any word offered after it.
+  localparam int SETTLE_CYCLES = 100;
+  localparam int SEARCH_BEHIND = 64;
+  localparam int SEARCH_AHEAD = 512;
+  // At power-up both pins are low from time 0, which counts as the fall, and
+  // every eqK_valid must be low from C9 on.
+  localparam int POWER_UP_CYCLES = 300;
+  localparam int POWER_UP_CLOSED_EDGE = 9;
+  localparam int HALF_SYNC_LEAD = 20;
+  localparam int RELEASE_GAP = 5;
 
   // REGISTER MAP
   localparam logic [15:0] ADDR_PROFILE_LOAD = 16'h0100;
@@ -60,10 +72,13 @@ module pfb_top_tb;
   logic [31:0] cfg_mem [CFG_DEPTH];
   logic [131:0] adc_mem_first [ADC_DEPTH];
   logic [131:0] adc_mem_second [ADC_DEPTH];
+  logic [131:0] adc_mem_third [ADC_DEPTH];
+  logic [63:0] rewrite_mem [REWRITE_DEPTH];
+  int          rewrite_count = 0;
   logic [31:0] eq_mem_first [EQ_DEPTH];
   logic [31:0] eq_mem_second [EQ_DEPTH];
   logic [31:0] word_index_mem [EQ_DEPTH];
-  int          adc_count [2];
+  int          adc_count [3];
   int          eq_count [2][LANES];
   int          eq_offset [2][LANES];
   int          taps_expected;
@@ -114,6 +129,25 @@ module pfb_top_tb;
   int          latency_seen = 0;
   int          latency_slot_seen [4];
 
+  typedef struct packed {
+    int delay;
+    int low;                 // first word that can meet the write
+    int high;                // first word offered after it
+    int number;
+  } junction_t;
+
+  bit          line_mode = 1'b0;
+  int          line_delay [LANES];
+  int          line_position [LANES];   // stream index of the lane's next sample
+  int          line_total [LANES];
+  junction_t   line_pending [LANES][$];
+  int          line_words_before = 0;    // ADC words offered before the segment
+  int          junctions_placed = 0;
+  int          junctions_in_flight = 0;
+
+  bit          power_up_check = 1'b0;
+  int          power_up_high [LANES];
+
   bit          adc_running = 1'b0;
   int          adc_loose_words = 0;
   bit          core_clock_stopped = 1'b0;
@@ -123,6 +157,8 @@ module pfb_top_tb;
   int          adc_reset_rise_entry = -1;
   int          core_reset_entry = -1;
   bit          core_reset_entry_seen = 1'b0;
+  int          adc_words_offered = 0;
+  int          offered_history [128];
   int          packet_words_taken = 0;
   bit          packet_reset_done = 1'b0;
   string       cfg_context = "";
@@ -252,7 +288,9 @@ module pfb_top_tb;
       entry = {4'b0, next_random(), next_random(), next_random(), next_random()};
       entry[128] = 1'b0;
       if (adc_running && adc_index < adc_count[adc_segment]) begin
-        entry = adc_segment == 0 ? adc_mem_first[adc_index] : adc_mem_second[adc_index];
+        entry = adc_entry(adc_segment, adc_index);
+        if (entry[128])
+          adc_words_offered++;
         if (adc_segment == 0 && adc_index == adc_reset_fall_entry)
           fork
             #(ADC_PERIOD_NS * 0.25) rst_adc_n = 1'b0;
@@ -280,6 +318,14 @@ module pfb_top_tb;
       end
     end
   end
+
+  function automatic logic [131:0] adc_entry(input int segment, input int index);
+    case (segment)
+      0: return adc_mem_first[index];
+      1: return adc_mem_second[index];
+      default: return adc_mem_third[index];
+    endcase
+  endfunction
 
   task automatic adc_start(input int segment);
     adc_segment = segment;
@@ -315,10 +361,15 @@ module pfb_top_tb;
     end
     for (int slot = 0; slot < 4; slot++)
       latency_slot_seen[slot] = 0;
+    for (int index = 0; index < 128; index++)
+      offered_history[index] = 0;
     forever begin
       @(sample_point);
+      offered_history[(core_edge + 1) % 128] = adc_words_offered;
       monitor_reset_window(core_edge + 1);
       monitor_cfg_out();
+      if (power_up_check)
+        monitor_power_up(core_edge + 1);
       if (is_eq_edge(core_edge + 1))
         monitor_eq(core_edge + 1);
     end
@@ -362,6 +413,19 @@ module pfb_top_tb;
     rx_previous_word = {cfg_out_sop, cfg_out_data};
   endfunction
 
+  // Every core edge is checked, so the equalizers' clk_half may have either phase.
+  function automatic void monitor_power_up(input int unsigned edge_index);
+    if (edge_index < POWER_UP_CLOSED_EDGE || !core_window)
+      return;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (eq_valid[lane] && power_up_high[lane] == 0)
+        fail($sformatf("eq%0d_valid is high at C%0d after power-up, with rst_core_n low from time 0%s", lane, edge_index,
+                       core_released ? $sformatf(" to C%0d", core_release_edge) : ""));
+      if (eq_valid[lane])
+        power_up_high[lane]++;
+    end
+  endfunction
+
   function automatic void monitor_eq(input int unsigned edge_index);
     bit closed = core_window && eq_window_armed
                  && (edge_index >= core_fall_edge + EQ_CLOSE_CYCLES || (eq_gate_known && edge_index >= eq_gate_edge + 2));
@@ -390,8 +454,16 @@ module pfb_top_tb;
     return $sformatf("(%0d, %0d)", $signed(sample[15:0]), $signed(sample[31:16]));
   endfunction
 
+  function automatic int expected_total(input int lane);
+    if (line_mode)
+      return line_total[lane];
+    if (latency_mode)
+      return eq_count[0][lane];
+    return eq_count[eq_segment][lane];
+  endfunction
+
   function automatic void check_word(input int lane, input logic [127:0] data, input int unsigned edge_index);
-    int limit = latency_mode ? eq_count[0][lane] : eq_count[eq_segment][lane];
+    int limit = expected_total(lane);
     eq_words[lane]++;
     for (int slot = 0; slot < 4; slot++) begin
       int          index = eq_pointer[lane];
@@ -401,7 +473,10 @@ module pfb_top_tb;
         fail($sformatf("lane %0d: word at edge %0d carries sample %0d, the model has %0d", lane, edge_index, index, limit));
         return;
       end
-      if (latency_mode) begin
+      if (line_mode) begin
+        check_line_sample(lane, index, sample, edge_index);
+      end
+      else if (latency_mode) begin
         check_latency_sample(lane, index, sample, edge_index, slot);
       end
       else begin
@@ -445,6 +520,89 @@ module pfb_top_tb;
     if (latency > LATENCY_LIMIT)
       fail($sformatf("lane %0d: correction launched at edge %0d first moved sample %0d captured at edge %0d, %0d cycles",
                      lane, latency_launch_edge, index, edge_index, latency));
+  endfunction
+
+  // SKEW LINE REWRITES
+  // In the rewrite segment each output sample is one sample of its subcarrier's
+  // stream, as the lane's line delivers it. A write of SKEW_DELAY_k shows as a
+  // junction: the old line's words end with word J - 1 and the new line's
+  // start, so the stream skips the old delay's samples and, for an odd new
+  // delay, sample 0 of the new line. J must be a word that can meet the write.
+  function automatic bit line_match(input int lane, input int position, input logic [31:0] sample);
+    return position >= 0 && position < eq_count[1][lane] && sample == expected_sample(1, lane, position);
+  endfunction
+
+  function automatic int line_fill(input int delay);
+    return (delay + 1) / 2;
+  endfunction
+
+  function automatic void place_junction(input int lane, input int word);
+    junction_t next = line_pending[lane].pop_front();
+    junctions_placed++;
+    if (word < next.high)
+      junctions_in_flight++;
+    if (trace)
+      $display("line %0d write %0d, delay %0d over %0d: junction at word %0d, words %0d to %0d possible",
+               lane, next.number, next.delay, line_delay[lane], word, next.low, next.high);
+    line_delay[lane] = next.delay;
+  endfunction
+
+  function automatic void check_line_sample(input int lane, input int index, input logic [31:0] sample,
+                                            input int unsigned edge_index);
+    int        position = line_position[lane];
+    int        found = -1;
+    int        skip = 0;
+    int        word = 0;
+    bit        pending = line_pending[lane].size() != 0;
+    junction_t next;
+    string     expected;
+    string     got;
+
+    // junction at this sample
+    if (pending) begin
+      next = line_pending[lane][0];
+      skip = line_delay[lane] + next.delay % 2;
+      word = (position + line_delay[lane]) / 2;
+      if ((position + line_delay[lane]) % 2 == 0 && word >= next.low && word <= next.high && skip != 0
+          && line_match(lane, position + skip, sample)) begin
+        place_junction(lane, word);
+        line_position[lane] = position + skip + 1;
+        return;
+      end
+      if ((position + line_delay[lane] + 1) / 2 > next.high) begin
+        if (skip != 0)
+          fail($sformatf("lane %0d sample %0d (edge %0d): line %0d still gives its old delay %0d after word %0d, the last that can meet the write of %0d",
+                         lane, index, edge_index, lane, line_delay[lane], next.high, next.delay));
+        void'(line_pending[lane].pop_front());
+        line_delay[lane] = next.delay;
+        pending = 1'b0;
+      end
+    end
+
+    // old line goes on
+    if (line_match(lane, position, sample)) begin
+      line_position[lane] = position + 1;
+      return;
+    end
+
+    for (int candidate = position > SEARCH_BEHIND ? position - SEARCH_BEHIND : 0;
+         candidate < position + SEARCH_AHEAD && found < 0; candidate++)
+      if (line_match(lane, candidate, sample))
+        found = candidate;
+    got = found >= 0 ? $sformatf("S[%0d]", found) : show_sample(sample);
+    expected = $sformatf("S[%0d]", position);
+    if (pending && skip != 0 && (position + line_delay[lane]) % 2 == 0)
+      expected = {expected, $sformatf(", or S[%0d] for a junction at word %0d", position + skip, word)};
+    if (pending)
+      expected = {expected, $sformatf(" (SKEW_DELAY_%0d = %0d written over %0d, junction at word %0d to %0d)",
+                                      lane, next.delay, line_delay[lane], next.low, next.high)};
+    fail($sformatf("lane %0d sample %0d (edge %0d): got %s of subcarrier %0d's stream, expected %s",
+                   lane, index, edge_index, got, lane, expected));
+    line_position[lane] = found >= 0 ? found + 1 : position + 1;
+    if (pending && found > position) begin
+      void'(line_pending[lane].pop_front());
+      line_delay[lane] = next.delay;
+    end
   endfunction
 
   // CONFIGURATION PORT
@@ -664,13 +822,13 @@ module pfb_top_tb;
       cycles++;
       done = 1'b1;
       for (int lane = 0; lane < LANES; lane++)
-        if (eq_pointer[lane] < (eq_count[eq_segment][lane] / 4) * 4)
+        if (eq_pointer[lane] < (expected_total(lane) / 4) * 4)
           done = 1'b0;
       if (!done && cycles > WAIT_LIMIT) begin
         for (int lane = 0; lane < LANES; lane++)
-          if (eq_pointer[lane] < (eq_count[eq_segment][lane] / 4) * 4)
+          if (eq_pointer[lane] < (expected_total(lane) / 4) * 4)
             fail($sformatf("%s: lane %0d delivered %0d samples, the model %0d", what, lane, eq_pointer[lane],
-                           (eq_count[eq_segment][lane] / 4) * 4));
+                           (expected_total(lane) / 4) * 4));
         return;
       end
     end
@@ -679,10 +837,13 @@ module pfb_top_tb;
   endtask
 
   function automatic int valid_entries(input int segment);
-    int count = 0;
-    for (int index = 0; index < adc_count[segment]; index++)
-      if (segment == 0 ? adc_mem_first[index][128] : adc_mem_second[index][128])
+    int           count = 0;
+    logic [131:0] entry;
+    for (int index = 0; index < adc_count[segment]; index++) begin
+      entry = adc_entry(segment, index);
+      if (entry[128])
         count++;
+    end
     return count;
   endfunction
 
@@ -721,6 +882,15 @@ module pfb_top_tb;
       if (offset > 0 && stream == 0 && test_name == "workload")
         $readmemh({prefix, "index.hex"}, word_index_mem, 0, offset - 1);
     end
+    adc_count[2] = 0;
+    if (test_name == "skew") begin
+      adc_count[2] = info_mem[3];
+      rewrite_count = info_mem[4];
+      if (adc_count[2] > ADC_DEPTH || rewrite_count > REWRITE_DEPTH)
+        abort("rewrite segment longer than the bench memory");
+      $readmemh({prefix, "adc3.hex"}, adc_mem_third, 0, adc_count[2] - 1);
+      $readmemh({prefix, "rewrites.hex"}, rewrite_mem, 0, rewrite_count - 1);
+    end
   endtask
 
   // RUNS
@@ -757,6 +927,91 @@ module pfb_top_tb;
     write_skew(168);
     adc_play(1);
     wait_outputs("skew");
+    run_skew_rewrites();
+  endtask
+
+  // A core reset starts the rewrite segment, so that the valid words and the
+  // subcarrier streams count from 0 again, with FRAC_DELAY, RATE and every
+  // correction at 0.
+  task automatic run_skew_rewrites();
+    core_reset_assert();
+    repeat (30) @(drive_point);
+    for (int lane = 0; lane < LANES; lane++)
+      eq_pointer[lane] = 0;
+    core_reset_release();
+    @(drive_point);
+    first_access(WAIT_LIMIT);
+    repeat (40) @(drive_point);
+    configure(0, 0, 1);
+    write_skew(200);
+    start_line_tracking();
+    adc_start(2);
+    for (int rewrite = 0; rewrite < rewrite_count; rewrite++)
+      send_rewrite(rewrite);
+    adc_wait_done();
+    wait_outputs("skew rewrites");
+
+    // a junction of 0 over 0 does not show
+    for (int lane = 0; lane < LANES; lane++)
+      while (line_pending[lane].size() != 0) begin
+        junction_t next = line_pending[lane].pop_front();
+        if (line_delay[lane] + next.delay % 2 != 0)
+          fail($sformatf("line %0d: no junction for write %0d, delay %0d over %0d", lane, next.number, next.delay, line_delay[lane]));
+        line_delay[lane] = next.delay;
+      end
+    cfg_read(ADDR_SKEW_DELAY, LANES);
+    for (int lane = 0; lane < LANES; lane++)
+      if (read_buffer[lane] != line_delay[lane])
+        fail($sformatf("SKEW_DELAY_%0d reads %0d after the rewrites, the last write was %0d", lane, read_buffer[lane], line_delay[lane]));
+    $display("skew rewrites: %0d writes, %0d junctions placed, %0d on a word offered before the write, %0d on the next",
+             rewrite_count, junctions_placed, junctions_in_flight, junctions_placed - junctions_in_flight);
+  endtask
+
+  // Each lane delivers two samples for every word of its stream after each
+  // line's fill, less the six that its last words hold back.
+  task automatic start_line_tracking();
+    int fills [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      line_delay[lane] = cfg_mem[200 + lane] > 256 ? 256 : cfg_mem[200 + lane];
+      line_position[lane] = 2 * line_fill(line_delay[lane]) - line_delay[lane] + 2;
+      line_pending[lane].delete();
+      fills[lane] = line_fill(line_delay[lane]);
+    end
+    for (int rewrite = 0; rewrite < rewrite_count; rewrite++)
+      fills[rewrite_mem[rewrite][15:12]] += line_fill(rewrite_mem[rewrite][8:0] > 256 ? 256 : int'(rewrite_mem[rewrite][8:0]));
+    for (int lane = 0; lane < LANES; lane++)
+      line_total[lane] = 2 * (valid_entries(2) - taps_expected - fills[lane]) - 6;
+    line_words_before = adc_words_offered;
+    line_mode = 1'b1;
+  endtask
+
+  // Stream word of the ADC word that follows the given count of words offered
+  function automatic int line_word(input int offered);
+    return (offered > line_words_before ? offered - line_words_before : 0) - taps_expected;
+  endfunction
+
+  // The header goes ahead, so that the data word, which is the write, is taken
+  // the given number of cycles after the ADC entry.
+  task automatic send_rewrite(input int rewrite);
+    int          entry = int'(rewrite_mem[rewrite][63:32]);
+    int          wait_cycles = int'(rewrite_mem[rewrite][31:16]);
+    int          line = int'(rewrite_mem[rewrite][15:12]);
+    logic [31:0] value = {23'd0, rewrite_mem[rewrite][8:0]};
+    logic [15:0] address = ADDR_SKEW_DELAY + 16'(line);
+    junction_t   junction;
+    while (adc_index < entry)
+      @(drive_point);
+    cfg_send(1'b1, header(OPCODE_WRITE, 1, address));
+    while (adc_index <= entry)
+      @(drive_point);
+    repeat (wait_cycles) @(drive_point);
+    cfg_send(1'b0, value);
+    junction.delay = value > 256 ? 256 : int'(value);
+    junction.high = line_word(offered_history[core_edge % 128]);
+    junction.low = line_word(offered_history[(core_edge - SETTLE_CYCLES) % 128]);
+    junction.number = rewrite;
+    line_pending[line].push_back(junction);
+    cfg_response(OPCODE_WRITE, STATUS_OK, 1, address, 0);
   endtask
 
   task automatic run_carry();
@@ -1220,6 +1475,46 @@ module pfb_top_tb;
       fail("FIFO_OVERFLOW is set after scan mode, so clk_adc reached the ingest");
   endtask
 
+  // Both pins are low from time 0 while the clocks run, then released in
+  // either order once half_sync pulses. With +half_sync=low the equalizers
+  // start half_sync only shortly before the release.
+  task automatic run_power_up();
+    bit half_sync_low = $test$plusargs("half_sync=low");
+    for (int lane = 0; lane < LANES; lane++)
+      power_up_high[lane] = 0;
+    half_sync_enable = !half_sync_low;
+    power_up_check = 1'b1;
+    repeat (POWER_UP_CYCLES - HALF_SYNC_LEAD) @(drive_point);
+    half_sync_enable = 1'b1;
+    repeat (HALF_SYNC_LEAD) @(drive_point);
+    if (half_sync_low) begin
+      core_reset_release();
+      repeat (RELEASE_GAP) @(drive_point);
+      #(period_ns * 0.13);
+      rst_adc_n = 1'b1;
+    end
+    else begin
+      #(period_ns * 0.13);
+      rst_adc_n = 1'b1;
+      repeat (RELEASE_GAP) @(drive_point);
+      core_reset_release();
+    end
+    @(drive_point);
+    first_access(WAIT_LIMIT);
+    power_up_check = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (power_up_high[lane] != 0)
+        fail($sformatf("eq%0d_valid was high on %0d core edges from C%0d until the ports opened", lane, power_up_high[lane],
+                       POWER_UP_CLOSED_EDGE));
+
+    eq_window_armed = 1'b1;
+    eq_hold_check = 1'b1;
+    repeat (40) @(drive_point);
+    configure(0, 0);
+    adc_play(0);
+    wait_outputs("power_up");
+  endtask
+
   task automatic run_latency();
     int launches = info_mem[4];
     int spacing = info_mem[5];
@@ -1272,6 +1567,7 @@ module pfb_top_tb;
       "config": run_config();
       "cfg_reset": run_cfg_reset();
       "half_sync": run_half_sync();
+      "power_up": run_power_up();
       "latency": run_latency();
       default: abort({"unknown test ", test_name});
     endcase
