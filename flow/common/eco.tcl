@@ -2,6 +2,11 @@
 # The last hold misses are mended on the routed database, where the extracted wires decide
 # them, and the rest of the routing stays as it is. A session does one step (ECO_STEP):
 #
+#   clock_sinks
+#          a register that the tree builder left on a net of the tree's upper levels, among
+#          the inputs of leaf buffers, takes a slow edge there (run T23: 111.6 ps at TT against
+#          60). Its clock pin moves to the nearest leaf buffer on that net, the old net's
+#          wires are destroyed, and the register's name is added to ECO_LIST.
 #   hold   one corner (CORNERS) and one mode (FLOW_SDC): hold repair with buffers on the
 #          extracted parasitics of the routed database (6_final.spef). The new cells are
 #          legalised with every other cell locked, and their names are added to ECO_LIST.
@@ -16,8 +21,8 @@
 #          ECO did not touch (seen on the lane): the wires of the net on that pin are then
 #          destroyed too and the router runs again, at most ECO_ROUTE_ATTEMPTS times (4).
 #
-# The hold and check steps read ECO_IN and write ECO_OUT (hold only); route reads ECO_IN and
-# writes ECO_OUT. Nets that a step has split carry no parasitics until the route step has
+# The clock_sinks, hold and check steps read ECO_IN and write ECO_OUT (not check); route reads
+# ECO_IN and writes ECO_OUT. Nets that a step has split carry no parasitics until the route step has
 # routed them: the extracted file still describes the net before the split, and read_spef
 # leaves out the pins that moved to the new net, so a new buffer's wires count as none. The
 # buffers stand beside their loads, and the route step is followed by the final report's
@@ -72,8 +77,75 @@ proc eco_read_spef {} {
   read_sdc $::env(FLOW_SDC)
 }
 
+# Clock tree nets are the tree builder's, named after their clkbuf_ drivers.
+proc eco_tree_buffer {inst} {
+  return [string match clkbuf_* [lindex [split [$inst getName] /] end]]
+}
+
+proc eco_leaf_buffer {inst} {
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [eco_tree_buffer [$iterm getInst]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set tag "$::env(CORNERS) [file rootname [file tail $::env(FLOW_SDC)]] $step"
 switch $step {
+  clock_sinks {
+    set moved {}
+    foreach net [$block getNets] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![eco_tree_buffer [$driver getInst]]} {
+        continue
+      }
+      set leaves {}
+      set registers {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {[eco_tree_buffer $inst] && [eco_leaf_buffer $inst]} {
+          lappend leaves $inst
+        } elseif {[regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+          lappend registers $iterm
+        }
+      }
+      if {![llength $leaves] || ![llength $registers]} {
+        continue
+      }
+      foreach iterm $registers {
+        set register [$iterm getInst]
+        lassign [$register getLocation] x y
+        set nearest ""
+        foreach leaf $leaves {
+          lassign [$leaf getLocation] leaf_x leaf_y
+          set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+          if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+          }
+        }
+        set leaf_net [[$nearest findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $leaf_net
+        eco_unroute $leaf_net
+        lappend moved [$register getName]
+        puts "ECO clock sink [$register getName]: from [$net getName] to [$leaf_net getName] ([$nearest getName])"
+      }
+      eco_unroute $net
+    }
+    puts "ECO clock sinks moved: [llength $moved]"
+    set out [open $list_file a]
+    foreach name $moved {
+      puts $out $name
+    }
+    close $out
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+  }
   hold {
     if {[llength $::env(CORNERS)] != 1} {
       error "eco: CORNERS must name one corner, not $::env(CORNERS)"

@@ -159,7 +159,8 @@ $(TOP_RESULTS)/5_1_repaired.stamp: $(TOP_RESULTS)/5_1_grt.odb
 
 # ECO ON THE ROUTED DATABASE
 # Hold misses that the extracted wires show are mended on the routed database
-# (flow/common/eco.tcl): hold repair at FF in each mode on the final report's extraction,
+# (flow/common/eco.tcl): a register left on an upper level of a clock tree moves to a leaf
+# buffer, then hold repair at FF in each mode on the final report's extraction,
 # each followed by a setup check at SS in both modes against the setup before the ECO, then
 # the new buffers' nets alone are routed again and the result replaces 6_1_fill.odb, from
 # which the second `finish` writes the final database, extraction and GDS. Nothing is
@@ -180,11 +181,13 @@ TOP_ECO_CHECK = for mode in func shift; do \
 TOP_ECO_CRITICAL = SETUP_CRITICAL_IN="$(foreach mode,func shift,$(abspath $(TOP_RESULTS))/6_eco_setup_critical_$(mode).txt)" \
   $(TOP_SETUP_ENDPOINT)
 
-$(TOP_RESULTS)/6_eco.stamp: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_eco.stamp: $(TOP_RESULTS)/5_route.odb flow/common/eco.tcl
 	rm -f $(TOP_RESULTS)/6_eco_cells.txt $(TOP_RESULTS)/6_eco_setup_*.txt $(TOP_RESULTS)/6_eco.odb
 	set -- 0 6_1_fill.odb; $(TOP_ECO_CHECK)
-	$(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_hold_BC_func ECO_STEP=hold CORNERS=BC $(TOP_ECO_CRITICAL) \
+	$(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_clock_sinks ECO_STEP=clock_sinks CORNERS=WC \
 	  ECO_IN=6_1_fill.odb ECO_OUT=6_eco.odb FLOW_SDC=$(abspath constraints/pfb_top_func.sdc)
+	$(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_hold_BC_func ECO_STEP=hold CORNERS=BC $(TOP_ECO_CRITICAL) \
+	  ECO_IN=6_eco.odb ECO_OUT=6_eco.odb FLOW_SDC=$(abspath constraints/pfb_top_func.sdc)
 	set -- 1 6_eco.odb; $(TOP_ECO_CHECK)
 	$(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_hold_BC_shift ECO_STEP=hold CORNERS=BC $(TOP_ECO_CRITICAL) \
 	  ECO_IN=6_eco.odb ECO_OUT=6_eco.odb FLOW_SDC=$(abspath constraints/pfb_top_shift.sdc)
