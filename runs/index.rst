@@ -466,12 +466,42 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - 0
      - 0 violations (router, 34.2 min); sign-off DRC clean
      - 7,178
+   * - L16
+     - lane
+     - clean clone, 761928d (``clk_half`` with waveform {0 500}); sign-off with ``--record``
+     - sign-off, SIGNOFF PASS (26 passed); every figure as L15
+     - +20.1 (sign-off)
+     - 0
+     - +12.0 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 6,307 (as L13)
+   * - T23 first
+     - top
+     - clean clone, 32c9bac (skew-line restart, divider in the reset hold, ``clk_half`` on edges 1, 2 and 5), views of L16; sign-off with ``--record``
+     - sign-off, SIGNOFF FAIL on clock slew (111.63 ps at TT at one register left on an upper tree level); 27 passed
+     - 0 (sign-off, lockup borrowing)
+     - 0 (sign-off)
+     - +0.2 at FF (sign-off)
+     - 0
+     - 0 violations (router, 43.1 min); sign-off DRC clean
+     - 7,291; 42,968 synthesized
+   * - T23
+     - top
+     - T23's routed database, ECO stage again at 7b14937 (the register moved to a leaf buffer); sign-off with ``--record``
+     - sign-off, SIGNOFF PASS (28 passed); power 270.06 mW; clock slew 41.6 ps at TT; own flat setup at SS func -17.7 (a miss)
+     - 0 (sign-off, lockup borrowing); flat -17.7 at SS func
+     - 0 (sign-off)
+     - +0.2 at FF (sign-off)
+     - 0
+     - 0 violations (ECO route); sign-off DRC clean
+     - 7,291
 
 Run T3 (commit 87b50d4) was stopped in global placement once the configuration input buffer
 of commit 97cab12 was ready, since T4 carries both fixes.
 
 Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``, ``T4.rst``, ``L4.rst``,
-``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), ``T16.rst`` (with L9), ``T17.rst``, ``T18.rst`` (with L10), ``T19.rst`` (with L11), ``P1.rst``, ``L12.rst``, ``P2.rst``, ``L13.rst``, ``T20.rst``, ``S1.rst``, ``T21.rst`` (with L14), ``T22.rst`` (with L15), and
+``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), ``T16.rst`` (with L9), ``T17.rst``, ``T18.rst`` (with L10), ``T19.rst`` (with L11), ``P1.rst``, ``L12.rst``, ``P2.rst``, ``L13.rst``, ``T20.rst``, ``S1.rst``, ``T21.rst`` (with L14), ``T22.rst`` (with L15), ``T23.rst`` (with L16), and
 ``ir_grid.rst`` for the top's power grid, ``eco_route.rst`` for the ECO stage's route step on
 a copy of the lane. The sign-off command's recorded figures are
 in ``signoff.csv``.
