@@ -110,7 +110,21 @@ Own checks (``make own-checks``, the second database)
   mean come -18.2 to +38.1 ps (clk_core) and -37.2 to +44.1 ps (clk_half) against 20. On the
   first database the latest clk_core flop stood at +57.3 ps (``scan_lockup_5_18``).
 
-Not run on this build: ``make handoff`` and a release run.
+Release run (release 1.4)
+-------------------------
+
+Commit b0fbed1 adds this record's figures to ``runs/signoff.csv``. The clone was moved to it
+once its build was done, and ``make signoff SIGNOFF_RECORD=--release`` ran there (02:53 to
+03:26): it rebuilt no stage, and both levels passed with the record item comparing every
+figure::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pfb_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pfb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``make`` ended with status 2, from the two own checks in ``signoff/pending`` alone. ``make
+handoff`` was not run on this build.
 
 Detailed routing, pass by pass
 ------------------------------

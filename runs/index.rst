@@ -488,7 +488,7 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - 7,291; 42,968 synthesized
    * - T23
      - top
-     - T23's routed database, ECO stage again at 7b14937 (the register moved to a leaf buffer); sign-off with ``--record``
+     - T23's routed database, ECO stage again at 7b14937 (the register moved to a leaf buffer); sign-off with ``--record``, then ``--release`` at b0fbed1 (release 1.4)
      - sign-off, SIGNOFF PASS (28 passed); power 270.06 mW; clock slew 41.6 ps at TT; own flat setup at SS func -17.7 (a miss)
      - 0 (sign-off, lockup borrowing); flat -17.7 at SS func
      - 0 (sign-off)

@@ -21,8 +21,12 @@ runs L7 to L11 rebuilt it identically), 126.6 x 85.6 um.*
 
 ## Status
 
-**Runs L16 and T23 (commit 7b14937) pass the sign-off command at both levels with `--record`**
-(`SIGNOFF PASS pfb_lane: 26 passed`, `SIGNOFF PASS pfb_top: 28 passed`), on a clean clone with
+**Release 1.4 is commit b0fbed1: both levels pass the sign-off command with `--release`**
+(`SIGNOFF PASS pfb_lane: 27 passed`, `SIGNOFF PASS pfb_top: 29 passed`, the record item
+comparing every figure with `runs/signoff.csv`), from `make signoff SIGNOFF_RECORD=--release`
+on the clone that built runs L16 and T23, moved to b0fbed1 once its build was done; that
+`make` rebuilt no stage and ended with status 2, from the two own checks in
+`signoff/pending`. Runs L16 and T23 passed with `--record` before it, on a clean clone with
 an empty `build/` folder that built the lane at 761928d and the top at 32c9bac, and ran the
 top's ECO stage again at 7b14937 (`runs/T23.rst`). This build carries three mends: a
 `SKEW_DELAY_k` write keeps the word that meets it at the line as word 0 of the new line (the
@@ -31,14 +35,14 @@ the `eqK_valid` gates take their reset at power-up too, and `clk_half` is constr
 divider's gate gives it, high for 500 ps in 2000 ps. The RTL changed after its freeze for the
 first two, so the block was laid out again rather than mended on the released database.
 
-It is not a release. The last release, 1.3 (df2db5c), has the three faults. The figures
+Release 1.3 (df2db5c) and the releases before it have the three faults. The figures
 below are T23's and L16's unless a row names another run: 270.06 mW at the top, 23.500 mW at
 the lane, hold at FF +0.2 ps (shift) and +4.3 ps (func).
 
 Two own checks miss on T23 (`signoff/pending`): the top's own clock targets, as on every run
 since T14, and the flat setup at SS in func by 17.7 ps at one endpoint, a commutator path to
 lane 7 whose launch clock is 87 ps later than its capture (below). `make handoff` has not been
-run on this build.
+run on release 1.4.
 
 ## Releases
 
@@ -47,6 +51,7 @@ run on this build.
 | 1.0 | a86d609 | L8, T15 | lane signed off; top SIGNOFF OPEN on setup (-14.9 ps at SS), hold (-9.9 ps at FF), slew (73 pins) and its own clock targets |
 | 1.1 | 4960778 | L11, T19 | both levels SIGNOFF PASS with `--release`; top open against two of its own clock targets |
 | 1.3 | df2db5c | L15, T22 (built from 7079099 to 832dce2) | both levels SIGNOFF PASS with `--release`; lane 23.500 mW, top 269.63 mW; own flat timing met; top open against two of its own clock targets; hand-off not run |
+| 1.4 | b0fbed1 | L16, T23 (built from 761928d to 7b14937) | both levels SIGNOFF PASS with `--release`; the skew-line restart, the divider in the reset hold and clk_half's waveform mended; lane 23.500 mW, top 270.06 mW; top open against two of its own clock targets and its flat setup at SS (-17.7 ps); hand-off not run |
 | 1.2 | 6a34be4 | L14, T21 (built at 17cd7f5) | both levels SIGNOFF PASS with `--release`; lane 23.500 mW, top 269.64 mW on the sign-off workload; top open against two of its own clock targets and its flat setup at SS (-2.0 ps) |
 
 From 1.0 to 1.1, each change with its run record:
@@ -80,7 +85,7 @@ own repair and ECO sessions, root pads from a step measured in place, `repair_de
 command from the flow's `repair_design_helper`, one procedure for the held nets, and the detailed router's
 violations after every pass with `make drt-passes-top`.
 
-Since 1.3, not released (`runs/T23.rst`): the skew line keeps the word that meets a
+From 1.3 to 1.4 (`runs/T23.rst`): the skew line keeps the word that meets a
 `SKEW_DELAY_k` write, the divider runs while the core reset pin is held, `clk_half`'s
 waveform in both SDCs, the testbench's SKEW_DELAY rewrites and `power_up` runs, and the ECO
 stage's first step, which moves a register off an upper clock-tree level to a leaf buffer.
@@ -165,7 +170,7 @@ Open:
   these figures. The domain skews that the specification requires pass at every corner.
 - **Hold at FF has 0.2 ps of margin** beyond the 10 ps hold uncertainty (T23, shift mode, a
   path that the ECO stage mended from -2.2 ps; +4.3 ps in func).
-- This build is not a release, and `make handoff` has not been run on it.
+- `make handoff` has not been run on release 1.4.
 - The fast-corner hold sessions before global routing (4_3) repair without the held
   setup-critical nets; the slow-corner session after each pair repairs setup, and the port
   strip after global routing takes out what they put on the ports' wires.
