@@ -934,15 +934,7 @@ module pfb_top_tb;
   // subcarrier streams count from 0 again, with FRAC_DELAY, RATE and every
   // correction at 0.
   task automatic run_skew_rewrites();
-    core_reset_assert();
-    repeat (30) @(drive_point);
-    for (int lane = 0; lane < LANES; lane++)
-      eq_pointer[lane] = 0;
-    core_reset_release();
-    @(drive_point);
-    first_access(WAIT_LIMIT);
-    repeat (40) @(drive_point);
-    configure(0, 0, 1);
+    restart_segment(eq_segment);
     write_skew(200);
     start_line_tracking();
     adc_start(2);
@@ -1014,6 +1006,21 @@ module pfb_top_tb;
     cfg_response(OPCODE_WRITE, STATUS_OK, 1, address, 0);
   endtask
 
+  // A core reset between two segments, after which the bench takes the given
+  // segment's expected samples and the second settings.
+  task automatic restart_segment(input int segment);
+    core_reset_assert();
+    repeat (30) @(drive_point);
+    eq_segment = segment;
+    for (int lane = 0; lane < LANES; lane++)
+      eq_pointer[lane] = 0;
+    core_reset_release();
+    @(drive_point);
+    first_access(WAIT_LIMIT);
+    repeat (40) @(drive_point);
+    configure(0, 0, 1);
+  endtask
+
   task automatic run_carry();
     bring_up(0);
     ready_mode = READY_RANDOM;
@@ -1028,16 +1035,7 @@ module pfb_top_tb;
 
     // Second segment after a core reset, with every Horner step of the even
     // lanes on the edge of its truncation
-    core_reset_assert();
-    repeat (30) @(drive_point);
-    eq_segment = 1;
-    for (int lane = 0; lane < LANES; lane++)
-      eq_pointer[lane] = 0;
-    core_reset_release();
-    @(drive_point);
-    first_access(WAIT_LIMIT);
-    repeat (40) @(drive_point);
-    configure(0, 0, 1);
+    restart_segment(1);
     adc_play(1);
     wait_outputs("carry boundary windows");
   endtask
