@@ -84,7 +84,7 @@ own-checks:
 own-checks-bad:
 	status=0; \
 	for target in cell-mix-bad clock-report-bad hold-buffers-bad flat-timing-bad xcheck-bad exception-proof-bad handoff-check-bad \
-	  scan-shift-lane-bad floorplan-check-bad; do \
+	  scan-shift-lane-bad floorplan-check-bad lane-abstract-bad; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

@@ -32,8 +32,11 @@ if {$clock_tree_built} {
   }
   close $insertion
 }
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-  $::env(ABSTRACT_DIR)/${design}_$corner.lib
+# The Liberty view's check arcs are tables over the input slew, with the derates in them
+# (view_checks.tcl). Its last step leaves the session without derates and input delays, so
+# nothing after it is timed.
+source $::env(FLOW_COMMON)/view_checks.tcl
+write_view_model ${design}_$corner $design $::env(ABSTRACT_DIR)/${design}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
 
 # The obstruction of each occupied layer is the bounding box of its shapes, which moves with

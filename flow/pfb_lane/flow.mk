@@ -48,6 +48,16 @@ lane-abstract: $(if $(filter 6_final.odb,$(LANE_ABSTRACT_ODB)),lane-final,lane-p
 	  cmp -s $$view $(LANE_BUILD)/abstract/$$(basename $$view) || cp $$view $(LANE_BUILD)/abstract/ || exit 1; \
 	done
 
+# The check in view_checks.tcl, on models moved by 1 ps at their largest slew, must stop the
+# view at the slow corner.
+.PHONY: lane-abstract-bad
+lane-abstract-bad:
+	rm -rf $(LANE_BUILD)/abstract_bad $(LANE_BUILD)/logs/abstract_bad.log
+	! $(LANE_FLOW) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_bad \
+	  CORNERS=WC ABSTRACT_ODB=$(LANE_ABSTRACT_ODB) ABSTRACT_DIR=$(LANE_BUILD)/abstract_bad VIEW_CHECK_OFFSET_PS=1
+	grep -q 'view checks: .* differs from its slacks by' $(LANE_BUILD)/logs/abstract_bad.log
+	test ! -e $(LANE_BUILD)/abstract_bad/pfb_lane_WC.lib
+
 # CI: the early sign-off on the globally placed database that lane-gpl-check leaves.
 lane-early: lane-floorplan
 	$(LANE_FLOW) $(LANE_RESULTS)/3_3_place_gp.odb
