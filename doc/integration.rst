@@ -429,7 +429,10 @@ with ``MANIFEST.txt`` giving each file's size, SHA-256 and the commit that built
      - the abstract, with each layer's obstruction cut to the outline
    * - ``LEVEL_SS.lib``, ``_TT``, ``_FF``
      - the timing view at each corner. The library names are the flow's (``pfb_top_WC`` at
-       SS), and the manifest gives each file's process, voltage and temperature.
+       SS), and the manifest gives each file's process, voltage and temperature. Each
+       input's setup and hold arcs are tables over the slew at the pin, from 5 to 320 ps,
+       and carry the level's 5% derate on its own cells and wires; the delay arcs to the
+       outputs carry none, as the parent's derate applies to them.
    * - ``LEVEL.v``, ``LEVEL_physical.v``
      - the netlist without tap, fill and decap cells, and the one with them and every supply
        connection, for LVS

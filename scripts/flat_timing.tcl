@@ -145,6 +145,46 @@ foreach check $::env(FLAT_CHECKS) {
             $corner $mode $margin $endpoint $passed]
     }
 }
+
+# PATHS THROUGH NAMED PINS
+# FLAT_THROUGH gives pairs of a name and a pin pattern: the worst setup slack of the paths
+# through those pins, with its endpoint and startpoint, and how many endpoints miss. A
+# borrowing latch at the end would give 0, so such paths are left out of the worst.
+if {[info exists ::env(FLAT_THROUGH)] && "setup" in $::env(FLAT_CHECKS)} {
+    foreach {name pattern} $::env(FLAT_THROUGH) {
+        set pins [get_pins $pattern]
+        if {![llength $pins]} {
+            error "FLAT_THROUGH $name: no pin matches $pattern"
+        }
+        set ends {}
+        foreach end [find_timing_paths -path_delay max -through $pins -group_path_count 1000000 \
+            -endpoint_path_count 1 -sort_by_slack] {
+            if {![$end is_latch_check]} {
+                lappend ends $end
+            }
+        }
+        if {![llength $ends]} {
+            puts $out [format "FAIL flat setup %s %-5s through %s (%s): no timed path" $corner $mode $name $pattern]
+            incr failures
+            continue
+        }
+        set first [lindex $ends 0]
+        set worst [sta::time_sta_ui [$first slack]]
+        set violated 0
+        foreach end $ends {
+            if {[$end slack] < 0} {
+                incr violated
+            }
+        }
+        set result [expr {$worst >= 0 ? "PASS" : "FAIL"}]
+        if {$worst < 0} {
+            incr failures
+        }
+        puts $out [format "%s flat setup %s %-5s through %s (%s, %d pins, %d endpoints): worst %.1f ps at %s from %s, %d endpoints violated" \
+            $result $corner $mode $name $pattern [llength $pins] [llength $ends] $worst \
+            [get_full_name [$first pin]] [get_full_name [get_property $first startpoint]] $violated]
+    }
+}
 close $out
 
 set in [open $report.txt]

@@ -117,8 +117,10 @@ FLAT_STA  = sta -threads 2 -no_splash -exit scripts/flat_timing.tcl
 
 flat_libs = $(foreach lib,$(call report_libs,flow/$(1)/config.mk,$(2)),$(if $(findstring pfb_lane,$(notdir $(lib))),,$(lib)))
 flat_pfb_lane = FLAT_NETLISTS="$(FLAT_LANE_NETLIST)" FLAT_SPEF=$(FLAT_LANE_SPEF) FLAT_BLOCK= FLAT_BLOCK_SPEF=
+# At the top, the paths into the lanes' data inputs from the commutator are reported on
+# their own, every lane together.
 flat_pfb_top  = FLAT_NETLISTS="$(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST)" FLAT_SPEF=$(FLAT_TOP_SPEF) \
-  FLAT_BLOCK=pfb_lane FLAT_BLOCK_SPEF=$(FLAT_LANE_SPEF)
+  FLAT_BLOCK=pfb_lane FLAT_BLOCK_SPEF=$(FLAT_LANE_SPEF) FLAT_THROUGH="commutator_to_lanes u_lane*/br_in_*"
 
 # $(call flat_timing,LEVEL,CORNER,MODE,CHECKS,SDC,REPORT)
 flat_timing = FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_CHECKS="$(4)" FLAT_LIBERTY="$(call flat_libs,$(1),$(2))" \
@@ -156,6 +158,18 @@ flat-timing-bad:
 	grep -q 'clk_core -period 100 ' $(REPORTS)/bad/pfb_lane_func_fast.sdc
 	! $(call flat_timing,pfb_lane,SS,func,setup,$(REPORTS)/bad/pfb_lane_func_fast.sdc,$(REPORTS)/bad/flat_SS_func)
 	grep -q '^FAIL flat setup SS func' $(REPORTS)/bad/flat_SS_func.txt
+	$(MAKE) --no-print-directory flat-timing-through-bad
+
+# The top's functional SDC with a 500 ps core clock must fail the paths into the lanes.
+.PHONY: flat-timing-through-bad
+flat-timing-through-bad:
+	mkdir -p $(REPORTS)/bad
+	rm -f $(REPORTS)/bad/flat_top_SS_func.txt
+	sed 's/^create_clock -name clk_core -period 1000 /create_clock -name clk_core -period 500 /' \
+	  constraints/pfb_top_func.sdc > $(REPORTS)/bad/pfb_top_func_fast.sdc
+	grep -q 'clk_core -period 500 ' $(REPORTS)/bad/pfb_top_func_fast.sdc
+	! $(call flat_timing,pfb_top,SS,func,setup,$(REPORTS)/bad/pfb_top_func_fast.sdc,$(REPORTS)/bad/flat_top_SS_func)
+	grep -q '^FAIL flat setup SS func  through commutator_to_lanes' $(REPORTS)/bad/flat_top_SS_func.txt
 
 # DETAILED ROUTING BY PASS
 # The top's detailed router's time, violations and memory by pass, and where each pass's
