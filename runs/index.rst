@@ -496,12 +496,32 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - 0
      - 0 violations (ECO route); sign-off DRC clean
      - 7,291
+   * - L17
+     - lane
+     - L16's routed database, views written again at bd5f200 (check arcs as tables over the input slew, with the derates); sign-off with ``--record`` at c6aa88b
+     - sign-off, SIGNOFF PASS (26 passed); every figure as L16; on T23's database the new views make the sign-off command's top timing miss setup at SS by 18.4 ps on the path that the flat timing missed by 17.7
+     - +20.1 (sign-off)
+     - 0
+     - +12.0 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 6,307 (as L13)
+   * - T24
+     - top
+     - the clone of T23, bd5f200 (views of L17), from synthesis; sign-off with ``--record`` at c6aa88b
+     - sign-off, SIGNOFF PASS (28 passed); power 270.15 mW; own flat timing met at every corner and mode (SS func +6.1 without borrowing, the paths into the lanes +56.9)
+     - 0 (sign-off, lockup borrowing); flat +6.1 at SS func
+     - 0 (sign-off)
+     - +0.04 at FF (sign-off, shift)
+     - 0
+     - 0 violations (router, 37.3 min; ECO route); sign-off DRC clean
+     - 7,326; 42,968 synthesized
 
 Run T3 (commit 87b50d4) was stopped in global placement once the configuration input buffer
 of commit 97cab12 was ready, since T4 carries both fixes.
 
 Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``, ``T4.rst``, ``L4.rst``,
-``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), ``T16.rst`` (with L9), ``T17.rst``, ``T18.rst`` (with L10), ``T19.rst`` (with L11), ``P1.rst``, ``L12.rst``, ``P2.rst``, ``L13.rst``, ``T20.rst``, ``S1.rst``, ``T21.rst`` (with L14), ``T22.rst`` (with L15), ``T23.rst`` (with L16), and
+``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), ``T16.rst`` (with L9), ``T17.rst``, ``T18.rst`` (with L10), ``T19.rst`` (with L11), ``P1.rst``, ``L12.rst``, ``P2.rst``, ``L13.rst``, ``T20.rst``, ``S1.rst``, ``T21.rst`` (with L14), ``T22.rst`` (with L15), ``T23.rst`` (with L16), ``T24.rst`` (with L17), and
 ``ir_grid.rst`` for the top's power grid, ``eco_route.rst`` for the ECO stage's route step on
 a copy of the lane. The sign-off command's recorded figures are
 in ``signoff.csv``.

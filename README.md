@@ -8,10 +8,10 @@ equalizer at 500 MHz. It is built in ASAP7 at 1.0 GHz as a top level (`pfb_top`,
 eight hardened lane partitions (`pfb_lane`), eight 128x64 skew-line SRAMs and one 256x32 profile
 SRAM.
 
-<img src="doc/images/pfb_top_T23_routed.png" width="120" alt="routed top level, run T23">
+<img src="doc/images/pfb_top_T24_routed.png" width="120" alt="routed top level, run T24">
 <img src="doc/images/pfb_lane_routed.png" width="330" alt="routed lane, run L6">
 
-*Left, the top routed on its L (run T23, commit 7b14937), drawn as cell outlines
+*Left, the top routed on its L (run T24, commit bd5f200), drawn as cell outlines
 with its clock trunks over them: clk_core red, clk_half blue, clk_adc yellow. The lane column
 stands on the east edge,
 lane 0 north, the spine with the skew-line SRAMs west of it, the notch at the south-west.
@@ -21,28 +21,29 @@ runs L7 to L11 rebuilt it identically), 126.6 x 85.6 um.*
 
 ## Status
 
-**Release 1.4 is commit b0fbed1: both levels pass the sign-off command with `--release`**
-(`SIGNOFF PASS pfb_lane: 27 passed`, `SIGNOFF PASS pfb_top: 29 passed`, the record item
-comparing every figure with `runs/signoff.csv`), from `make signoff SIGNOFF_RECORD=--release`
-on the clone that built runs L16 and T23, moved to b0fbed1 once its build was done; that
-`make` rebuilt no stage and ended with status 2, from the two own checks in
-`signoff/pending`. Runs L16 and T23 passed with `--record` before it, on a clean clone with
-an empty `build/` folder that built the lane at 761928d and the top at 32c9bac, and ran the
-top's ECO stage again at 7b14937 (`runs/T23.rst`). This build carries three mends: a
-`SKEW_DELAY_k` write keeps the word that meets it at the line as word 0 of the new line (the
-old RTL lost it), the divider runs while `rst_core_n` is held so that the `clk_half` flops and
-the `eqK_valid` gates take their reset at power-up too, and `clk_half` is constrained as the
-divider's gate gives it, high for 500 ps in 2000 ps. The RTL changed after its freeze for the
-first two, so the block was laid out again rather than mended on the released database.
+**The current build is runs L17 and T24 (commit bd5f200): both levels pass the sign-off
+command with `--record`** (`SIGNOFF PASS pfb_lane: 26 passed`, `SIGNOFF PASS pfb_top: 28
+passed`, `make signoff` at c6aa88b on the clone that built L16 and T23), and the project's own
+flat timing now meets setup and hold at every corner in both modes: +6.1 ps at SS in func
+without borrowing, and +56.9 ps on every path from the commutator into the lanes, which T23
+missed by 17.7 ps (`runs/T24.rst`). The lane's timing views had hidden that miss: their setup
+and hold arcs were taken at an input slew of 0 and without the lane's 5% derate, so the
+sign-off command's top timing, and the top's own repair, which time the lanes through those
+views, saw the path 44 ps better than it is. The views' check arcs are now tables over the
+input slew with the derate in them (`flow/common/view_checks.tcl`); on T23's unchanged
+database the sign-off command then misses the same path by 18.4 ps. L17 is L16's routed lane
+with these views, and T24 is the top laid out again on them from synthesis, with T23's RTL and
+constraints. No ECO script or patch of T23's database was made, so none is left.
 
-Release 1.3 (df2db5c) and the releases before it have the three faults. The figures
-below are T23's and L16's unless a row names another run: 270.06 mW at the top, 23.500 mW at
-the lane, hold at FF +0.2 ps (shift) and +4.3 ps (func).
+**Release 1.4 (commit b0fbed1) is the last release**: both levels passed with `--release` on
+runs L16 and T23, which carry the three mends of 1.4 (the skew-line restart, the divider in the
+reset hold, `clk_half`'s waveform) and the flat setup miss above. No release run has been made
+on T24. Release 1.3 (df2db5c) and the releases before it have the three faults. The figures
+below are T24's and L17's unless a row names another run: 270.15 mW at the top, 23.500 mW at
+the lane, hold at FF +0.04 ps (shift) and +1.5 ps (func).
 
-Two own checks miss on T23 (`signoff/pending`): the top's own clock targets, as on every run
-since T14, and the flat setup at SS in func by 17.7 ps at one endpoint, a commutator path to
-lane 7 whose launch clock is 87 ps later than its capture (below). `make handoff` has not been
-run on release 1.4.
+One own check misses on T24 (`signoff/pending`): the top's own clock targets, as on every run
+since T14. `make handoff` has not been run on T24 or on release 1.4.
 
 ## Releases
 
@@ -90,6 +91,10 @@ From 1.3 to 1.4 (`runs/T23.rst`): the skew line keeps the word that meets a
 waveform in both SDCs, the testbench's SKEW_DELAY rewrites and `power_up` runs, and the ECO
 stage's first step, which moves a register off an upper clock-tree level to a leaf buffer.
 
+After 1.4, not released (`runs/T24.rst`): the lane's timing views with their check arcs as
+tables over the input slew and with the derate in them, the top laid out again on them, and
+the own flat report of the paths into the lanes.
+
 Power on the sign-off workload at TT, before and after, by group: `runs/T20.rst` (release 1.1
 against T20, every group) and `runs/T21.rst` (the groups that moved in T21: the top's
 `clk_core` taps 10.03 mW in release 1.1, 4.29 in T20, 5.96 in T21; total 319.77, 267.76 and
@@ -99,36 +104,43 @@ against T20, every group) and `runs/T21.rst` (the groups that moved in T21: the 
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| samples per valid cycle, each lane | 2.0 | 2.0 at both levels | sign-off bench, L16 and T23 |
-| lane power on the sign-off workload, TT | at most 24.5 mW | 23.500 mW (release 1.1: 27.216) | L16 (as L13 to L15), sign-off |
-| top power on the sign-off workload, TT | at most 287.8 mW | 270.06 mW (release 1.1: 319.77; T22 269.63) | T23, sign-off |
-| correction latency at the ports | at most 20 core cycles | 20 at rate 0xFFFF, 18 at rate 0 | top bench `latency`, 22ea13e; sign-off bench T23: 20 |
-| lane setup at SS (sign-off) | met | +20.1 ps | L16 (as L13) |
-| lane hold, worst corner (sign-off) | met | +12.0 ps at FF | L16 (as L13) |
-| top setup, every corner and mode (sign-off) | met | 0.0 ps at every corner, from paths into scan lockup latches that borrow time; output setup at SS +76.7 ps; flat timing met at every corner and mode but SS in func, -17.7 ps at `u_lane7/pair_data[16]` (a miss; T22 +10.3 ps) | T23 (sign-off and `make flat-timing`) |
-| top hold at SS / TT / FF, func (sign-off) | met | +27.7 / +13.9 / +4.3 ps | T23 |
-| top hold at SS / TT / FF, shift (sign-off) | met | +28.7 / +13.9 / +0.2 ps (T15: -9.9 ps at FF) | T23 |
-| flat hold at TT, both modes | met | +13.9 ps in func and in shift (flat hold at FF +3.2 / +0.2 ps) | T23 with L16 in every lane, `make flat-timing` |
-| skew within a lane | 80 ps (50 budgeted) | clk_core 23.6 / 17.8 / 16.1 ps, clk_half 7.9 / 5.8 / 4.8 ps at SS / TT / FF | L16 (as L13), own clock report |
-| skew across a domain | 100 ps | 56.3 ps clk_core, 81.3 ps clk_half at SS | T23, own clock report (SPEF) |
-| insertion at the flops | 600 ps clk_core, 710 ps clk_half, 350 ps clk_adc | 503.3, 553.1 and 221.3 ps at SS | T23, own clock report |
-| top trunk to the lane pins | at most 330 ps, pins within 10 ps | 293.0 to 301.3 ps at SS (clk_core); clk_core pins within 8.3 ps (SS), 7.2 (TT), 6.5 (FF); clk_half pins within 10.4 (a miss) / 9.6 / 9.1 ps | T23, own clock report |
-| clk_half against clk_core at the lane pins | within 30 ps | +6.6 to +9.8 ps at SS | T23, own clock report |
-| top flops against the lanes' mean arrival | within 20 ps | -18.2 to +38.1 ps clk_core, -37.2 to +44.1 ps clk_half at SS, the latest of each a scan lockup latch (a miss) | T23, own clock report |
-| SRAM clock tap lead | at most 35 ps, and no SRAM after its registers | 22.9 to 34.3 ps at SS, 17.8 to 30.9 ps at FF | T23, own clock report |
-| hold buffers | under 8% of cell area, each level | lane 4.62%; top 4.18% (scan 3.20%) | L16, T23 |
-| SLVT share of cells | at most 28% | lane 10.9%; top 14.7% | L16, T23 |
+| samples per valid cycle, each lane | 2.0 | 2.0 at both levels | sign-off bench, L17 and T24 |
+| lane power on the sign-off workload, TT | at most 24.5 mW | 23.500 mW (release 1.1: 27.216) | L17 (as L13 to L16), sign-off |
+| top power on the sign-off workload, TT | at most 287.8 mW | 270.15 mW (release 1.1: 319.77; T23 270.06) | T24, sign-off |
+| correction latency at the ports | at most 20 core cycles | 20 at rate 0xFFFF, 18 at rate 0 | top bench `latency`, 22ea13e; sign-off bench T24: 20 |
+| lane setup at SS (sign-off) | met | +20.1 ps | L17 (as L13) |
+| lane hold, worst corner (sign-off) | met | +12.0 ps at FF | L17 (as L13) |
+| top setup, every corner and mode (sign-off) | met | 0.0 ps at every corner, from paths into scan lockup latches that borrow time; output setup at SS +35.9 ps; flat timing met at every corner and mode, at SS in func +6.1 ps without borrowing (`reg_addr[38]`) and +56.9 ps on the paths from the commutator into the lanes (T23: -17.7 ps) | T24 (sign-off and `make flat-timing`) |
+| top hold at SS / TT / FF, func (sign-off) | met | +22.8 / +12.1 / +1.5 ps | T24 |
+| top hold at SS / TT / FF, shift (sign-off) | met | +24.2 / +12.1 / +0.04 ps (T15: -9.9 ps at FF) | T24 |
+| flat hold at TT, both modes | met | +12.1 ps in func and in shift (flat hold at FF +1.5 / 0.0 ps) | T24 with L17 in every lane, `make flat-timing` |
+| skew within a lane | 80 ps (50 budgeted) | clk_core 23.6 / 17.8 / 16.1 ps, clk_half 7.9 / 5.8 / 4.8 ps at SS / TT / FF | L17 (as L13), own clock report |
+| skew across a domain | 100 ps | 54.8 ps clk_core, 85.3 ps clk_half at SS | T24, own clock report (SPEF) |
+| insertion at the flops | 600 ps clk_core, 710 ps clk_half, 350 ps clk_adc | 502.1, 552.7 and 226.2 ps at SS | T24, own clock report |
+| top trunk to the lane pins | at most 330 ps, pins within 10 ps | 292.4 to 303.1 ps at SS (clk_core); clk_core pins within 10.8 ps (SS, a miss; T23 8.3), 9.8 (TT), 9.2 (FF); clk_half pins within 13.3 / 12.3 / 11.5 ps (a miss) | T24, own clock report |
+| clk_half against clk_core at the lane pins | within 30 ps | +7.1 to +10.2 ps at SS | T24, own clock report |
+| top flops against the lanes' mean arrival | within 20 ps | -15.0 to +36.6 ps clk_core, -42.4 to +43.0 ps clk_half at SS, the latest of each a scan lockup latch (a miss) | T24, own clock report |
+| SRAM clock tap lead | at most 35 ps, and no SRAM after its registers | 20.6 to 33.5 ps at SS, 0.9 to 31.9 ps at FF | T24, own clock report |
+| hold buffers | under 8% of cell area, each level | lane 4.62%; top 4.66% (scan 3.26%) | L17, T24 |
+| SLVT share of cells | at most 28% | lane 10.9%; top 14.5% | L17, T24 |
 | lane outline | 3:2 at 58%, M1 to M6, frozen 10,850 um2 at most | die 126.576 x 85.590 um (10,833.6 um2) | L8 |
 | top outline | channels at most 12 um, M1 to M7, frozen 174,200 um2 at most | L in 223.344 x 779.760 um (174,155 um2), 4.3 um between lanes | T19 |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.40% (L11); top 0.458% on each rail (3.21 mV) | L11; T23 |
-| DRC, LVS | clean | clean at both levels | L16, T23 |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.40% (L11); top 0.458% on each rail (3.21 mV) | L11; T24 |
+| DRC, LVS | clean | clean at both levels | L17, T24 |
 | mutants | 26 of 30, 14 of 20 in control | lane 30/30 and 20/20; top 29/30 and 20/20, the survivor (the ingest's) proven equivalent under the specification's clocks (`formal/`) | L8; T23; proof on 31618c9 |
 | coverage, lines and branches | 90% | lane 100% and 100%; top 99.8% and 99.7% | L8; T23 |
-| scan shift through every chain | every chain | lane 2 of 2; top 16 of 16 | L16, T23, `make scan-shift-top` |
-| cells | plan: lane about 41,500, top about 41,000 of its own | lane 41,501 synthesized, 44,748 routed; top 42,968 synthesized (T23; 41,885 in T22), 48,443 placed standard cells routed (T18) | L8, T18, T23 |
+| scan shift through every chain | every chain | lane 2 of 2; top 16 of 16 | L17, T24, `make scan-shift-top` |
+| cells | plan: lane about 41,500, top about 41,000 of its own | lane 41,501 synthesized, 44,748 routed; top 42,968 synthesized (T23 and T24; 41,885 in T22), 48,443 placed standard cells routed (T18) | L8, T18, T24 |
 | CI | about 20 minutes | 938 s with the package install, from an empty HOME | CI of f258125 |
 
 Closed:
+- Flat setup at SS in func: +6.1 ps without borrowing on T24, and +56.9 ps on the 272 paths
+  from the commutator into the lanes, which T23 missed by 17.7 ps. The cause was the lane's
+  timing views, whose setup and hold arcs ignored the slew at the pin and the lane's 5%
+  derate; they are now tables over the slew with the derate in them, and the top was laid out
+  again on them (commits bd5f200, c6aa88b; `runs/T24.rst`). `make lane-abstract-bad` shows the
+  view's own consistency check stopping a bad view, and `make flat-timing-through-bad` the new
+  flat report failing the paths into the lanes with a 500 ps core clock.
 - A `SKEW_DELAY_k` write during traffic keeps the word that meets it at the line, as word 0
   of the new line, so every word leaves through the old line or the new one. The bench's
   skew run sends 62 rewrites in traffic and with the ADC stopped; on the old RTL it failed
@@ -140,15 +152,15 @@ Closed:
   starts. The four-state run checks the eq valids from C9 of the power-up hold and `clk_half`
   from the divider's restart.
 - `clk_half` is constrained as the gate gives it, high for 500 ps in 2000 ps, and both levels
-  were timed in both modes at every corner with it (L16, T23).
+  were timed in both modes at every corner with it (L16, T23, T24).
 - A register that the tree builder leaves among the leaf buffers' inputs moves to a leaf buffer
-  in the ECO stage; on T23 it took the clock slew at TT from 111.63 ps to 41.6 ps.
-- Power at both levels on the sign-off workload: lane 23.500 mW (target 24.5), top 270.06 mW
+  in the ECO stage; on T23 it took the clock slew at TT from 111.63 ps to 41.6 ps. On T24 the
+  step found no such register (slew 39.1 ps at TT).
+- Power at both levels on the sign-off workload: lane 23.500 mW (target 24.5), top 270.15 mW
   (target 287.8).
-- The own checks on T23 pass but for the two in `signoff/pending`: hold buffers by cause,
-  cell mix, flat hold at every corner, flat setup at TT and FF, the four-state run, the
-  exception proof, the scan shift through 2 lane and 16 top chains, and the lane's clock
-  report.
+- The own checks on T24 pass but for the one in `signoff/pending`: flat timing at every corner
+  and mode, hold buffers by cause, cell mix, the four-state run, the exception proof, the scan
+  shift through 2 lane and 16 top chains, and the lane's clock report.
 - The hand-off of release 1.2 (`make handoff` on T21's build) timed all twelve level, mode and
   corner cases from the hand-off alone as the project's own timing does; `make
   handoff-check-bad` fails on a hand-off without the generated clock and on one with an output
@@ -157,20 +169,20 @@ Closed:
   and reset lengths (`make ingest-proof`).
 
 Open:
-- **Flat setup at SS in func misses by 17.7 ps** at one endpoint on T23 (`signoff/pending`,
-  `top_flat_timing`): `u_commutator/br_data[240]` into `u_lane7/pair_data[16]`. The
-  commutator's flop takes its clock 87 ps after lane 7's flop (51 ps after the lanes' mean,
-  the clock target below), and the data crosses from the north arm to the southern lane in
-  808 ps before the lane's 150 ps of input hold buffers. The sign-off command's top timing on
-  the lane views meets this path. No ECO for it has been tried.
-- **Own clock targets** (`signoff/pending`, `top_clock_tree`), on T23 at SS: the clk_half lane
-  pins stand within 10.4 ps against 10, and the top's flops against the lanes' mean arrival
-  come -18.2 to +38.1 ps (clk_core) and -37.2 to +44.1 ps (clk_half) against 20. The latest
-  sink of each clock is a scan lockup latch. Five runs (T14, T15, T16/T17, T21, T22) missed
-  these figures. The domain skews that the specification requires pass at every corner.
-- **Hold at FF has 0.2 ps of margin** beyond the 10 ps hold uncertainty (T23, shift mode, a
-  path that the ECO stage mended from -2.2 ps; +4.3 ps in func).
-- `make handoff` has not been run on release 1.4.
+- **Own clock targets** (`signoff/pending`, `top_clock_tree`), on T24 at SS: the lane pins stand
+  within 10.8 ps (`clk_core`; T23 8.3, met) and 13.3 ps (`clk_half`) against 10, and the top's
+  flops against the lanes' mean arrival come -15.0 to +36.6 ps (`clk_core`) and -42.4 to +43.0
+  ps (`clk_half`) against 20. The latest sink of each clock is a scan lockup latch. Six runs
+  (T14, T15, T16/T17, T21, T22, T23) missed these figures before. The domain skews that the
+  specification requires pass at every corner.
+- **Hold at FF has 0.04 ps of margin** beyond the 10 ps hold uncertainty (T24, shift mode, a
+  path that the ECO stage mended from -3.9 ps, which works with a margin of 0; +1.5 ps in
+  func). The smallest SRAM clock lead at FF is 0.9 ps against a floor of 0.
+- The lanes' views time their clock pins at a slew of 0; the top delivers `clk_core` to the lane's
+  first clock buffer with 37 ps of slew at SS and 33 at FF (T23), which moves the lane's own
+  insertion by about 6 ps in a lane timed alone. The flat timing, which sees it, meets hold.
+- `make handoff` has not been run on T24 or on release 1.4; the top's hand-off views now pass
+  through the same check-arc step, which has run on the lane only.
 - The fast-corner hold sessions before global routing (4_3) repair without the held
   setup-critical nets; the slow-corner session after each pair repairs setup, and the port
   strip after global routing takes out what they put on the ports' wires.
@@ -200,7 +212,7 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 |---|---|
 | `make check` | the landing checks that CI runs: model self-test, case regeneration, bench, coverage and mutants at both levels, the lane flow through global placement with its checks, early sign-off of both levels, the floorplan and scan target check (and that check failing on a bad setting), the four-state run (and that run failing on a bad RTL copy), the hand-off SDC rewriting on made-up clock arrivals (and its refusal of two bad inputs) |
 | `make cases` | regenerates `tests/cases` from the model |
-| `make lane-final`, `make lane-abstract` | the lane to GDS, and its views for the top (LEF, Liberty per corner, mean insertion per clock) |
+| `make lane-final`, `make lane-abstract` | the lane to GDS, and its views for the top (LEF, Liberty per corner with its check arcs over the input slew and with the derate, mean insertion per clock); `make lane-abstract-bad` must stop a view whose arcs disagree with the lane's timing |
 | `make top-place`, `make top-grt`, `make top-final` | the top through placement, through its repaired global routes, and to GDS (with the ECO stage on the routed database), on the lane's views |
 | `make top-judge JUDGE_ODB=5_1_grt.odb` | the flow's own timer at SS, TT and FF in both modes on a stage's database: worst slacks, slew, lane-pin and tap arrivals (a judge before routing, not a sign-off figure) |
 | `make signoff` | both levels from the checkout to GDS, `signoff run --record` on each, and the own checks; it takes hours. `make signoff SIGNOFF_RECORD=--release` is the release run |
