@@ -149,26 +149,24 @@ flat-timing-lane:
 flat-timing:
 	+$(call flat_level,pfb_top)
 
-# The lane's functional SDC with a 100 ps core clock must fail setup at SS.
+# $(call flat_bad,LEVEL,PERIOD,REPORT) times LEVEL at SS in func with a core clock of PERIOD ps,
+# where the timing must fail.
+flat_bad = mkdir -p $(REPORTS)/bad && rm -f $(REPORTS)/bad/$(3).txt && \
+  sed 's/^create_clock -name clk_core -period 1000 /create_clock -name clk_core -period $(2) /' \
+    constraints/$(1)_func.sdc > $(REPORTS)/bad/$(1)_func_fast.sdc && \
+  grep -q 'clk_core -period $(2) ' $(REPORTS)/bad/$(1)_func_fast.sdc && \
+  ! $(call flat_timing,$(1),SS,func,setup,$(REPORTS)/bad/$(1)_func_fast.sdc,$(REPORTS)/bad/$(3))
+
+# The lane with a 100 ps core clock must fail setup at SS, and the top with a 500 ps one the
+# paths into the lanes.
 flat-timing-bad:
-	mkdir -p $(REPORTS)/bad
-	rm -f $(REPORTS)/bad/flat_SS_func.txt
-	sed 's/^create_clock -name clk_core -period 1000 /create_clock -name clk_core -period 100 /' \
-	  constraints/pfb_lane_func.sdc > $(REPORTS)/bad/pfb_lane_func_fast.sdc
-	grep -q 'clk_core -period 100 ' $(REPORTS)/bad/pfb_lane_func_fast.sdc
-	! $(call flat_timing,pfb_lane,SS,func,setup,$(REPORTS)/bad/pfb_lane_func_fast.sdc,$(REPORTS)/bad/flat_SS_func)
+	$(call flat_bad,pfb_lane,100,flat_SS_func)
 	grep -q '^FAIL flat setup SS func' $(REPORTS)/bad/flat_SS_func.txt
 	$(MAKE) --no-print-directory flat-timing-through-bad
 
-# The top's functional SDC with a 500 ps core clock must fail the paths into the lanes.
 .PHONY: flat-timing-through-bad
 flat-timing-through-bad:
-	mkdir -p $(REPORTS)/bad
-	rm -f $(REPORTS)/bad/flat_top_SS_func.txt
-	sed 's/^create_clock -name clk_core -period 1000 /create_clock -name clk_core -period 500 /' \
-	  constraints/pfb_top_func.sdc > $(REPORTS)/bad/pfb_top_func_fast.sdc
-	grep -q 'clk_core -period 500 ' $(REPORTS)/bad/pfb_top_func_fast.sdc
-	! $(call flat_timing,pfb_top,SS,func,setup,$(REPORTS)/bad/pfb_top_func_fast.sdc,$(REPORTS)/bad/flat_top_SS_func)
+	$(call flat_bad,pfb_top,500,flat_top_SS_func)
 	grep -q '^FAIL flat setup SS func  through commutator_to_lanes' $(REPORTS)/bad/flat_top_SS_func.txt
 
 # DETAILED ROUTING BY PASS
