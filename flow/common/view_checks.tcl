@@ -42,7 +42,7 @@ proc view_model_checks {file} {
         error "view checks: $file: $pin $type ${edge}_constraint is a table ($template), not a scalar"
       }
     } elseif {$edge ne "" && [regexp {^\s*values\("([^"]+)"\)} $line -> value]} {
-      if {$type ni {setup_rising hold_rising}} {
+      if {$type ni {setup_rising hold_rising setup_falling hold_falling}} {
         error "view checks: $file: $pin has a check arc of type $type, which this script does not time"
       }
       dict set checks [list $pin $related $type $edge] [string trim $value]
@@ -69,15 +69,18 @@ proc view_port_clocks {} {
 }
 
 # The worst slack of a check arc: paths from the port, starting with the arc's transition,
-# captured by the clock.
+# captured at the clock's edge that the arc names (with a clock, -rise_to and -fall_to name
+# the capturing edge, not the data's transition).
 proc view_check_slack {key clocks} {
   lassign $key pin related type edge
   if {![dict exists $clocks $related]} {
     error "view checks: $pin is checked against $related, which carries no clock"
   }
-  set side [expr {$type eq "setup_rising" ? "max" : "min"}]
+  regexp {^(setup|hold)_(rising|falling)$} $type -> check clock_edge
+  set side [expr {$check eq "setup" ? "max" : "min"}]
+  set to [expr {$clock_edge eq "rising" ? "-rise_to" : "-fall_to"}]
   set paths [find_timing_paths -path_delay $side -${edge}_from [get_ports $pin] \
-    -to [get_clocks [dict get $clocks $related]]]
+    $to [get_clocks [dict get $clocks $related]]]
   if {![llength $paths]} {
     error "view checks: no $side path from $pin ($edge) to [dict get $clocks $related]"
   }
