@@ -125,3 +125,31 @@ Layout
 
 .. image:: ../doc/images/pfb_top_T24_routed.png
    :width: 120
+
+Release run (release 1.5)
+-------------------------
+
+Commit 7237bea adds this record's figures to ``runs/signoff.csv``. The clone was moved to it
+once its build was done, and ``make signoff SIGNOFF_RECORD=--release`` ran there (07:18 to
+08:03): it wrote the lane's views again with the same content, rebuilt no stage, and both
+levels passed with the record item comparing every figure::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pfb_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pfb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``make`` ended with status 2, from the own clock report alone.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN="T24 with L17"`` ran on the same clone after the release run, at
+3e49e8e (08:16 to 08:47). At release 1.5's commit the top's view stopped on ``adc_valid``'s
+``hold_falling`` arc, which the check-arc step did not time; 3e49e8e times falling-edge arcs at
+their own clock edge and leaves the lane's view byte for byte the same. The top's views carry
+728 check arcs, moved by the derates by up to 38.4 ps at SS, 29.2 at TT and 24.1 at FF. All
+twelve cases timed from the hand-off alone passed, no endpoint more than 0.001 ps from the
+project's timing of the routed databases (top at FF in shift: worst hold 0.038 ps, reference
+0.038). The manifest names the checkout as dirty only for the run logs left untracked in the
+clone's root.

@@ -508,7 +508,7 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - 6,307 (as L13)
    * - T24
      - top
-     - the clone of T23, bd5f200 (views of L17), from synthesis; sign-off with ``--record`` at c6aa88b
+     - the clone of T23, bd5f200 (views of L17), from synthesis; sign-off with ``--record`` at c6aa88b, then ``--release`` at 7237bea (release 1.5)
      - sign-off, SIGNOFF PASS (28 passed); power 270.15 mW; own flat timing met at every corner and mode (SS func +6.1 without borrowing, the paths into the lanes +56.9)
      - 0 (sign-off, lockup borrowing); flat +6.1 at SS func
      - 0 (sign-off)

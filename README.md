@@ -21,29 +21,36 @@ runs L7 to L11 rebuilt it identically), 126.6 x 85.6 um.*
 
 ## Status
 
-**The current build is runs L17 and T24 (commit bd5f200): both levels pass the sign-off
-command with `--record`** (`SIGNOFF PASS pfb_lane: 26 passed`, `SIGNOFF PASS pfb_top: 28
-passed`, `make signoff` at c6aa88b on the clone that built L16 and T23), and the project's own
-flat timing now meets setup and hold at every corner in both modes: +6.1 ps at SS in func
-without borrowing, and +56.9 ps on every path from the commutator into the lanes, which T23
-missed by 17.7 ps (`runs/T24.rst`). The lane's timing views had hidden that miss: their setup
-and hold arcs were taken at an input slew of 0 and without the lane's 5% derate, so the
-sign-off command's top timing, and the top's own repair, which time the lanes through those
-views, saw the path 44 ps better than it is. The views' check arcs are now tables over the
-input slew with the derate in them (`flow/common/view_checks.tcl`); on T23's unchanged
-database the sign-off command then misses the same path by 18.4 ps. L17 is L16's routed lane
-with these views, and T24 is the top laid out again on them from synthesis, with T23's RTL and
-constraints. No ECO script or patch of T23's database was made, so none is left.
+**Release 1.5 is commit 7237bea: both levels pass the sign-off command with `--release`**
+(`SIGNOFF PASS pfb_lane: 27 passed`, `SIGNOFF PASS pfb_top: 29 passed`, the record item
+comparing every figure with `runs/signoff.csv`), from `make signoff SIGNOFF_RECORD=--release`
+on the clone that built runs L17 and T24, moved to 7237bea once its build was done; that
+`make` rebuilt no stage and ended with status 2, from the own clock check in
+`signoff/pending`. Runs L17 and T24 passed with `--record` before it (`make signoff` at
+c6aa88b), built at bd5f200 (`runs/T24.rst`).
 
-**Release 1.4 (commit b0fbed1) is the last release**: both levels passed with `--release` on
-runs L16 and T23, which carry the three mends of 1.4 (the skew-line restart, the divider in the
-reset hold, `clk_half`'s waveform) and the flat setup miss above. No release run has been made
-on T24. Release 1.3 (df2db5c) and the releases before it have the three faults. The figures
-below are T24's and L17's unless a row names another run: 270.15 mW at the top, 23.500 mW at
-the lane, hold at FF +0.04 ps (shift) and +1.5 ps (func).
+Release 1.5 closes the project's own flat timing, which now meets setup and hold at every
+corner in both modes: +6.1 ps at SS in func without borrowing, and +56.9 ps on every path from
+the commutator into the lanes, which release 1.4 (T23) missed by 17.7 ps. The lane's timing
+views had hidden that miss: their setup and hold arcs were taken at an input slew of 0 and
+without the lane's 5% derate, so the sign-off command's top timing, and the top's own repair,
+which time the lanes through those views, saw the path 44 ps better than it is. The views'
+check arcs are now tables over the input slew with the derate in them
+(`flow/common/view_checks.tcl`); on T23's unchanged database the sign-off command then misses
+the same path by 18.4 ps. L17 is L16's routed lane with these views, and T24 is the top laid
+out again on them from synthesis, with T23's RTL and constraints. No ECO script or patch of
+T23's database was made, so none is left.
+
+Release 1.4 (b0fbed1) carries the three mends of 1.4 (the skew-line restart, the divider in
+the reset hold, `clk_half`'s waveform) and the flat setup miss above; release 1.3 (df2db5c)
+and the releases before it have the three faults. The figures below are T24's and L17's
+unless a row names another run: 270.15 mW at the top, 23.500 mW at the lane, hold at FF +0.04
+ps (shift) and +1.5 ps (func).
 
 One own check misses on T24 (`signoff/pending`): the top's own clock targets, as on every run
-since T14. `make handoff` has not been run on T24 or on release 1.4.
+since T14. `make handoff` ran on release 1.5's build at 3e49e8e, which lets the top's view take
+its falling-edge check arcs: all twelve level, mode and corner cases timed from the hand-off
+alone agree with the project's timing within 0.001 ps per endpoint.
 
 ## Releases
 
@@ -54,6 +61,7 @@ since T14. `make handoff` has not been run on T24 or on release 1.4.
 | 1.3 | df2db5c | L15, T22 (built from 7079099 to 832dce2) | both levels SIGNOFF PASS with `--release`; lane 23.500 mW, top 269.63 mW; own flat timing met; top open against two of its own clock targets; hand-off not run |
 | 1.4 | b0fbed1 | L16, T23 (built from 761928d to 7b14937) | both levels SIGNOFF PASS with `--release`; the skew-line restart, the divider in the reset hold and clk_half's waveform mended; lane 23.500 mW, top 270.06 mW; top open against two of its own clock targets and its flat setup at SS (-17.7 ps); hand-off not run |
 | 1.2 | 6a34be4 | L14, T21 (built at 17cd7f5) | both levels SIGNOFF PASS with `--release`; lane 23.500 mW, top 269.64 mW on the sign-off workload; top open against two of its own clock targets and its flat setup at SS (-2.0 ps) |
+| 1.5 | 7237bea | L17, T24 (built at bd5f200) | both levels SIGNOFF PASS with `--release`; the lane's views with check arcs over the input slew and with the derate, the top laid out again on them; own flat timing met at every corner and mode (SS func +6.1 ps); lane 23.500 mW, top 270.15 mW; top open against its own clock targets; hand-off made at 3e49e8e |
 
 From 1.0 to 1.1, each change with its run record:
 - the scan clock into the `clk_adc` tree from the `clk_core` trunk, east-strip `clk_half`
@@ -91,7 +99,7 @@ From 1.3 to 1.4 (`runs/T23.rst`): the skew line keeps the word that meets a
 waveform in both SDCs, the testbench's SKEW_DELAY rewrites and `power_up` runs, and the ECO
 stage's first step, which moves a register off an upper clock-tree level to a leaf buffer.
 
-After 1.4, not released (`runs/T24.rst`): the lane's timing views with their check arcs as
+From 1.4 to 1.5 (`runs/T24.rst`): the lane's timing views with their check arcs as
 tables over the input slew and with the derate in them, the top laid out again on them, and
 the own flat report of the paths into the lanes.
 
@@ -161,10 +169,13 @@ Closed:
 - The own checks on T24 pass but for the one in `signoff/pending`: flat timing at every corner
   and mode, hold buffers by cause, cell mix, the four-state run, the exception proof, the scan
   shift through 2 lane and 16 top chains, and the lane's clock report.
-- The hand-off of release 1.2 (`make handoff` on T21's build) timed all twelve level, mode and
-  corner cases from the hand-off alone as the project's own timing does; `make
-  handoff-check-bad` fails on a hand-off without the generated clock and on one with an output
-  budget 50 ps larger.
+- The hand-off of release 1.5 (`make handoff` on T24's build at 3e49e8e, after the release run)
+  timed all twelve level, mode and corner cases from the hand-off alone as the project's own
+  timing does, no endpoint more than 0.001 ps apart; its views carry the check arcs over the
+  input slew with the derate (lane 572 arcs, top 728). Release 1.5's own commit stops the top's
+  view on `adc_valid`'s falling-edge arc, which 3e49e8e mends without changing the lane's view.
+  `make handoff-check-bad` failed, on release 1.2's hand-off, on a hand-off without the
+  generated clock and on one with an output budget 50 ps larger; it was not run again.
 - The ingest's surviving mutant is proven equivalent under the specification's clock ratio
   and reset lengths (`make ingest-proof`).
 
@@ -181,8 +192,6 @@ Open:
 - The lanes' views time their clock pins at a slew of 0; the top delivers `clk_core` to the lane's
   first clock buffer with 37 ps of slew at SS and 33 at FF (T23), which moves the lane's own
   insertion by about 6 ps in a lane timed alone. The flat timing, which sees it, meets hold.
-- `make handoff` has not been run on T24 or on release 1.4; the top's hand-off views now pass
-  through the same check-arc step, which has run on the lane only.
 - The fast-corner hold sessions before global routing (4_3) repair without the held
   setup-critical nets; the slow-corner session after each pair repairs setup, and the port
   strip after global routing takes out what they put on the ports' wires.
