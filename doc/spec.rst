@@ -1005,6 +1005,23 @@ of their own. No layer above a lane runs east and west (M7 is vertical), so the 
 west of the lanes in the gap between two lanes nearest its lane pin, and the wire to its tree
 runs east through that gap: a path that the placement's wire estimate also takes.
 
+Lane pins on the routed database
+--------------------------------
+
+The branches of each trunk are matched in cells and lengths, but not in their routes: the
+detailed router takes the wires across the channel round the channel's signal wires, with
+jogs through M3 and M4 that the placement's estimate does not see. On run T24 the leaf wire to
+lane 3's last buffer took 8.2 ps (``clk_core``) and 11.3 ps (``clk_half``) at SS, where lane
+7's took 5.2 and 5.6 ps, and the inner second-level branches of both halves came 2.4 ps after
+the outer ones; the lane pins spread over 10.8 and 13.3 ps against 10. The first step of the
+ECO on the routed database therefore measures, on the extraction at SS, TT and FF, each
+lane pin's arrival with its last buffer in each of the kit's three threshold-voltage flavours
+(``BUFx12f`` in LVT, RVT and SLVT, which share one layout and differ in the implant layer
+alone), and gives each last buffer the flavour that brings its clock's eight pins closest
+together at the worst corner. A flavour moves a pin by about +7 and -4 ps at SS and +3.5 and
+-1.5 ps at FF, so the step evens out what the routes leave; no wire moves, and the ECO's hold
+steps that follow see the new arrivals.
+
 Repair after global routing
 ---------------------------
 

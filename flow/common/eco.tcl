@@ -2,6 +2,18 @@
 # The last hold misses are mended on the routed database, where the extracted wires decide
 # them, and the rest of the routing stays as it is. A session does one step (ECO_STEP):
 #
+#   lane_pin_arrivals
+#          one corner (CORNERS), functional constraints: the arrival of clk_core and clk_half
+#          at each lane pin with the last buffer of that lane's trunk branch in each of its
+#          threshold-voltage flavours (_L, _R, _SL), one lane at a time, written to
+#          6_eco_lane_pins_CORNER.txt. The flavours share one layout and differ in the implant
+#          layer alone, so a swap leaves every routed pin where it is.
+#   lane_pins
+#          from the three corners' tables (LANE_PIN_CORNERS), the flavour of each last buffer
+#          that gives each clock the smallest spread of its eight lane pins at the worst corner;
+#          among choices within ECO_LANE_PIN_TOLERANCE ps (0.5) of it, the one with the fewest
+#          buffers changed and then the least shift of the pins' mean at the first corner. The
+#          buffers are swapped in place; nothing is routed again.
 #   clock_sinks
 #          a register that the tree builder left on a net of the tree's upper levels, among
 #          the inputs of leaf buffers, takes a slow edge there (run T23: 111.6 ps at TT against
@@ -90,6 +102,47 @@ proc eco_leaf_buffer {inst} {
     }
   }
   return 1
+}
+
+# The threshold-voltage flavours of a kit cell (name ending _L, _R or _SL) that the libraries
+# hold, its own among them.
+proc eco_flavours {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem]} {
+    error "eco: [$master getName] has no threshold-voltage flavours"
+  }
+  set flavours {}
+  foreach suffix {L R SL} {
+    set flavour [[ord::get_db] findMaster $stem$suffix]
+    if {$flavour ne "NULL"} {
+      lappend flavours $flavour
+    }
+  }
+  return $flavours
+}
+
+# The trunk's cells are held against the resizer; the hold is lifted for the swap alone.
+proc eco_swap {inst master} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {![$inst swapMaster $master]} {
+    error "eco: [$inst getName] could not take [$master getName]"
+  }
+  $inst setDoNotTouch $held
+}
+
+# The order among choices within the tolerance of the smallest worst spread: fewest buffers
+# changed, then least shift of the mean, then the smaller worst spread.
+proc eco_lane_pin_order {a b} {
+  if {[lindex $a 1] != [lindex $b 1]} {
+    return [expr {[lindex $a 1] < [lindex $b 1] ? -1 : 1}]
+  }
+  if {[lindex $a 2] != [lindex $b 2]} {
+    return [expr {[lindex $a 2] < [lindex $b 2] ? -1 : 1}]
+  }
+  if {[lindex $a 0] != [lindex $b 0]} {
+    return [expr {[lindex $a 0] < [lindex $b 0] ? -1 : 1}]
+  }
+  return 0
 }
 
 set tag "$::env(CORNERS) [file rootname [file tail $::env(FLOW_SDC)]] $step"
@@ -235,7 +288,8 @@ switch $step {
     }
     puts "ECO route: [llength $names] cells, [dict size $nets] nets to route again"
     if {![dict size $nets]} {
-      puts "ECO route: nothing to route, the database is left as it is"
+      puts "ECO route: nothing to route, the database is written as it is"
+      orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
       exit
     }
     dict for {name net} $nets {
@@ -285,6 +339,132 @@ switch $step {
       filler_placement $::env(FILL_CELLS)
       check_placement
       global_connect
+    }
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+  }
+  lane_pin_arrivals {
+    if {[llength $::env(CORNERS)] != 1} {
+      error "eco: CORNERS must name one corner, not $::env(CORNERS)"
+    }
+    eco_read_spef
+    source $::env(FLOW_COMMON)/clock_balance.tcl
+    set corner $::env(CORNERS)
+    set out [open $::env(RESULTS_DIR)/6_eco_lane_pins_$corner.txt w]
+    foreach clock {core half} {
+      foreach lane {0 1 2 3 4 5 6 7} {
+        set buffer [$block findInst clock_${clock}_pin_$lane]
+        if {$buffer eq "NULL"} {
+          error "eco: no last buffer clock_${clock}_pin_$lane"
+        }
+        set own [$buffer getMaster]
+        foreach flavour [eco_flavours $own] {
+          eco_swap $buffer $flavour
+          set arrival [pin_clock_arrival u_lane$lane/clk_$clock clk_$clock $corner]
+          puts $out [format "clk_%s %d %s %.3f" $clock $lane [$flavour getName] $arrival]
+        }
+        eco_swap $buffer $own
+      }
+    }
+    close $out
+  }
+  lane_pins {
+    set corners $::env(LANE_PIN_CORNERS)
+    set tolerance [expr {[info exists ::env(ECO_LANE_PIN_TOLERANCE)] ? $::env(ECO_LANE_PIN_TOLERANCE) : 0.5}]
+    # arrival(clock,lane,master,corner)
+    array set arrival {}
+    foreach corner $corners {
+      set in [open $::env(RESULTS_DIR)/6_eco_lane_pins_$corner.txt]
+      foreach line [split [string trim [read $in]] "\n"] {
+        if {[llength $line] != 4} {
+          error "eco: unparsed line in 6_eco_lane_pins_$corner.txt: $line"
+        }
+        lassign $line clock lane master value
+        set arrival($clock,$lane,$master,$corner) $value
+      }
+      close $in
+    }
+    foreach clock {clk_core clk_half} {
+      set short [string range $clock 4 end]
+      set current {}
+      set choices {}
+      foreach lane {0 1 2 3 4 5 6 7} {
+        set buffer [$block findInst clock_${short}_pin_$lane]
+        lappend current [[$buffer getMaster] getName]
+        set names [lmap flavour [eco_flavours [$buffer getMaster]] {$flavour getName}]
+        foreach name $names {
+          foreach corner $corners {
+            if {![info exists arrival($clock,$lane,$name,$corner)]} {
+              error "eco: no arrival of $clock at lane $lane with $name at $corner"
+            }
+          }
+        }
+        lappend choices $names
+      }
+      # Every combination of the lanes' flavours, as lists of indices into choices.
+      set combinations {{}}
+      foreach names $choices {
+        set longer {}
+        foreach combination $combinations {
+          for {set index 0} {$index < [llength $names]} {incr index} {
+            lappend longer [concat $combination $index]
+          }
+        }
+        set combinations $longer
+      }
+      set scored {}
+      set first [lindex $corners 0]
+      foreach combination $combinations {
+        set worst 0.0
+        set changed 0
+        set mean 0.0
+        set now 0.0
+        foreach lane {0 1 2 3 4 5 6 7} index $combination {
+          set name [lindex $choices $lane $index]
+          if {$name ne [lindex $current $lane]} {
+            incr changed
+          }
+          set mean [expr {$mean + $arrival($clock,$lane,$name,$first) / 8.0}]
+          set now [expr {$now + $arrival($clock,$lane,[lindex $current $lane],$first) / 8.0}]
+        }
+        foreach corner $corners {
+          set values {}
+          foreach lane {0 1 2 3 4 5 6 7} index $combination {
+            lappend values $arrival($clock,$lane,[lindex $choices $lane $index],$corner)
+          }
+          set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+          set worst [expr {max($worst, $spread)}]
+        }
+        lappend scored [list $worst $changed [expr {abs($mean - $now)}] $combination]
+      }
+      set best [lindex [lsort -real -index 0 $scored] 0 0]
+      set near {}
+      foreach entry $scored {
+        if {[lindex $entry 0] <= $best + $tolerance} {
+          lappend near $entry
+        }
+      }
+      set chosen [lindex [lsort -command eco_lane_pin_order $near] 0]
+      lassign $chosen worst changed shift combination
+      foreach lane {0 1 2 3 4 5 6 7} index $combination {
+        set name [lindex $choices $lane $index]
+        set buffer [$block findInst clock_${short}_pin_$lane]
+        if {$name ne [lindex $current $lane]} {
+          eco_swap $buffer [[ord::get_db] findMaster $name]
+          puts "ECO lane pins: clock_${short}_pin_$lane from [lindex $current $lane] to $name"
+        }
+      }
+      foreach corner $corners {
+        set before {}
+        set after {}
+        foreach lane {0 1 2 3 4 5 6 7} index $combination {
+          lappend before $arrival($clock,$lane,[lindex $current $lane],$corner)
+          lappend after $arrival($clock,$lane,[lindex $choices $lane $index],$corner)
+        }
+        puts [format "ECO lane pins: %s at %s, spread of the lane pins %.1f ps before, %.1f ps expected after" \
+          $clock $corner [expr {[tcl::mathfunc::max {*}$before] - [tcl::mathfunc::min {*}$before]}] \
+          [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after]}]]
+      }
+      puts [format "ECO lane pins: %s, %d buffers changed, the pins' mean moves %.1f ps at %s" $clock $changed $shift $first]
     }
     orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
   }

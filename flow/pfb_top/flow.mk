@@ -159,8 +159,15 @@ $(TOP_RESULTS)/5_1_repaired.stamp: $(TOP_RESULTS)/5_1_grt.odb
 
 # ECO ON THE ROUTED DATABASE
 # Hold misses that the extracted wires show are mended on the routed database
-# (flow/common/eco.tcl): a register left on an upper level of a clock tree moves to a leaf
-# buffer, then hold repair at FF in each mode on the final report's extraction,
+# (flow/common/eco.tcl). The last buffer of each trunk branch first takes the
+# threshold-voltage flavour that brings the eight lane pins of its clock closest together at
+# the worst of the three corners, from arrivals on the extraction: the branches are matched in
+# cells and lengths, but the detailed router takes the channel's wires round the signal wires
+# there with jogs through M3 and M4 that the placement estimate does not see, and on run T24
+# the leaf wire to lane 3's last buffer took 8.2 ps (clk_core) and 11.3 ps (clk_half) at SS
+# where lane 7's took 5.2 and 5.6 ps, which spread the lane pins over 10.8 and 13.3 ps
+# (budget 10). The flavours share one layout, so no wire moves. Then a register left on an
+# upper level of a clock tree moves to a leaf buffer, then hold repair at FF in each mode on the final report's extraction,
 # each followed by a setup check at SS in both modes against the setup before the ECO, then
 # the new buffers' nets alone are routed again and the result replaces 6_1_fill.odb, from
 # which the second `finish` writes the final database, extraction and GDS. Nothing is
@@ -169,6 +176,7 @@ $(TOP_RESULTS)/5_1_repaired.stamp: $(TOP_RESULTS)/5_1_grt.odb
 # The margin is zero, so the stage mends misses only: on run T17 the extraction gave the
 # sign-off command's worst hold at FF to the picosecond (+0.9 ps), and a margin of 3 ps
 # asked for four buffers and a routing pass that sign-off did not need.
+TOP_LANE_PIN_CORNERS = WC TC BC
 TOP_ECO = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) ECO_LIST=6_eco_cells.txt \
   HOLD_SLACK_MARGIN=0
 TOP_ECO_CHECK = for mode in func shift; do \
@@ -184,8 +192,14 @@ TOP_ECO_CRITICAL = SETUP_CRITICAL_IN="$(foreach mode,func shift,$(abspath $(TOP_
 $(TOP_RESULTS)/6_eco.stamp: $(TOP_RESULTS)/5_route.odb flow/common/eco.tcl
 	rm -f $(TOP_RESULTS)/6_eco_cells.txt $(TOP_RESULTS)/6_eco_setup_*.txt $(TOP_RESULTS)/6_eco.odb
 	set -- 0 6_1_fill.odb; $(TOP_ECO_CHECK)
-	$(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_clock_sinks ECO_STEP=clock_sinks CORNERS=WC \
+	for corner in $(TOP_LANE_PIN_CORNERS); do \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_lane_pin_arrivals_$$corner ECO_STEP=lane_pin_arrivals CORNERS=$$corner \
+	    ECO_IN=6_1_fill.odb FLOW_SDC=$(abspath constraints/pfb_top_func.sdc) || exit 1; \
+	done
+	$(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_lane_pins ECO_STEP=lane_pins CORNERS=WC LANE_PIN_CORNERS="$(TOP_LANE_PIN_CORNERS)" \
 	  ECO_IN=6_1_fill.odb ECO_OUT=6_eco.odb FLOW_SDC=$(abspath constraints/pfb_top_func.sdc)
+	$(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_clock_sinks ECO_STEP=clock_sinks CORNERS=WC \
+	  ECO_IN=6_eco.odb ECO_OUT=6_eco.odb FLOW_SDC=$(abspath constraints/pfb_top_func.sdc)
 	$(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_hold_BC_func ECO_STEP=hold CORNERS=BC $(TOP_ECO_CRITICAL) \
 	  ECO_IN=6_eco.odb ECO_OUT=6_eco.odb FLOW_SDC=$(abspath constraints/pfb_top_func.sdc)
 	set -- 1 6_eco.odb; $(TOP_ECO_CHECK)
