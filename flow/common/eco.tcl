@@ -32,8 +32,11 @@
 #          The router can stop with DRT-1231 (a pin without access point) on a net that the
 #          ECO did not touch (seen on the lane): the wires of the net on that pin are then
 #          destroyed too and the router runs again, at most ECO_ROUTE_ATTEMPTS times (4).
+#          With no cell listed nothing is routed, and the fill cells, which the hold step
+#          takes out of the rows, are still put back and the database written, so that a
+#          lane_pins swap reaches it.
 #
-# The clock_sinks, hold and check steps read ECO_IN and write ECO_OUT (not check); route reads
+# The lane_pins, clock_sinks, hold and check steps read ECO_IN and write ECO_OUT (not check); route reads
 # ECO_IN and writes ECO_OUT. Nets that a step has split carry no parasitics until the route step has
 # routed them: the extracted file still describes the net before the split, and read_spef
 # leaves out the pins that moved to the new net, so a new buffer's wires count as none. The
@@ -143,6 +146,53 @@ proc eco_lane_pin_order {a b} {
     return [expr {[lindex $a 0] < [lindex $b 0] ? -1 : 1}]
   }
   return 0
+}
+
+# The nets' wires are destroyed and the global and the detailed router route them again; the
+# detailed router must end with no violation.
+proc eco_route_nets {block nets} {
+  dict for {name net} $nets {
+    eco_unroute $net
+  }
+  # The clock nets' non-default rule (double spacing) is taken off before routing. With it,
+  # the detailed router left four spacing misses between the lane's clock roots and the
+  # rails, at the input pins of first-level clock buffers that the ECO had not touched, and
+  # 60 more passes did not mend them (runs/eco_route.rst). The wires keep the segments and
+  # the spacing that they were routed with.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+  global_connect
+  global_route -verbose
+  set report $::env(REPORTS_DIR)/6_eco_drc.rpt
+  set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 4}]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {![llength $pins] || $attempt >= $attempts} {
+      error "eco: detailed routing failed on attempt $attempt of $attempts: $message"
+    }
+    foreach {line pin} $pins {
+      set net [eco_pin_net $block $pin]
+      puts "ECO route: attempt $attempt stopped on DRT-1231 at $pin; net [$net getName] is routed again"
+      eco_unroute $net
+    }
+    global_route -verbose
+  }
+  set in [open $report]
+  set violations [regexp -all -line {^\s*violation type:} [read $in]]
+  close $in
+  puts "ECO route: $violations violations"
+  if {$violations} {
+    error "eco: the detailed router left $violations violations ($report)"
+  }
 }
 
 set tag "$::env(CORNERS) [file rootname [file tail $::env(FLOW_SDC)]] $step"
@@ -287,52 +337,10 @@ switch $step {
       }
     }
     puts "ECO route: [llength $names] cells, [dict size $nets] nets to route again"
-    if {![dict size $nets]} {
-      puts "ECO route: nothing to route, the database is written as it is"
-      orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
-      exit
-    }
-    dict for {name net} $nets {
-      eco_unroute $net
-    }
-    # The clock nets' non-default rule (double spacing) is taken off before routing. With it,
-    # the detailed router left four spacing misses between the lane's clock roots and the
-    # rails, at the input pins of first-level clock buffers that the ECO had not touched, and
-    # 60 more passes did not mend them (runs/eco_route.rst). The wires keep the segments and
-    # the spacing that they were routed with.
-    foreach net [$block getNets] {
-      if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-      }
-    }
-    global_connect
-    global_route -verbose
-    set report $::env(REPORTS_DIR)/6_eco_drc.rpt
-    set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 4}]
-    for {set attempt 1} {1} {incr attempt} {
-      utl::teeStringBegin
-      set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
-      set output [utl::teeStringEnd]
-      if {!$failed} {
-        break
-      }
-      set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $output]
-      if {![llength $pins] || $attempt >= $attempts} {
-        error "eco: detailed routing failed on attempt $attempt of $attempts: $message"
-      }
-      foreach {line pin} $pins {
-        set net [eco_pin_net $block $pin]
-        puts "ECO route: attempt $attempt stopped on DRT-1231 at $pin; net [$net getName] is routed again"
-        eco_unroute $net
-      }
-      global_route -verbose
-    }
-    set in [open $report]
-    set violations [regexp -all -line {^\s*violation type:} [read $in]]
-    close $in
-    puts "ECO route: $violations violations"
-    if {$violations} {
-      error "eco: the detailed router left $violations violations ($report)"
+    if {[dict size $nets]} {
+      eco_route_nets $block $nets
+    } else {
+      puts "ECO route: nothing to route"
     }
     # The fill cells come back after routing, as in the flow's own order.
     if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
