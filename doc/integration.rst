@@ -381,13 +381,15 @@ is timed there too. The worst functional data path keeps 2.2 ps (``bus_wdata[6]`
 
 The spine's hold paths run between the top's flops and the lanes' port flops, so their
 margin moves with the offset between the two trees. A lane's view carries its own tree's
-insertion behind its clock pin, and the top's tree delivers the pins within 7.7 ps
-(``clk_core``) and 9.3 ps (``clk_half``) of each other at FF. If the top's flops clock later against a lane pin, hold into the lane gains
-and hold out of it loses by the same amount, and the reverse when they clock earlier. The
-top's flops stand -19.9 to +50.4 ps (``clk_core``) and -53.1 to +38.0 ps (``clk_half``) off
-the lanes' mean arrival at SS. At FF the paths into the lanes keep at least 13.3 ps beyond
-the uncertainty (``u_lane2/scan_in[1]``), 14.2 ps on data (``u_lane7/sk_data[31]``). The
-margin of the paths out of the lanes was not extracted separately. A change to
+insertion behind its clock pin, and the top's tree delivers the pins within 4.8 ps
+(``clk_core``) and 7.2 ps (``clk_half``) of each other at FF (run T25). If the top's flops
+clock later against a lane pin, hold into the lane gains and hold out of it loses by the same
+amount, and the reverse when they clock earlier. The top's flops stand -14.8 to +36.9 ps
+(``clk_core``) and -43.3 to +42.0 ps (``clk_half``) off the lanes' mean arrival at SS (run
+T25). On run T19 the paths into the lanes kept at least 13.3 ps beyond the uncertainty at FF
+(``u_lane2/scan_in[1]``), 14.2 ps on data (``u_lane7/sk_data[31]``); these were not extracted
+again on later runs, and the margin of the paths out of the lanes was not extracted
+separately. A change to
 either tree must therefore be followed by hold repair at FF on the routed database, which the
 flow's ECO stage does.
 
@@ -395,13 +397,14 @@ flow's ECO stage does.
 Open items
 ==========
 
-These stand in ``signoff/pending`` with their figures (run T19).
+These stand in ``signoff/pending`` with their figures (run T25).
 
-- The project's own clock targets for the top (``top_clock_tree``). At SS the ``clk_half`` lane pins
-  stand within 10.4 ps against 10, and the top's flops stand -19.9 to +50.4 ps (``clk_core``)
-  and -53.1 to +38.0 ps (``clk_half``) off the lanes' mean arrival against 20. The latest of
-  each is a scan lockup latch on the far leaf of a small tap. The domain
-  skews that the specification requires are met at every corner.
+- The project's own clock targets for the top (``top_clock_tree``). At SS the top's flops
+  stand -14.8 to +36.9 ps (``clk_core``) and -43.3 to +42.0 ps (``clk_half``) off the lanes'
+  mean arrival against 20. The latest of each is a scan lockup latch on the far leaf of a
+  small tap. The eight lane pins stand within 4.2 ps (``clk_core``) and 3.2 ps (``clk_half``)
+  at SS and within 10 ps at every corner, and the domain skews that the specification
+  requires are met at every corner.
 
 Not in that list but open for the chip:
 

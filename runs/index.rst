@@ -516,12 +516,22 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
      - 0
      - 0 violations (router, 37.3 min; ECO route); sign-off DRC clean
      - 7,326; 42,968 synthesized
+   * - T25
+     - top
+     - T24's routed database, ECO stage again at 8d27639 and 9ec41d7 (the lane pins' last buffers in another threshold-voltage flavour); sign-off with ``--record`` at 9ec41d7
+     - sign-off, SIGNOFF PASS (29 passed); power 270.16 mW; lane pins within 4.2 ps (clk_core) and 3.2 ps (clk_half) at SS, 4.8 and 7.2 ps at FF (T24: 10.8 and 13.3 at SS); own flat timing met at every corner and mode
+     - 0 (sign-off, lockup borrowing); flat +6.0 at SS func
+     - 0 (sign-off)
+     - +0.04 at FF (sign-off, shift)
+     - 0
+     - no routing change; sign-off DRC clean
+     - 7,326; 42,968 synthesized
 
 Run T3 (commit 87b50d4) was stopped in global placement once the configuration input buffer
 of commit 97cab12 was ready, since T4 carries both fixes.
 
 Records: ``L1.rst``, ``T1.rst``, ``L2.rst``, ``L3.rst``, ``T2.rst``, ``T4.rst``, ``L4.rst``,
-``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), ``T16.rst`` (with L9), ``T17.rst``, ``T18.rst`` (with L10), ``T19.rst`` (with L11), ``P1.rst``, ``L12.rst``, ``P2.rst``, ``L13.rst``, ``T20.rst``, ``S1.rst``, ``T21.rst`` (with L14), ``T22.rst`` (with L15), ``T23.rst`` (with L16), ``T24.rst`` (with L17), and
+``L5.rst``, ``L6.rst``, ``T5.rst``, ``T6.rst``, ``T7.rst``, ``L7.rst``, ``T8.rst``, ``T9.rst``, ``T10.rst``, ``T11.rst``, ``T12.rst``, ``T13.rst``, ``T14.rst``, ``T15.rst`` (with L8), ``T16.rst`` (with L9), ``T17.rst``, ``T18.rst`` (with L10), ``T19.rst`` (with L11), ``P1.rst``, ``L12.rst``, ``P2.rst``, ``L13.rst``, ``T20.rst``, ``S1.rst``, ``T21.rst`` (with L14), ``T22.rst`` (with L15), ``T23.rst`` (with L16), ``T24.rst`` (with L17), ``T25.rst`` (T24's layout, with L17), and
 ``ir_grid.rst`` for the top's power grid, ``eco_route.rst`` for the ECO stage's route step on
 a copy of the lane. The sign-off command's recorded figures are
 in ``signoff.csv``.

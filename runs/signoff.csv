@@ -23,7 +23,7 @@ pfb_top,exceptions,16
 pfb_top,hold_slack_ns,3.9e-05
 pfb_top,max_delays_ns,1.5
 pfb_top,period_ns,1
-pfb_top,power_mw,270.151
+pfb_top,power_mw,270.155
 pfb_top,setup_slack_ns,0
 pfb_top,synth_cells,42968
 pfb_top,timed_endpoints,37479

@@ -161,12 +161,9 @@ $(TOP_RESULTS)/5_1_repaired.stamp: $(TOP_RESULTS)/5_1_grt.odb
 # Hold misses that the extracted wires show are mended on the routed database
 # (flow/common/eco.tcl). The last buffer of each trunk branch first takes the
 # threshold-voltage flavour that brings the eight lane pins of its clock closest together at
-# the worst of the three corners, from arrivals on the extraction: the branches are matched in
-# cells and lengths, but the detailed router takes the channel's wires round the signal wires
-# there with jogs through M3 and M4 that the placement estimate does not see, and on run T24
-# the leaf wire to lane 3's last buffer took 8.2 ps (clk_core) and 11.3 ps (clk_half) at SS
-# where lane 7's took 5.2 and 5.6 ps, which spread the lane pins over 10.8 and 13.3 ps
-# (budget 10). The flavours share one layout, so no wire moves. Then a register left on an
+# the worst of the three corners, from arrivals on the extraction, which see the detours of the
+# trunk's routed wires that the balance before routing cannot (specification, "Lane pins on the
+# routed database"). The flavours share one layout, so no wire moves. Then a register left on an
 # upper level of a clock tree moves to a leaf buffer, then hold repair at FF in each mode on the final report's extraction,
 # each followed by a setup check at SS in both modes against the setup before the ECO, then
 # the new buffers' nets alone are routed again and the result replaces 6_1_fill.odb, from

@@ -17,9 +17,23 @@ stands on the east edge,
 lane 0 north, the spine with the skew-line SRAMs west of it, the notch at the south-west.
 The trunks' branch points stand in the spine at the lane pins' heights, and the clk_half
 leaves cross the lanes to the east strip. Right, one lane routed (run L6, commit 0f566fe;
-runs L7 to L11 rebuilt it identically), 126.6 x 85.6 um.*
+runs L7 to L11 rebuilt it identically), 126.6 x 85.6 um. Run T25 is T24's layout with six
+last trunk buffers in another threshold-voltage flavour, which the picture does not show.*
 
 ## Status
+
+**Run T25 evens out the lane pins of both clock trunks on T24's routed database**
+(`runs/T25.rst`): the eight lane pins now stand within 4.2 / 4.0 / 4.8 ps (`clk_core`) and
+3.2 / 5.5 / 7.2 ps (`clk_half`) at SS / TT / FF against 10, where T24 had 10.8 / 9.8 / 9.2 and
+13.3 / 12.3 / 11.5. The cause was the routes of the trunk's leaf wires across the channel,
+which the detailed router takes round the channel's signal wires with M3/M4 jogs that the
+placement-time balance cannot see (lane 3's leaf took 8.2 and 11.3 ps at SS, lane 7's 5.2
+and 5.6). The ECO stage now measures each lane pin on the extraction at SS, TT and FF with its
+last buffer in LVT, RVT and SLVT, which share one layout, and picks the flavours that bring
+the pins closest together (commits 8d27639 and 9ec41d7). Both levels pass the sign-off
+command with `--record` on T25 (`SIGNOFF PASS pfb_top: 29 passed` at 9ec41d7; the lane,
+unchanged, `27 passed`), and the own flat timing still meets every corner and mode. T25 is
+recorded, not released: release 1.5 below stays the release.
 
 **Release 1.5 is commit 7237bea: both levels pass the sign-off command with `--release`**
 (`SIGNOFF PASS pfb_lane: 27 passed`, `SIGNOFF PASS pfb_top: 29 passed`, the record item
@@ -47,7 +61,7 @@ and the releases before it have the three faults. The figures below are T24's an
 unless a row names another run: 270.15 mW at the top, 23.500 mW at the lane, hold at FF +0.04
 ps (shift) and +1.5 ps (func).
 
-One own check misses on T24 (`signoff/pending`): the top's own clock targets, as on every run
+One own check misses on T24 and T25 (`signoff/pending`): the top's own clock targets, as on every run
 since T14. `make handoff` ran on release 1.5's build at 3e49e8e, which lets the top's view take
 its falling-edge check arcs: all twelve level, mode and corner cases timed from the hand-off
 alone agree with the project's timing within 0.001 ps per endpoint.
@@ -119,16 +133,16 @@ against T20, every group) and `runs/T21.rst` (the groups that moved in T21: the 
 | lane setup at SS (sign-off) | met | +20.1 ps | L17 (as L13) |
 | lane hold, worst corner (sign-off) | met | +12.0 ps at FF | L17 (as L13) |
 | top setup, every corner and mode (sign-off) | met | 0.0 ps at every corner, from paths into scan lockup latches that borrow time; output setup at SS +35.9 ps; flat timing met at every corner and mode, at SS in func +6.1 ps without borrowing (`reg_addr[38]`) and +56.9 ps on the paths from the commutator into the lanes (T23: -17.7 ps) | T24 (sign-off and `make flat-timing`) |
-| top hold at SS / TT / FF, func (sign-off) | met | +22.8 / +12.1 / +1.5 ps | T24 |
-| top hold at SS / TT / FF, shift (sign-off) | met | +24.2 / +12.1 / +0.04 ps (T15: -9.9 ps at FF) | T24 |
+| top hold at SS / TT / FF, func (sign-off) | met | +19.7 / +12.1 / +1.5 ps | T25 |
+| top hold at SS / TT / FF, shift (sign-off) | met | +21.9 / +12.1 / +0.04 ps (T15: -9.9 ps at FF) | T25 |
 | flat hold at TT, both modes | met | +12.1 ps in func and in shift (flat hold at FF +1.5 / 0.0 ps) | T24 with L17 in every lane, `make flat-timing` |
 | skew within a lane | 80 ps (50 budgeted) | clk_core 23.6 / 17.8 / 16.1 ps, clk_half 7.9 / 5.8 / 4.8 ps at SS / TT / FF | L17 (as L13), own clock report |
-| skew across a domain | 100 ps | 54.8 ps clk_core, 85.3 ps clk_half at SS | T24, own clock report (SPEF) |
+| skew across a domain | 100 ps | 51.7 ps clk_core, 85.3 ps clk_half at SS | T25, own clock report (SPEF) |
 | insertion at the flops | 600 ps clk_core, 710 ps clk_half, 350 ps clk_adc | 502.1, 552.7 and 226.2 ps at SS | T24, own clock report |
-| top trunk to the lane pins | at most 330 ps, pins within 10 ps | 292.4 to 303.1 ps at SS (clk_core); clk_core pins within 10.8 ps (SS, a miss; T23 8.3), 9.8 (TT), 9.2 (FF); clk_half pins within 13.3 / 12.3 / 11.5 ps (a miss) | T24, own clock report |
-| clk_half against clk_core at the lane pins | within 30 ps | +7.1 to +10.2 ps at SS | T24, own clock report |
-| top flops against the lanes' mean arrival | within 20 ps | -15.0 to +36.6 ps clk_core, -42.4 to +43.0 ps clk_half at SS, the latest of each a scan lockup latch (a miss) | T24, own clock report |
-| SRAM clock tap lead | at most 35 ps, and no SRAM after its registers | 20.6 to 33.5 ps at SS, 0.9 to 31.9 ps at FF | T24, own clock report |
+| top trunk to the lane pins | at most 330 ps, pins within 10 ps | 295.4 to 299.6 ps at SS (clk_core); clk_core pins within 4.2 / 4.0 / 4.8 ps and clk_half pins within 3.2 / 5.5 / 7.2 ps at SS / TT / FF (T24: 10.8 / 9.8 / 9.2 and 13.3 / 12.3 / 11.5, a miss) | T25, own clock report |
+| clk_half against clk_core at the lane pins | within 30 ps | +7.1 to +13.2 ps at SS | T25, own clock report |
+| top flops against the lanes' mean arrival | within 20 ps | -14.8 to +36.9 ps clk_core, -43.3 to +42.0 ps clk_half at SS, the latest of each a scan lockup latch (a miss) | T25, own clock report |
+| SRAM clock tap lead | at most 35 ps, and no SRAM after its registers | 20.7 to 33.7 ps at SS, 0.8 to 32.0 ps at FF | T25, own clock report |
 | hold buffers | under 8% of cell area, each level | lane 4.62%; top 4.66% (scan 3.26%) | L17, T24 |
 | SLVT share of cells | at most 28% | lane 10.9%; top 14.5% | L17, T24 |
 | lane outline | 3:2 at 58%, M1 to M6, frozen 10,850 um2 at most | die 126.576 x 85.590 um (10,833.6 um2) | L8 |
@@ -142,6 +156,12 @@ against T20, every group) and `runs/T21.rst` (the groups that moved in T21: the 
 | CI | about 20 minutes | 938 s with the package install, from an empty HOME | CI of f258125 |
 
 Closed:
+- The top's lane pins within 10 ps on both clocks at every corner: 4.2 / 4.0 / 4.8 ps
+  (`clk_core`) and 3.2 / 5.5 / 7.2 ps (`clk_half`) at SS / TT / FF on T25, where T24 spread
+  them over 10.8 and 13.3 ps at SS. The ECO stage gives each trunk branch's last buffer the
+  threshold-voltage flavour that evens out, on the extraction, what the leaf wires' routes
+  leave (commits 8d27639, 9ec41d7; `runs/T25.rst`). No routing changed, and sign-off and flat
+  timing pass as on T24.
 - Flat setup at SS in func: +6.1 ps without borrowing on T24, and +56.9 ps on the 272 paths
   from the commutator into the lanes, which T23 missed by 17.7 ps. The cause was the lane's
   timing views, whose setup and hold arcs ignored the slew at the pin and the lane's 5%
@@ -180,15 +200,15 @@ Closed:
   and reset lengths (`make ingest-proof`).
 
 Open:
-- **Own clock targets** (`signoff/pending`, `top_clock_tree`), on T24 at SS: the lane pins stand
-  within 10.8 ps (`clk_core`; T23 8.3, met) and 13.3 ps (`clk_half`) against 10, and the top's
-  flops against the lanes' mean arrival come -15.0 to +36.6 ps (`clk_core`) and -42.4 to +43.0
-  ps (`clk_half`) against 20. The latest sink of each clock is a scan lockup latch. Six runs
-  (T14, T15, T16/T17, T21, T22, T23) missed these figures before. The domain skews that the
-  specification requires pass at every corner.
-- **Hold at FF has 0.04 ps of margin** beyond the 10 ps hold uncertainty (T24, shift mode, a
-  path that the ECO stage mended from -3.9 ps, which works with a margin of 0; +1.5 ps in
-  func). The smallest SRAM clock lead at FF is 0.9 ps against a floor of 0.
+- **Own clock targets** (`signoff/pending`, `top_clock_tree`), on T25 at SS: the top's flops
+  against the lanes' mean arrival come -14.8 to +36.9 ps (`clk_core`) and -43.3 to +42.0 ps
+  (`clk_half`) against 20. The latest sink of each clock is a scan lockup latch. Seven runs
+  (T14, T15, T16/T17, T21, T22, T23, T24) missed these figures before. The lane pins and the
+  domain skews that the specification requires pass at every corner.
+- **Hold at FF has 0.04 ps of margin** beyond the 10 ps hold uncertainty (T24 and T25, shift
+  mode, a path that T24's ECO stage mended from -3.9 ps, which works with a margin of 0; +1.5
+  ps in func). The smallest SRAM clock lead at FF is 0.8 ps on T25 (T24 0.9) against a floor
+  of 0.
 - The lanes' views time their clock pins at a slew of 0; the top delivers `clk_core` to the lane's
   first clock buffer with 37 ps of slew at SS and 33 at FF (T23), which moves the lane's own
   insertion by about 6 ps in a lane timed alone. The flat timing, which sees it, meets hold.
