@@ -166,8 +166,18 @@ Own checks (``make own-checks`` at 9ec41d7)
 - Scan shift: 2 of 2 lane chains and 16 of 16 top chains; the exception proof and the
   four-state run passed.
 
-Not run again on T25: ``make check`` (no source that it reads changed since c6aa88b) and the
-checks on bad inputs (``make own-checks-bad``).
+Not run again on T25: ``make check`` (the RTL, testbench and constraints that it reads are
+those of c6aa88b, where it passed 12 of 12) and the checks on bad inputs (``make
+own-checks-bad``).
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN="T25 with L17"`` ran at 9ec41d7 beside the sign-off (15:34 to
+16:19). All twelve level, mode and corner cases timed from the hand-off alone passed, no
+endpoint more than 0.001 ps from the project's timing of the routed databases (top at FF:
+worst hold 1.493 ps in func and 0.038 ps in shift, the references the same). ``make
+handoff-check-bad`` was not run again.
 
 Layout
 ------

@@ -33,7 +33,9 @@ last buffer in LVT, RVT and SLVT, which share one layout, and picks the flavours
 the pins closest together (commits 8d27639 and 9ec41d7). Both levels pass the sign-off
 command with `--record` on T25 (`SIGNOFF PASS pfb_top: 29 passed` at 9ec41d7; the lane,
 unchanged, `27 passed`), and the own flat timing still meets every corner and mode. T25 is
-recorded, not released: release 1.5 below stays the release.
+recorded, not released: release 1.5 below stays the release. `make handoff` on T25 (at
+9ec41d7) timed all twelve level, mode and corner cases from the hand-off alone within 0.001
+ps of the project's timing.
 
 **Release 1.5 is commit 7237bea: both levels pass the sign-off command with `--release`**
 (`SIGNOFF PASS pfb_lane: 27 passed`, `SIGNOFF PASS pfb_top: 29 passed`, the record item
