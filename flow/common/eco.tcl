@@ -36,12 +36,13 @@
 #          takes out of the rows, are still put back and the database written, so that a
 #          lane_pins swap reaches it.
 #
-# The lane_pins, clock_sinks, hold and check steps read ECO_IN and write ECO_OUT (not check); route reads
-# ECO_IN and writes ECO_OUT. Nets that a step has split carry no parasitics until the route step has
-# routed them: the extracted file still describes the net before the split, and read_spef
-# leaves out the pins that moved to the new net, so a new buffer's wires count as none. The
-# buffers stand beside their loads, and the route step is followed by the final report's
-# extraction, which the sign-off command's own then checks.
+# The lane_pins, clock_sinks, hold and check steps read ECO_IN and write ECO_OUT (not check),
+# lane_pin_arrivals reads ECO_IN and writes its table; route reads ECO_IN and writes ECO_OUT.
+# Nets that a step has split carry no parasitics until the route step has routed them: the
+# extracted file still describes the net before the split, and read_spef leaves out the pins
+# that moved to the new net, so a new buffer's wires count as none. The buffers stand beside
+# their loads, and the route step is followed by the final report's extraction, which the
+# sign-off command's own then checks.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_COMMON)/load_mode.tcl
 source $::env(FLOW_COMMON)/repair.tcl
@@ -131,6 +132,11 @@ proc eco_swap {inst master} {
     error "eco: [$inst getName] could not take [$master getName]"
   }
   $inst setDoNotTouch $held
+}
+
+# The spread of some arrivals: the latest less the earliest.
+proc eco_spread {values} {
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
 # The order among choices within the tolerance of the smallest worst spread: fewest buffers
@@ -421,26 +427,27 @@ switch $step {
       }
       set scored {}
       set first [lindex $corners 0]
+      set now 0.0
+      foreach lane {0 1 2 3 4 5 6 7} {
+        set now [expr {$now + $arrival($clock,$lane,[lindex $current $lane],$first) / 8.0}]
+      }
       foreach combination $combinations {
         set worst 0.0
         set changed 0
         set mean 0.0
-        set now 0.0
         foreach lane {0 1 2 3 4 5 6 7} index $combination {
           set name [lindex $choices $lane $index]
           if {$name ne [lindex $current $lane]} {
             incr changed
           }
           set mean [expr {$mean + $arrival($clock,$lane,$name,$first) / 8.0}]
-          set now [expr {$now + $arrival($clock,$lane,[lindex $current $lane],$first) / 8.0}]
         }
         foreach corner $corners {
           set values {}
           foreach lane {0 1 2 3 4 5 6 7} index $combination {
             lappend values $arrival($clock,$lane,[lindex $choices $lane $index],$corner)
           }
-          set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-          set worst [expr {max($worst, $spread)}]
+          set worst [expr {max($worst, [eco_spread $values])}]
         }
         lappend scored [list $worst $changed [expr {abs($mean - $now)}] $combination]
       }
@@ -469,8 +476,7 @@ switch $step {
           lappend after $arrival($clock,$lane,[lindex $choices $lane $index],$corner)
         }
         puts [format "ECO lane pins: %s at %s, spread of the lane pins %.1f ps before, %.1f ps expected after" \
-          $clock $corner [expr {[tcl::mathfunc::max {*}$before] - [tcl::mathfunc::min {*}$before]}] \
-          [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after]}]]
+          $clock $corner [eco_spread $before] [eco_spread $after]]
       }
       puts [format "ECO lane pins: %s, %d buffers changed, the pins' mean moves %.1f ps at %s" $clock $changed $shift $first]
     }

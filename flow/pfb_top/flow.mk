@@ -163,9 +163,9 @@ $(TOP_RESULTS)/5_1_repaired.stamp: $(TOP_RESULTS)/5_1_grt.odb
 # threshold-voltage flavour that brings the eight lane pins of its clock closest together at
 # the worst of the three corners, from arrivals on the extraction, which see the detours of the
 # trunk's routed wires that the balance before routing cannot (specification, "Lane pins on the
-# routed database"). The flavours share one layout, so no wire moves. Then a register left on an
-# upper level of a clock tree moves to a leaf buffer, then hold repair at FF in each mode on the final report's extraction,
-# each followed by a setup check at SS in both modes against the setup before the ECO, then
+# routed database"). The flavours share one layout, so no wire moves. Then a register left on
+# an upper level of a clock tree moves to a leaf buffer, then hold repair at FF in each mode on
+# the final report's extraction, each followed by a setup check at SS in both modes against the setup before the ECO, then
 # the new buffers' nets alone are routed again and the result replaces 6_1_fill.odb, from
 # which the second `finish` writes the final database, extraction and GDS. Nothing is
 # written where no hold miss is found. The stamp keeps a second call from repeating it; it
