@@ -519,7 +519,7 @@ with the extracted SPEF. Hold is the worst at SS, TT and FF from the sign-off co
    * - T25
      - top
      - T24's routed database, ECO stage again at 8d27639 and 9ec41d7 (the lane pins' last buffers in another threshold-voltage flavour); sign-off with ``--record`` at 9ec41d7
-     - sign-off, SIGNOFF PASS (29 passed); power 270.16 mW; lane pins within 4.2 ps (clk_core) and 3.2 ps (clk_half) at SS, 4.8 and 7.2 ps at FF (T24: 10.8 and 13.3 at SS); own flat timing met at every corner and mode
+     - sign-off, SIGNOFF PASS (29 passed) at 9ec41d7, after a first pass at 8d27639 failed LVS (wells: the ECO route step left out the fill cells); power 270.16 mW; lane pins within 4.2 ps (clk_core) and 3.2 ps (clk_half) at SS, 4.8 and 7.2 ps at FF (T24: 10.8 and 13.3 at SS); own flat timing met at every corner and mode
      - 0 (sign-off, lockup borrowing); flat +6.0 at SS func
      - 0 (sign-off)
      - +0.04 at FF (sign-off, shift)

@@ -135,16 +135,16 @@ against T20, every group) and `runs/T21.rst` (the groups that moved in T21: the 
 | lane setup at SS (sign-off) | met | +20.1 ps | L17 (as L13) |
 | lane hold, worst corner (sign-off) | met | +12.0 ps at FF | L17 (as L13) |
 | top setup, every corner and mode (sign-off) | met | 0.0 ps at every corner, from paths into scan lockup latches that borrow time; output setup at SS +35.9 ps; flat timing met at every corner and mode, at SS in func +6.1 ps without borrowing (`reg_addr[38]`) and +56.9 ps on the paths from the commutator into the lanes (T23: -17.7 ps) | T24 (sign-off and `make flat-timing`) |
-| top hold at SS / TT / FF, func (sign-off) | met | +19.7 / +12.1 / +1.5 ps | T25 |
-| top hold at SS / TT / FF, shift (sign-off) | met | +21.9 / +12.1 / +0.04 ps (T15: -9.9 ps at FF) | T25 |
+| top hold at SS / TT / FF, func (sign-off) | met | +19.7 / +12.1 / +1.5 ps | T25 (9ec41d7) |
+| top hold at SS / TT / FF, shift (sign-off) | met | +21.9 / +12.1 / +0.04 ps (T15: -9.9 ps at FF) | T25 (9ec41d7) |
 | flat hold at TT, both modes | met | +12.1 ps in func and in shift (flat hold at FF +1.5 / 0.0 ps) | T24 with L17 in every lane, `make flat-timing` |
 | skew within a lane | 80 ps (50 budgeted) | clk_core 23.6 / 17.8 / 16.1 ps, clk_half 7.9 / 5.8 / 4.8 ps at SS / TT / FF | L17 (as L13), own clock report |
-| skew across a domain | 100 ps | 51.7 ps clk_core, 85.3 ps clk_half at SS | T25, own clock report (SPEF) |
+| skew across a domain | 100 ps | 51.7 ps clk_core, 85.3 ps clk_half at SS | T25 (9ec41d7), own clock report (SPEF) |
 | insertion at the flops | 600 ps clk_core, 710 ps clk_half, 350 ps clk_adc | 502.1, 552.7 and 226.2 ps at SS | T24, own clock report |
-| top trunk to the lane pins | at most 330 ps, pins within 10 ps | 295.4 to 299.6 ps at SS (clk_core); clk_core pins within 4.2 / 4.0 / 4.8 ps and clk_half pins within 3.2 / 5.5 / 7.2 ps at SS / TT / FF (T24: 10.8 / 9.8 / 9.2 and 13.3 / 12.3 / 11.5, a miss) | T25, own clock report |
-| clk_half against clk_core at the lane pins | within 30 ps | +7.1 to +13.2 ps at SS | T25, own clock report |
-| top flops against the lanes' mean arrival | within 20 ps | -14.8 to +36.9 ps clk_core, -43.3 to +42.0 ps clk_half at SS, the latest of each a scan lockup latch (a miss) | T25, own clock report |
-| SRAM clock tap lead | at most 35 ps, and no SRAM after its registers | 20.7 to 33.7 ps at SS, 0.8 to 32.0 ps at FF | T25, own clock report |
+| top trunk to the lane pins | at most 330 ps, pins within 10 ps | 295.4 to 299.6 ps at SS (clk_core); clk_core pins within 4.2 / 4.0 / 4.8 ps and clk_half pins within 3.2 / 5.5 / 7.2 ps at SS / TT / FF (T24: 10.8 / 9.8 / 9.2 and 13.3 / 12.3 / 11.5, a miss) | T25 (9ec41d7), own clock report |
+| clk_half against clk_core at the lane pins | within 30 ps | +7.1 to +13.2 ps at SS | T25 (9ec41d7), own clock report |
+| top flops against the lanes' mean arrival | within 20 ps | -14.8 to +36.9 ps clk_core, -43.3 to +42.0 ps clk_half at SS, the latest of each a scan lockup latch (a miss) | T25 (9ec41d7), own clock report |
+| SRAM clock tap lead | at most 35 ps, and no SRAM after its registers | 20.7 to 33.7 ps at SS, 0.8 to 32.0 ps at FF | T25 (9ec41d7), own clock report |
 | hold buffers | under 8% of cell area, each level | lane 4.62%; top 4.66% (scan 3.26%) | L17, T24 |
 | SLVT share of cells | at most 28% | lane 10.9%; top 14.5% | L17, T24 |
 | lane outline | 3:2 at 58%, M1 to M6, frozen 10,850 um2 at most | die 126.576 x 85.590 um (10,833.6 um2) | L8 |
